@@ -1,0 +1,722 @@
+.. ============================================================
+.. interface.rst  Ports, registers and behaviour seen outside
+.. ============================================================
+
+=====================================
+Aardwolf-JAM interface specification
+=====================================
+
+1 Design
+========
+
+Aardwolf-JAM forwards the beats that port A sends to port B, and those that port B sends to port A.
+Lane AB carries port A's receive stream to port B's transmit pins, and lane BA the reverse. By rule, a
+lane drops a frame, corrupts its first payload word, or forwards it and withholds one R_RDY that the far
+port returns for it. A credit engine refuses every drop and withhold that the ports' BB_SCs and BB_SCr
+recovery could not restore. Registers sit behind an AHB-Lite slave on hclk.
+
+Everything seen at the pins and registers is specified here. Where two requests can meet on one
+register or resource, section 15 gives the outcome or states that the order is free. The structure,
+clocks and floorplan are in the Aardwolf-JAM plan.
+
+2 Port beats
+============
+
+A beat is one transfer on a port's receive or transmit pins, sampled on the rising edge of its clock.
+The fields of a beat are listed below.
+
++-------------+-----------------------------------------------------------------+
+| Field       | Meaning                                                         |
++=============+=================================================================+
+| data[31:0]  | word 0, the first word on the line                              |
++-------------+-----------------------------------------------------------------+
+| data[63:32] | word 1                                                          |
++-------------+-----------------------------------------------------------------+
+| ctrl[i]     | 1 when word i is an ordered set                                 |
++-------------+-----------------------------------------------------------------+
+| valid       | 1 when the beat carries two words                               |
++-------------+-----------------------------------------------------------------+
+
+Within a word, bits [31:24] hold the first character. A receive beat with ``valid`` at 0 is ignored.
+A transmit port drives ``valid`` at 1 at all times except while its transmit domain is in reset. When it
+has nothing to send outside a frame, it sends two IDLE words (ctrl 2'b11).
+
+3 Ordered sets
+==============
+
+An ordered set is a word whose ``ctrl`` bit is 1. The block recognises the ordered sets listed below
+(Fibre Channel Framing and Signaling (FC-FS)). Every ordered set starts with K28.5 (0xBC).
+
++---------+------------+----------------------------------------------------------+
+| Name    | Value      | Use in the block                                         |
++=========+============+==========================================================+
+| IDLE    | 0xBC95B5B5 | fill, and the replacement for every deleted word         |
++---------+------------+----------------------------------------------------------+
+| R_RDY   | 0xBC954A4A | pops a ledger record                                     |
++---------+------------+----------------------------------------------------------+
+| BB_SCs  | 0xBC959696 | closes a frame interval                                  |
++---------+------------+----------------------------------------------------------+
+| BB_SCr  | 0xBC95D6D6 | closes an R_RDY interval                                 |
++---------+------------+----------------------------------------------------------+
+| LR      | 0xBC49BF49 | link reset of the credit state                           |
++---------+------------+----------------------------------------------------------+
+| LRR     | 0xBC35BF49 | link reset of the credit state                           |
++---------+------------+----------------------------------------------------------+
+| SOFc1   | 0xBCB51717 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFi1   | 0xBCB55757 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFn1   | 0xBCB53737 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFi2   | 0xBCB55555 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFn2   | 0xBCB53535 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFi3   | 0xBCB55656 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFn3   | 0xBCB53636 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+| SOFf    | 0xBCB55858 | starts a frame                                           |
++---------+------------+----------------------------------------------------------+
+
+Inside a frame, the first ordered set of any value ends the frame and is its EOF (EOFn 0xBC95D5D5 and
+EOFt 0xBC954242 in the testbench). Outside a frame, the listed ordered sets and every other ordered set
+are forwarded, and a data word (ctrl 0) is a stray word.
+
+4 Frames
+========
+
+A frame is an SOF, six header words, 0 to 528 payload words, a CRC word and an EOF, so the shortest
+frame has nine words. An SOF may be in word 0 or word 1, and frames may follow back to back, with an
+EOF in word 0 and the next SOF in word 1 of one beat. The header words are listed below.
+
++------+-----------------------------------------------+
+| Word | Fields                                        |
++======+===============================================+
+| H0   | {R_CTL[7:0], D_ID[23:0]}                      |
++------+-----------------------------------------------+
+| H1   | {CS_CTL[7:0], S_ID[23:0]}                     |
++------+-----------------------------------------------+
+| H2   | {TYPE[7:0], F_CTL[23:0]}                      |
++------+-----------------------------------------------+
+| H3   | {SEQ_ID[7:0], DF_CTL[7:0], SEQ_CNT[15:0]}     |
++------+-----------------------------------------------+
+| H4   | {OX_ID[15:0], RX_ID[15:0]}                    |
++------+-----------------------------------------------+
+| H5   | parameter                                     |
++------+-----------------------------------------------+
+
+The CRC word is the CRC-32 with polynomial 0x04C11DB7 over H0 to the last payload word. Words are taken
+bit 31 first, the register is preset to 0xFFFFFFFF and the result is complemented. The block checks the
+CRC of every received frame and counts failures, and it never regenerates a CRC.
+
+Frames shorter than nine words are not specified. The block forwards their words, but their rule
+action, exchange update and CRC result are undefined, and the testbench does not send them.
+
+5 Forwarding
+============
+
+The transmit stream of port B is the receive stream of port A, beat for beat and in the same order,
+with the changes listed below. Port A's transmit stream is formed from port B's in the same way. Word
+positions within a beat are kept.
+
++---------------------------------------+-----------------------------------------------------------+
+| Received                              | Sent                                                      |
++=======================================+===========================================================+
+| frame of a drop action                | IDLE in every word from its SOF to its EOF                |
++---------------------------------------+-----------------------------------------------------------+
+| frame of a corrupt action             | first payload word XORed with CORRUPT_MASK, CRC word      |
+|                                       | XORed with the CRC difference (section 7)                 |
++---------------------------------------+-----------------------------------------------------------+
+| R_RDY deleted by the credit engine    | IDLE                                                      |
++---------------------------------------+-----------------------------------------------------------+
+| data word outside a frame             | IDLE                                                      |
++---------------------------------------+-----------------------------------------------------------+
+| frame started while CTRL.HOLD is set  | IDLE in every word from its SOF to its EOF                |
++---------------------------------------+-----------------------------------------------------------+
+| beat while the receive port is closed | nothing (section 11)                                      |
++---------------------------------------+-----------------------------------------------------------+
+
+The transmit side also inserts and deletes fill beats, which carry two IDLE words outside a frame. It
+inserts one whenever it has nothing to send outside a frame, and it deletes one when its FIFO holds 28
+beats or more. A frame is sent on consecutive beats without inserted beats, because the transmit side
+starts a frame only with six beats stored. A testbench therefore compares the two streams after
+removing fill beats from both.
+
+6 Rules, actions and triggers
+=============================
+
+6.1 Key and match
+-----------------
+
+Each lane holds ``RULES`` rules (4 to 12, 8 planned, read from ID). Each frame gives a 96-bit key of
+three words, listed below.
+
++-------+---------------------------------------------+
+| Word  | Fields                                      |
++=======+=============================================+
+| KEY0  | {R_CTL[7:0], D_ID[23:0]}                    |
++-------+---------------------------------------------+
+| KEY1  | {F_CTL[23:16], S_ID[23:0]}                  |
++-------+---------------------------------------------+
+| KEY2  | {TYPE[7:0], SEQ_ID[7:0], OX_ID[15:0]}       |
++-------+---------------------------------------------+
+
+Rule n matches when its ENABLE bit is 1 and ``((KEYi ^ VALUEi) & MASKi) == 0`` for i = 0, 1, 2. A mask
+bit at 1 compares that bit. The lowest-numbered matching rule gives the frame's action. A frame that no
+rule matches is forwarded.
+
+6.2 Rule registers
+------------------
+
+Rule n of a lane sits at the lane base + 0x20 x n, with the lane bases 0x400 (lane AB) and 0x800 (lane
+BA). Its registers are listed below. All are read/write and reset to 0.
+
++--------+----------+-----------------------------------------------------------------+
+| Offset | Name     | Bits                                                            |
++========+==========+=================================================================+
+| +0x00  | VALUE0   | [31:0] compared with KEY0                                       |
++--------+----------+-----------------------------------------------------------------+
+| +0x04  | VALUE1   | [31:0] compared with KEY1                                       |
++--------+----------+-----------------------------------------------------------------+
+| +0x08  | VALUE2   | [31:0] compared with KEY2                                       |
++--------+----------+-----------------------------------------------------------------+
+| +0x0C  | MASK0    | [31:0] mask for KEY0                                            |
++--------+----------+-----------------------------------------------------------------+
+| +0x10  | MASK1    | [31:0] mask for KEY1                                            |
++--------+----------+-----------------------------------------------------------------+
+| +0x14  | MASK2    | [31:0] mask for KEY2                                            |
++--------+----------+-----------------------------------------------------------------+
+| +0x18  | CTRL     | [0] ENABLE, [2:1] ACTION, [3] TRIG_EN, [7:4] TRIG_LINE,         |
+|        |          | [31:8] read 0                                                   |
++--------+----------+-----------------------------------------------------------------+
+
+The action encoding is listed below.
+
++--------+-------------------+----------------------------------------------------------+
+| ACTION | Name              | Effect                                                   |
++========+===================+==========================================================+
+| 0      | trigger only      | forwarded unchanged                                      |
++--------+-------------------+----------------------------------------------------------+
+| 1      | drop              | replaced by IDLE from SOF to EOF, unless refused         |
++--------+-------------------+----------------------------------------------------------+
+| 2      | corrupt           | first payload word and CRC word edited (section 7)       |
++--------+-------------------+----------------------------------------------------------+
+| 3      | withhold R_RDY    | forwarded, one later R_RDY from the far port deleted,    |
+|        |                   | unless refused                                           |
++--------+-------------------+----------------------------------------------------------+
+
+A frame uses the rule values present in the cycle of its compare. A register write in that cycle may or
+may not be seen by it. Rule writes are single words, so software clears ENABLE before it changes a
+rule's values and sets it again afterwards.
+
+6.3 Triggers
+------------
+
+Every matching rule with TRIG_EN at 1 pulses ``trig_ab[TRIG_LINE]`` (lane AB) or ``trig_ba[TRIG_LINE]``
+(lane BA) high for one clk_core cycle, whatever the frame's action and whether or not it is refused.
+Rules on the same line give one pulse. The pulse comes exactly 7 clk_core cycles after the frame's SOF
+beat is read from the receive FIFO, so it follows the SOF at the receive pins and precedes it at the
+transmit pins. SOF beats are read at least four cycles apart, so the pulses of two frames never merge.
+A frame discarded under HOLD raises no trigger.
+
+7 Corruption and the CRC difference
+===================================
+
+A corrupted frame has its first payload word (the word after H5) XORed with the lane's CORRUPT_MASK.
+Its CRC word is XORed with the CRC difference D of that change. No other word changes. A frame that
+was good therefore stays CRC-good, and a frame that arrived damaged stays CRC-bad.
+
+D is the value of a CRC-32 register preset to 0, without final complement, after it has taken the 32
+bits of CORRUPT_MASK (bit 31 first) followed by 32 x n zero bits. Here n is the number of payload words
+after the first one. Equivalently, D = CORRUPT_MASK(x) x^(32(n+1)) mod G(x), with G(x) the CRC-32
+polynomial.
+
+A frame without payload is forwarded unchanged and counted as corrupted. A frame that the credit engine
+has to forward because of a refusal is never corrupted by that refusal, since corruption costs no
+credit and is never refused.
+
+8 Credit engine
+===============
+
+8.1 Directions
+--------------
+
+The engine keeps one ledger and one set of counts per direction. A direction is named by the port that
+sends its frames, as listed below.
+
++-----------+--------------+-------------------------+-----------+--------------+
+| Direction | Frames and   | R_RDYs and BB_SCr from  | Ledger    | Credit       |
+|           | BB_SCs from  |                         |           | register     |
++===========+==============+=========================+===========+==============+
+| AB        | port A       | port B                  | ledger AB | BB_CREDIT_A  |
++-----------+--------------+-------------------------+-----------+--------------+
+| BA        | port B       | port A                  | ledger BA | BB_CREDIT_B  |
++-----------+--------------+-------------------------+-----------+--------------+
+
+Below, X sends the frames of direction XY and Y returns the R_RDYs. N stands for BB_SC_N.
+
+8.2 Ledger
+----------
+
+Every frame from X that enters the core pushes one record into ledger XY. The record is DROPPED for a
+frame that is dropped, WITHHOLD for a frame whose withhold is recorded, and FORWARDED for every other
+frame, refused ones included. A ledger holds 4096 records.
+
+Every R_RDY from Y outside a frame pops the oldest record of ledger XY. A FORWARDED or DROPPED record
+lets the R_RDY pass. A WITHHOLD record has the R_RDY deleted (IDLE in its place) if the deletion check
+of section 8.5 allows it, and otherwise the R_RDY passes and a refusal is counted. An R_RDY that finds
+the ledger empty passes and is counted as unmatched.
+
+A frame that finds its ledger holding 4096 records gets no record. It is forwarded untouched, its
+requested drop or withhold is refused and counted, and LEDGER_FULL of its direction is set in ERROR. The
+ledger then holds one record fewer than the frames outstanding, so one later R_RDY finds it empty and is
+counted as unmatched. A sender never has more frames outstanding than its login BB_Credit, so the ledger
+does not fill while BB_CREDIT_X is at most 4096.
+
+8.3 Intervals
+-------------
+
+The frame interval of direction XY counts the frames from X since the last BB_SCs from X that the block
+forwarded. The R_RDY interval counts the R_RDYs from Y since the last BB_SCr from Y that it forwarded.
+Both counts include dropped frames and deleted R_RDYs, because they count what the sender sent, and
+both run modulo 2^N. A forwarded BB_SCs restarts the frame interval and its drop count, and a forwarded
+BB_SCr restarts the R_RDY interval and its deletion count.
+
+A BB_SCs that arrives with a nonzero frame interval count is a mismatch, which is counted and sets
+BBSCS_MISMATCH of its direction in ERROR. A BB_SCr is checked against the R_RDY interval in the same
+way. The first BB_SCs (or BB_SCr) after its SEEN flag was cleared only sets the flag and restarts the
+interval, since the block did not see that interval start.
+
+8.4 Refusal at frame time
+-------------------------
+
+The losses of direction XY are LOSSES = DROPS + DELETIONS + WITHHOLDS. DROPS counts drops in the open
+frame interval, DELETIONS counts deleted R_RDYs in the open R_RDY interval, and WITHHOLDS counts
+WITHHOLD records not yet popped. A requested drop or withhold is refused, so that the frame is forwarded
+with a FORWARDED record and the refusal is counted, when any condition marked below holds.
+
++---------------------------------------------------+------+----------+
+| Condition                                         | Drop | Withhold |
++===================================================+======+==========+
+| N = 0                                             | yes  | yes      |
++---------------------------------------------------+------+----------+
+| SEEN_SCS of the direction is 0                    | yes  |          |
++---------------------------------------------------+------+----------+
+| SEEN_SCR of the direction is 0                    |      | yes      |
++---------------------------------------------------+------+----------+
+| DROPS + 1 > 2^N - 1                               | yes  |          |
++---------------------------------------------------+------+----------+
+| LOSSES + 1 >= BB_CREDIT_X                         | yes  | yes      |
++---------------------------------------------------+------+----------+
+| ledger XY holds 4096 records                      | yes  | yes      |
++---------------------------------------------------+------+----------+
+
+The SEEN flags are set by the first BB_SCs from X and BB_SCr from Y. They are cleared by a core reset,
+by any write to BB_SC_N, by an LR or LRR at either receive port, and by a reset of any receive or
+transmit domain. A port reset loses frames and R_RDYs in both directions, so it clears all four flags.
+
+8.5 Refusal at deletion time
+----------------------------
+
+A WITHHOLD record met by an R_RDY is checked again, because the R_RDY may arrive in a later R_RDY
+interval than the frame. The R_RDY is deleted only if DELETIONS + 1 <= 2^N - 1. Otherwise it passes and
+a refusal is counted. Either way the record is popped.
+
+8.6 Link reset
+--------------
+
+An LR or LRR received at either port clears both ledgers, the interval counts, DROPS, DELETIONS and
+WITHHOLDS of both directions, and the four SEEN flags. The LR or LRR itself is forwarded. Statistics
+are not cleared.
+
+8.7 Frames discarded under HOLD
+-------------------------------
+
+A frame that starts while CTRL.HOLD is set is discarded whole and counted in HOLD_DISCARDS. The engine
+treats it as a drop without the refusal checks. It pushes a DROPPED record and counts in the frame
+interval and DROPS, so the far port's BB_SCs recovery restores its credit when the limits allow. It is
+not matched, raises no trigger and does not update the exchange tracker.
+
+8.8 Update
+----------
+
+The engine resolves all events of one cycle from both lanes together and writes the results back before
+the next beat. Section 15 gives the outcome where events meet.
+
+9 Exchange tracker
+==================
+
+Each lane tracks 512 exchanges, indexed by OX_ID[8:0]. Every frame that enters the core reads and
+writes back the entry of its OX_ID. The entry layout is listed below.
+
++---------+---------------+----------------------------------------------------+
+| Bits    | Field         | Meaning                                            |
++=========+===============+====================================================+
+| [63]    | VALID         | entry in use                                       |
++---------+---------------+----------------------------------------------------+
+| [62:56] | TAG           | OX_ID[15:9]                                        |
++---------+---------------+----------------------------------------------------+
+| [55:48] | SEQ_ID        | SEQ_ID of the last frame                           |
++---------+---------------+----------------------------------------------------+
+| [47:32] | NEXT_SEQ_CNT  | SEQ_CNT expected next, modulo 2^16                 |
++---------+---------------+----------------------------------------------------+
+| [31:16] | DROPS         | frames of the sequence dropped, held at 0xFFFF     |
++---------+---------------+----------------------------------------------------+
+| [15:0]  | CORRUPTS      | frames of the sequence corrupted, held at 0xFFFF   |
++---------+---------------+----------------------------------------------------+
+
+A frame continues the entry when the entry is VALID with the frame's TAG and SEQ_ID. If its SEQ_CNT
+then differs from NEXT_SEQ_CNT, it is counted as a sequence error. Any other frame starts the entry
+afresh with its TAG and SEQ_ID and counts of zero. In every case the entry becomes VALID, NEXT_SEQ_CNT
+becomes SEQ_CNT + 1, and DROPS or CORRUPTS is raised by one when the frame is dropped or corrupted after
+refusal. Every entry is invalid after a core reset.
+
+A write to XT_INDEX captures a copy of that entry. XT_INDEX.BUSY reads 1 until the copy is taken, and
+XT_DATA_LO and XT_DATA_HI then read its two halves. A frame that updates the same entry in the cycle of
+the capture is applied first.
+
+10 Statistics
+=============
+
+Each counter is 32 bits wide and wraps from 0xFFFFFFFF to 0. Writing 1 to CTRL.STAT_CLEAR clears every
+counter, and writes to the counters themselves are ignored. The lane counters, one set per lane, are
+listed below.
+
++----------------+------------------------------------------------------------------+
+| Counter        | Counts                                                           |
++================+==================================================================+
+| FRAMES         | frames read from the receive FIFO, whatever their outcome        |
++----------------+------------------------------------------------------------------+
+| DROPPED        | frames dropped (refused drops not included)                      |
++----------------+------------------------------------------------------------------+
+| CORRUPTED      | frames corrupted, those without payload included                 |
++----------------+------------------------------------------------------------------+
+| WITHHELD       | frames whose withhold was recorded                               |
++----------------+------------------------------------------------------------------+
+| CRC_ERRORS     | frames received with a bad CRC                                   |
++----------------+------------------------------------------------------------------+
+| STRAY_WORDS    | data words outside a frame, replaced by IDLE                     |
++----------------+------------------------------------------------------------------+
+| SEQ_ERRORS     | frames with an unexpected SEQ_CNT (section 9)                    |
++----------------+------------------------------------------------------------------+
+| HOLD_DISCARDS  | frames discarded because they started under HOLD                 |
++----------------+------------------------------------------------------------------+
+
+The engine counters, one set per direction, are listed below.
+
++------------------+----------------------------------------------------------------+
+| Counter          | Counts                                                         |
++==================+================================================================+
+| REFUSALS         | drops and withholds refused at frame time, and deletions       |
+|                  | refused at deletion time                                       |
++------------------+----------------------------------------------------------------+
+| RRDY_DELETED     | R_RDYs from Y deleted                                          |
++------------------+----------------------------------------------------------------+
+| RRDY_UNMATCHED   | R_RDYs from Y that found ledger XY empty                       |
++------------------+----------------------------------------------------------------+
+| BBSCS_MISMATCHES | BB_SCs from X that found a nonzero frame interval count        |
++------------------+----------------------------------------------------------------+
+| BBSCR_MISMATCHES | BB_SCr from Y that found a nonzero R_RDY interval count        |
++------------------+----------------------------------------------------------------+
+
+11 Resets
+=========
+
+11.1 Each reset alone
+---------------------
+
+Every reset input is active low, asserted asynchronously and released through a synchronizer in its
+domain. The effect of each reset asserted alone is listed below.
+
++-------------+-------------------------------+----------------------------------+-----------------------+
+| Reset       | Clears                        | Ports while asserted             | Afterwards            |
++=============+===============================+==================================+=======================+
+| core_rst_n  | all clk_core state (registers,| both receive ports drop beats,   | ports reopen at a     |
+|             | counts, ledgers, statistics,  | both transmit ports send IDLE    | frame boundary, drops |
+|             | exchange entries), all four   | with valid 1 (a frame in         | and withholds refused |
+|             | FIFOs as units                | progress is cut), AHB accesses   | until the next BB_SCs |
+|             |                               | answered ERROR                   | / BB_SCr              |
++-------------+-------------------------------+----------------------------------+-----------------------+
+| hresetn     | AHB slave and both halves of  | no AHB access, traffic           | registers keep their  |
+|             | the mailbox                   | unaffected                       | values                |
++-------------+-------------------------------+----------------------------------+-----------------------+
+| rx_rst_a_n  | receive domain A and receive  | port A drops beats, a frame from | port A reopens at a   |
+|             | FIFO A as one unit            | A in progress is cut at port B   | frame boundary, drops |
+|             |                               |                                  | and withholds refused |
+|             |                               |                                  | until the next BB_SCs |
+|             |                               |                                  | / BB_SCr              |
++-------------+-------------------------------+----------------------------------+-----------------------+
+| rx_rst_b_n  | the same for port B           | the same for port B              | the same for port B   |
++-------------+-------------------------------+----------------------------------+-----------------------+
+| tx_rst_n    | both transmit domains, both   | a_tx_valid and b_tx_valid low,   | both generators at    |
+|             | transmit FIFOs as units, both | both receive ports closed,       | 64GFC, CTRL.RATE 0,   |
+|             | clock generators              | forwarded clocks at the tx_ref   | receive ports reopen  |
+|             |                               | rate                             | at a frame boundary,  |
+|             |                               |                                  | refusal as above      |
++-------------+-------------------------------+----------------------------------+-----------------------+
+
+A core reset never changes the line rate. A receive, transmit or AHB reset leaves the clk_core
+registers, counts, ledgers and statistics as they were. A frame cut by a reset reaches the far port
+without its remaining words, and the next ordered set sent ends it.
+
+11.2 Reopening at a frame boundary
+----------------------------------
+
+A receive port reopens after any reset that closed it and after HOLD is cleared. The beats presented
+until the release has crossed into clk_core are dropped. When the port reopens, data words received
+before the first ordered set belong to a frame that was open, so they are not forwarded and not counted.
+The ordered set that ends them closed that frame and is replaced by IDLE, and the other word of its beat
+is kept, so an SOF in word 1 of that beat starts a frame normally. If the first word after reopening is
+an ordered set, no frame was open and beats are forwarded from that word on.
+
+11.3 First access after a reset
+-------------------------------
+
+An AHB access whose request reaches clk_core while the core is in reset is answered ERROR and is not
+executed. An access in the first cycles after core_rst_n is released is either answered ERROR or
+executed, depending on when the release crosses, but never both. After hresetn is released, the first
+access is executed normally.
+
+12 Rate change and hold
+=======================
+
+12.1 HOLD
+---------
+
+While CTRL.HOLD is set, ordered sets outside frames keep flowing and a frame that starts is discarded
+(section 8.7). The receive write sides stop when no frame is open and no FORWARDED or WITHHOLD record
+is left in either ledger, so every forwarded frame's R_RDY has come back. STATUS.IDLE reads 1 when the
+write sides have stopped and both lanes' FIFOs and pipelines are empty. The transmit ports then send
+IDLE. Ordered sets that arrive after the write sides stop are not forwarded.
+
+A dropped frame's credit comes back only after the next BB_SCs. While a drop of the open frame interval
+is not yet recovered, a later FORWARDED record stays behind the DROPPED one and the write sides do not
+stop. Software therefore lets every open interval with a drop close before it stops traffic.
+
+12.2 Software sequence
+----------------------
+
+A rate change takes the steps below, with no reset.
+
+1. Disable every drop rule and wait until DROPS_AB and DROPS_BA read 0.
+2. Stop frame traffic at both ports.
+3. Set CTRL.HOLD.
+4. Wait for STATUS.IDLE to read 1.
+5. Write CTRL.RATE with the new rate, keeping HOLD set.
+6. Wait until STATUS.RATE_BUSY reads 0 and STATUS.RATE equals CTRL.RATE.
+7. Change the PCS receive clocks to the new rate.
+8. Clear CTRL.HOLD. The receive ports reopen at a frame boundary.
+9. Restart frame traffic at the ports and enable the rules again.
+
+A write to CTRL that changes RATE starts a switch of both clock generators by request and acknowledge.
+The divider keeps running, and no transmit clock shows a high or low phase shorter than 588 ps while it
+switches. Frame and R_RDY counts, ledgers, credits and statistics are not changed by a rate change. A
+core reset sets CTRL.RATE to the rate that the generators acknowledge, and a transmit reset sets it to
+0, so neither reset requests a switch.
+
+13 AHB-Lite slave
+=================
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ).
+Every transfer is handled as a single one, and IDLE and BUSY transfers get a zero-wait OKAY. Only word
+transfers are supported. The responses are listed below.
+
++-------------------------------------------------+--------------------------------------------------+
+| Transfer                                        | Response                                         |
++=================================================+==================================================+
+| word access (hsize 3'b010, haddr[1:0] = 0) to   | OKAY after wait states, executed once            |
+| 0x000-0xBFF                                     |                                                  |
++-------------------------------------------------+--------------------------------------------------+
+| word access to 0xC00-0xFFF (reserved)           | OKAY, reads 0, writes ignored                    |
++-------------------------------------------------+--------------------------------------------------+
+| any other hsize, or haddr[1:0] not 0            | ERROR, not executed                              |
++-------------------------------------------------+--------------------------------------------------+
+| any access while clk_core is in reset           | ERROR, not executed                              |
++-------------------------------------------------+--------------------------------------------------+
+
+An ERROR uses the usual two-cycle response. Word accesses cross into clk_core and back by a four-phase
+handshake, so ``ahb_hreadyout`` is low for a variable number of cycles. With two-flop synchronizers in
+both directions and the two-cycle register read, this is at least four hclk cycles (derived), and a
+testbench must accept any number. An access is complete in clk_core before its data phase ends, so
+accesses take effect in bus order. ``ahb_hrdata`` is valid in the last cycle of an OKAY read.
+
+Unused addresses within 0x000-0xBFF, the rules from RULES upward and unused lane offsets read 0, ignore
+writes and answer OKAY. Writes to read-only registers are ignored and answered OKAY.
+
+14 Registers
+============
+
+14.1 Map
+--------
+
+Addresses are 12-bit byte addresses, and every register is one 32-bit word. The map is listed below.
+
++-------------+---------------------------------------------------------------+
+| Range       | Contents                                                      |
++=============+===============================================================+
+| 0x000-0x0FF | control and status                                            |
++-------------+---------------------------------------------------------------+
+| 0x100-0x1FF | credit engine                                                 |
++-------------+---------------------------------------------------------------+
+| 0x200-0x3FF | statistics                                                    |
++-------------+---------------------------------------------------------------+
+| 0x400-0x7FF | lane AB rules, CORRUPT_MASK and exchange access               |
++-------------+---------------------------------------------------------------+
+| 0x800-0xBFF | lane BA, the same offsets                                     |
++-------------+---------------------------------------------------------------+
+| 0xC00-0xFFF | reserved, reads 0, writes ignored                             |
++-------------+---------------------------------------------------------------+
+
+14.2 Control and status
+-----------------------
+
+The control and status registers are listed below. W1C bits are cleared by writing 1, and a bit that is
+set in the same cycle stays set.
+
++---------+--------+--------+--------------------------------------------------------------+
+| Address | Name   | Access | Bits                                                         |
++=========+========+========+==============================================================+
+| 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision 0x01, [7:0] RULES            |
++---------+--------+--------+--------------------------------------------------------------+
+| 0x004   | CTRL   | RW     | [0] HOLD, [1] RATE (0 64GFC, 1 32GFC), [2] STAT_CLEAR        |
+|         |        |        | (write 1 to clear every statistics counter, reads 0)         |
++---------+--------+--------+--------------------------------------------------------------+
+| 0x008   | STATUS | RO     | [0] IDLE, [1] RATE (1 when both generators run at 32GFC),    |
+|         |        |        | [2] RATE_BUSY (a rate request not yet acknowledged by both   |
+|         |        |        | generators), [3] ERROR (any ERROR bit set), [4] STOPPED      |
+|         |        |        | (receive write sides stopped under HOLD)                     |
++---------+--------+--------+--------------------------------------------------------------+
+| 0x00C   | ERROR  | W1C    | [0] LEDGER_FULL_AB, [1] LEDGER_FULL_BA, [2] TX_OVERFLOW_A,   |
+|         |        |        | [3] TX_OVERFLOW_B, [4] BBSCS_MISMATCH_AB,                    |
+|         |        |        | [5] BBSCR_MISMATCH_AB, [6] BBSCS_MISMATCH_BA,                |
+|         |        |        | [7] BBSCR_MISMATCH_BA                                        |
++---------+--------+--------+--------------------------------------------------------------+
+
+CTRL.HOLD resets to 0. TX_OVERFLOW is set when a full transmit FIFO drops a beat. Unlisted bits read 0.
+
+14.3 Credit engine
+------------------
+
+The credit engine registers are listed below. BB_SC_N and the credits reset to 0, so every drop and
+withhold is refused until software sets them.
+
++---------+-----------------+--------+-------------------------------------------------------+
+| Address | Name            | Access | Bits                                                  |
++=========+=================+========+=======================================================+
+| 0x100   | BB_SC_N         | RW     | [3:0] N, 0 to 15, any write clears the SEEN flags     |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x104   | BB_CREDIT_A     | RW     | [15:0] port A's login BB_Credit toward port B         |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x108   | BB_CREDIT_B     | RW     | [15:0] port B's login BB_Credit toward port A         |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x10C   | SEEN            | RO     | [0] SEEN_SCS_AB, [1] SEEN_SCR_AB, [2] SEEN_SCS_BA,    |
+|         |                 |        | [3] SEEN_SCR_BA                                       |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x110   | FRAME_COUNT_AB  | RO     | [14:0] frame interval count, modulo 2^N               |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x114   | RRDY_COUNT_AB   | RO     | [14:0] R_RDY interval count, modulo 2^N               |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x118   | DROPS_AB        | RO     | [14:0] drops in the open frame interval               |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x11C   | DELETIONS_AB    | RO     | [14:0] deletions in the open R_RDY interval           |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x120   | WITHHOLDS_AB    | RO     | [12:0] WITHHOLD records not yet popped                |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x124   | LEDGER_AB       | RO     | [12:0] records in ledger AB, 0 to 4096                |
++---------+-----------------+--------+-------------------------------------------------------+
+| 0x130   | FRAME_COUNT_BA  | RO     | as 0x110 for direction BA                             |
+| to      | to LEDGER_BA    |        |                                                       |
+| 0x144   |                 |        |                                                       |
++---------+-----------------+--------+-------------------------------------------------------+
+
+14.4 Statistics
+---------------
+
+The statistics counters of section 10 sit at the addresses below. Each block is in the order of
+section 10.
+
++-------------+--------------------------------------------------------------------+
+| Addresses   | Counters                                                           |
++=============+====================================================================+
+| 0x200-0x21C | lane AB FRAMES, DROPPED, CORRUPTED, WITHHELD, CRC_ERRORS,          |
+|             | STRAY_WORDS, SEQ_ERRORS, HOLD_DISCARDS                             |
++-------------+--------------------------------------------------------------------+
+| 0x220-0x23C | lane BA, the same                                                  |
++-------------+--------------------------------------------------------------------+
+| 0x240-0x250 | direction AB REFUSALS, RRDY_DELETED, RRDY_UNMATCHED,               |
+|             | BBSCS_MISMATCHES, BBSCR_MISMATCHES                                 |
++-------------+--------------------------------------------------------------------+
+| 0x260-0x270 | direction BA, the same                                             |
++-------------+--------------------------------------------------------------------+
+
+14.5 Lane registers
+-------------------
+
+Each lane has the registers below at its base (0x400 for lane AB, 0x800 for lane BA). The rules of
+section 6.2 occupy offsets 0x000 to 0x20 x RULES - 1.
+
++--------+--------------+--------+------------------------------------------------------+
+| Offset | Name         | Access | Bits                                                 |
++========+==============+========+======================================================+
+| +0x200 | CORRUPT_MASK | RW     | [31:0] XORed into the first payload word, reset 0    |
++--------+--------------+--------+------------------------------------------------------+
+| +0x210 | XT_INDEX     | RW     | [8:0] exchange entry to capture, reset 0,            |
+|        |              |        | [31] BUSY (read only, capture in progress)           |
++--------+--------------+--------+------------------------------------------------------+
+| +0x214 | XT_DATA_LO   | RO     | [31:0] bits [31:0] of the captured entry             |
++--------+--------------+--------+------------------------------------------------------+
+| +0x218 | XT_DATA_HI   | RO     | [31:0] bits [63:32] of the captured entry            |
++--------+--------------+--------+------------------------------------------------------+
+
+15 Concurrent events
+====================
+
+Where two requests meet on one register or resource in one clk_core cycle, the outcome is as listed
+below. Events of one beat take effect in word order, word 0 first.
+
++----------------------------------------+------------------------------------------------------------+
+| Requests                               | Outcome                                                    |
++========================================+============================================================+
+| STAT_CLEAR write and a counter         | the clear wins, the counter reads 0 and the increment is   |
+| increment                              | lost                                                       |
++----------------------------------------+------------------------------------------------------------+
+| AHB read of a counter and an increment | order free, the read returns the value before or after     |
++----------------------------------------+------------------------------------------------------------+
+| W1C write to ERROR and a new error     | the bit stays set                                          |
++----------------------------------------+------------------------------------------------------------+
+| two R_RDYs in one beat                 | they pop in word order, and the deletion check for word 1  |
+|                                        | counts a deletion made for word 0                          |
++----------------------------------------+------------------------------------------------------------+
+| SOF from X and R_RDY from Y in one     | the pop sees ledger XY before the push, so with an empty   |
+| cycle                                  | ledger the R_RDY is unmatched                              |
++----------------------------------------+------------------------------------------------------------+
+| ledger push and pop in one cycle       | both take effect, the pop takes the oldest record present  |
+|                                        | before the push                                            |
++----------------------------------------+------------------------------------------------------------+
+| BB_SCr and R_RDY in one beat           | word order, an R_RDY in word 0 belongs to the interval     |
+|                                        | that the BB_SCr in word 1 closes, and an R_RDY in word 1   |
+|                                        | opens the next interval                                    |
++----------------------------------------+------------------------------------------------------------+
+| BB_SCs and SOF in one beat             | the BB_SCs is in word 0 and closes the interval, and the   |
+|                                        | frame is the first of the next                             |
++----------------------------------------+------------------------------------------------------------+
+| LR or LRR and other engine events in   | the other events of both lanes are resolved first, then    |
+| one cycle                              | the clear, so no record or interval count of that cycle    |
+|                                        | survives, while its statistics are counted                 |
++----------------------------------------+------------------------------------------------------------+
+| write to BB_SC_N and a BB_SCs or       | the write wins, the SEEN flags are 0 after that cycle      |
+| BB_SCr in one cycle                    |                                                            |
++----------------------------------------+------------------------------------------------------------+
+| AHB rule write and a frame's compare   | a frame uses the rule values present in the cycle of its   |
+|                                        | compare, and a write in that cycle may or may not be seen  |
++----------------------------------------+------------------------------------------------------------+
+| XT_INDEX capture and a frame's update  | the frame first, the capture holds the updated entry       |
+| of the same entry                      |                                                            |
++----------------------------------------+------------------------------------------------------------+
+| CTRL.HOLD set as a frame starts        | order free, the frame is forwarded whole or discarded      |
+|                                        | whole                                                      |
++----------------------------------------+------------------------------------------------------------+
+| rate request and tx_rst_n              | the reset wins, both generators run at 64GFC and           |
+|                                        | CTRL.RATE reads 0                                          |
++----------------------------------------+------------------------------------------------------------+

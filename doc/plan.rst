@@ -1,0 +1,644 @@
+.. ============================================================
+.. plan.rst  Specification, floorplan and clocking
+.. ============================================================
+
+=====================================
+Aardwolf-JAM plan
+=====================================
+
+1 Design
+========
+
+Aardwolf-JAM is a link jammer for one Fibre Channel link running at 64GFC or 32GFC. It sits inline
+between two ports, A and B, and passes their 64-bit beats in both directions. On the way it can drop
+frames, corrupt their payload and withhold R_RDY primitives, as selected by value/mask rules on the frame
+header. A credit engine keeps every drop and every withheld R_RDY within what the ports' own BB_SCs and
+BB_SCr exchange can recover, so the link is disturbed but never left short of credit for good.
+
+The block is built in ASAP7 and closes at a 1.125 GHz core clock (888.89 ps) in three modes, ``fc64``,
+``fc32`` and ``shift``, on one layout. The storage-network exerciser ASIC places four copies, one per
+monitored link, each beside its own PCS/FEC macro.
+
+The behaviour seen at the ports and registers is specified in the Aardwolf-JAM interface specification.
+This document covers the structure, clocking, floorplan and budgets. Figures marked as derived are
+computed from the planned numbers below and will be replaced by measured ones as the runs are made.
+
+2 Levels and names
+==================
+
+The block is one hardened level, implemented flat. The top module, the level and its sign-off
+configuration share the name ``aardwolf_jam``. The rule count per direction is the parameter ``RULES``,
+planned at 8 and accepted from 4 to 12. It is set after the first synthesis to the value whose netlist,
+the 14 macros included, comes nearest 50,000 instances.
+
+Each direction is one instance of ``jam_lane``. Lane AB (``u_lane_ab``) carries the frames of port A to
+port B, and lane BA (``u_lane_ba``) the reverse. The credit engine, the ledgers, the registers, the AHB
+slave and the transmit clock generators sit at the top level.
+
+3 Interfaces
+============
+
+Port names are fixed, because the sign-off limits match them by prefix. The ports of the block are
+listed below.
+
++----------------------+----------------------------------------------------------+-------------+
+| Group                | Ports                                                    | Clock       |
++======================+==========================================================+=============+
+| Port A receive       | a_rx_data[63:0], a_rx_ctrl[1:0], a_rx_valid (67 inputs)  | rx_clk_a    |
++----------------------+----------------------------------------------------------+-------------+
+| Port B receive       | b_rx_data[63:0], b_rx_ctrl[1:0], b_rx_valid (67 inputs)  | rx_clk_b    |
++----------------------+----------------------------------------------------------+-------------+
+| Port A transmit      | a_tx_data[63:0], a_tx_ctrl[1:0], a_tx_valid (67 outputs) | a_tx_clk    |
+|                      | and the forwarded clock a_tx_clk                         |             |
++----------------------+----------------------------------------------------------+-------------+
+| Port B transmit      | b_tx_data[63:0], b_tx_ctrl[1:0], b_tx_valid (67 outputs) | b_tx_clk    |
+|                      | and the forwarded clock b_tx_clk                         |             |
++----------------------+----------------------------------------------------------+-------------+
+| AHB-Lite slave       | ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite,  | hclk        |
+|                      | ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready (inputs),   |             |
+|                      | ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0] (outputs)     |             |
++----------------------+----------------------------------------------------------+-------------+
+| Triggers             | trig_ab[15:0], trig_ba[15:0]                             | clk_core    |
++----------------------+----------------------------------------------------------+-------------+
+| Clocks               | clk_core, hclk, rx_clk_a, rx_clk_b, tx_ref               |             |
++----------------------+----------------------------------------------------------+-------------+
+| Resets, active low   | core_rst_n, hresetn, rx_rst_a_n, rx_rst_b_n, tx_rst_n    | own domain  |
++----------------------+----------------------------------------------------------+-------------+
+| Test                 | test_mode, scan_en, scan_in[15:0], scan_out[15:0]        | shift       |
++----------------------+----------------------------------------------------------+-------------+
+
+A beat holds two 32-bit transmission words, and ``ctrl[i]`` marks word ``i`` as an ordered set. The
+beat format, the registers and every rule that verification needs are given in the Aardwolf-JAM
+interface specification.
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+Every clock and port delay in the constraints belongs to one of the modes ``fc64``, ``fc32`` and
+``shift``. The clocks are listed below with their constraint names and periods in ps.
+
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| Clock              | Source                         | fc64    | fc32    | shift | Relation              |
++====================+================================+=========+=========+=======+=======================+
+| clk_core           | port clk_core                  | 888.89  | 888.89  | 4000  | main                  |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| rx_clk_a, rx_clk_b | ports                          | 1176.47 | 2352.94 | 4000  | asynchronous          |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| tx_ref             | port tx_ref                    | 1176.47 | 1176.47 | 4000  | asynchronous          |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| tx_div_a, tx_div_b | divide-by-two register of each | 2352.94 | 2352.94 |       | generated from tx_ref |
+|                    | port, where named              |         |         |       |                       |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| tx_clk_a, tx_clk_b | glitch-free mux output of each | 1176.47 | 2352.94 | 4000  | generated from tx_ref |
+|                    | port                           |         |         |       |                       |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| a_tx_clk, b_tx_clk | forwarded clock output ports   | 1176.47 | 2352.94 | 4000  | generated from        |
+|                    |                                |         |         |       | tx_clk_a, tx_clk_b    |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+| hclk               | port hclk                      | 2000    | 2000    | 4000  | asynchronous          |
++--------------------+--------------------------------+---------+---------+-------+-----------------------+
+
+Each port has its own divide-by-two register on tx_ref and its own glitch-free mux, both placed at the
+middle of that port's transmit pins. The mux selects tx_ref for 64GFC or tx_ref/2 for 32GFC from a rate
+bit held in the clock generator on tx_ref. Only ``tx_rst_n`` resets that bit, to 64GFC, so a core or AHB
+reset never changes the line rate. The forwarded clock is the mux output, buffered to its port. In
+``shift`` every clock port is driven at 250 MHz, ``test_mode`` forces tx_ref through both muxes, and
+``scan_en`` and ``test_mode`` are 1.
+
+4.2 Clock budgets
+-----------------
+
+Timing is closed for setup at SS (0.63 V, 100 C) and for hold at SS and FF. Setup uncertainty is 3% of
+each period and hold uncertainty is 8 ps. The derived time left for clock-to-output, logic, wire and
+setup in one cycle is given below in ps.
+
++---------------------------------------------+------------+---------+-------------+---------+
+| Clocks                                      | Modes      | Period  | Setup       | Left    |
+|                                             |            |         | uncertainty |         |
++=============================================+============+=========+=============+=========+
+| clk_core                                    | fc64, fc32 | 888.89  | 26.67       | 862.22  |
++---------------------------------------------+------------+---------+-------------+---------+
+| rx_clk_a/b, tx_ref, tx_clk_a/b, a/b_tx_clk  | fc64       | 1176.47 | 35.3        | 1141.17 |
++---------------------------------------------+------------+---------+-------------+---------+
+| tx_ref                                      | fc32       | 1176.47 | 35.3        | 1141.17 |
++---------------------------------------------+------------+---------+-------------+---------+
+| rx_clk_a/b, tx_clk_a/b, a/b_tx_clk,         | fc32       | 2352.94 | 70.6        | 2282.34 |
+| tx_div_a/b                                  |            |         |             |         |
++---------------------------------------------+------------+---------+-------------+---------+
+| hclk                                        | fc64, fc32 | 2000    | 60          | 1940    |
++---------------------------------------------+------------+---------+-------------+---------+
+| every clock                                 | shift      | 4000    | 120         | 3880    |
++---------------------------------------------+------------+---------+-------------+---------+
+
+The 588 ps limit on mux phases is half the tx_ref period, so the mux may never shorten a phase of its
+faster input while it switches.
+
+4.3 Port budgets
+----------------
+
+The external delays of each interface leave the derived budgets below inside the block, in ps. Port
+clocks are the clocks at the block's pins, so the insertion delay of the launching or capturing tree
+counts against these figures.
+
++-------------------------+------------+---------+----------+-----------+--------------+
+| Ports                   | Modes      | Period  | External | Left      | Left after   |
+|                         |            |         | delay    |           | uncertainty  |
++=========================+============+=========+==========+===========+==============+
+| a_rx_*, b_rx_* inputs   | fc64       | 1176.47 | 420      | 756.47    | 721.17       |
++-------------------------+------------+---------+----------+-----------+--------------+
+| a_rx_*, b_rx_* inputs   | fc32       | 2352.94 | 840      | 1512.94   | 1442.34      |
++-------------------------+------------+---------+----------+-----------+--------------+
+| a_tx_*, b_tx_* outputs  | fc64       | 1176.47 | 420      | 756.47    | 721.17       |
++-------------------------+------------+---------+----------+-----------+--------------+
+| a_tx_*, b_tx_* outputs  | fc32       | 2352.94 | 840      | 1512.94   | 1442.34      |
++-------------------------+------------+---------+----------+-----------+--------------+
+| ahb_* inputs, outputs   | fc64, fc32 | 2000    | 1000     | 1000      | 940          |
++-------------------------+------------+---------+----------+-----------+--------------+
+| trig_* outputs          | fc64, fc32 | 888.89  | 480      | 408.89    | 382.22       |
++-------------------------+------------+---------+----------+-----------+--------------+
+| every port              | shift      | 4000    | 1000     | 3000      | 2880         |
++-------------------------+------------+---------+----------+-----------+--------------+
+
+Three consequences set the placement of the port registers.
+
+* The minimum external delay is 0, so a receive input path must be longer than the insertion delay of
+  its capturing receive tree plus 8 ps and the flop's hold time. Receive trees are therefore kept
+  shallow and local, and the input registers sit next to their pins.
+* Transmit outputs are captured against the forwarded clock at its own pin. The output registers and the
+  forwarded clock share the mux, so only the difference of their branches counts. That difference plus
+  clock-to-output and wire must stay within 721 ps (fc64), and for hold the data must not reach the pin
+  earlier than the forwarded clock plus 8 ps.
+* The trigger outputs leave 382 ps for the clk_core insertion at the trigger registers, their
+  clock-to-output and the wire to the top edge. The trigger registers sit at the top edge, and the
+  clk_core tree is built so that its insertion there stays well below the 350 ps cap.
+
+4.4 Scan
+--------
+
+The block has full scan and clock gating throughout. In ``shift`` the 16 chains are balanced and follow
+the clock domains, and a chain that crosses domains gets a lockup latch. Reset synchronizers and the
+clock generators' rate registers are bypassed in test mode and are not scanned. Every other register is
+a scan flop, and no chain ends on the first stage of a synchronizer.
+
+5 Units and pipeline
+====================
+
+5.1 Units
+---------
+
+One module is written per file. The units and their first cell estimates at ``RULES = 8`` are listed
+below. Rows marked x2 give the figure for both instances together.
+
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| Unit            | Clock     | Function                                                        | Cells  |
++=================+===========+=================================================================+========+
+| jam_rx_front    | rx_clk    | input register, ordered-set and SOF/EOF delineation, CRC-32     | 3,000  |
+|                 |           | check over 64 bits per cycle, beat tags                         |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_rx_fifo     | rx, core  | 32 x 92 two-clock FIFO on two fakeregfile_32x46, Gray pointers, | 600    |
+|                 |           | SOF hold                                                        |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_matcher     | clk_core  | 96-bit key, RULES value/mask/action registers, compare,         | 9,000  |
+|                 |           | priority, 16 trigger lines                                      |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_xtrack      | clk_core  | 512 exchanges in two fakeram_256x64, read-modify-write per      | 1,500  |
+|                 |           | frame with bypass of writes in flight                           |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_tx_edit     | clk_core  | delay line to the decision, payload corruption with the CRC     | 4,000  |
+|                 |           | difference, ordered-set replacement                             |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_tx_fifo     | core, tx  | 32 x 92 two-clock FIFO on two fakeregfile_32x46, fill-beat      | 800    |
+|                 |           | deletion and insertion                                          |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_credit      | clk_core  | BB credit, withheld R_RDYs, counts modulo 2^BB_SC_N both ways,  | 2,500  |
+|                 |           | refusal limits, one-cycle update                                |        |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_ledger (x2) | clk_core  | 4096 two-bit records in one fakeram7_256x32 each                | 800    |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_regs        | clk_core  | control and status, statistics counters, register bus           | 5,000  |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_ahb         | hclk      | AHB-Lite slave and its request/acknowledge mailbox              | 500    |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+| jam_txclk (x2)  | tx_ref    | divider, glitch-free mux, test bypass, forwarded clock          | 50     |
++-----------------+-----------+-----------------------------------------------------------------+--------+
+
+The two lanes come to about 38,000 cells and the shared units to about 9,000. Each unit holds its own
+registers on the 32-bit register bus from ``jam_regs``, so the rule storage sits beside its compare logic
+and only the bus crosses the L. Every macro, clock gate, synchronizer and the clock mux is held in a
+wrapper (``jam_rf_32x46``, ``jam_ram_256x64``, ``jam_ram_256x32``, ``jam_icg``, ``jam_sync``,
+``jam_reset_sync``, ``jam_clk_mux``).
+
+5.2 Pipeline
+------------
+
+The core path has a fixed latency and never stalls, so it accepts one beat per direction in every
+clk_core cycle. The read side of each receive FIFO holds a beat that carries an SOF until the three beats
+after it (or an EOF) are stored, and then reads the four on consecutive cycles. The header is therefore
+complete three cycles after the SOF is read in both rate modes, although at 32GFC beats arrive only once
+in 2.65 core cycles. The planned stages, counted from the receive FIFO read, are listed below.
+
++---------+-----------------------------------------------------------------------+
+| Cycle   | Stage                                                                 |
++=========+=======================================================================+
+| 0-1     | FIFO read, read data registered                                       |
++---------+-----------------------------------------------------------------------+
+| 2-4     | header words captured, key complete three beats after the SOF         |
++---------+-----------------------------------------------------------------------+
+| 5-6     | rule compare, then priority and action                                |
++---------+-----------------------------------------------------------------------+
+| 5-8     | exchange read (issued when OX_ID arrives), entry update, bypass       |
++---------+-----------------------------------------------------------------------+
+| 9       | decision meets the delayed SOF beat, credit engine event              |
++---------+-----------------------------------------------------------------------+
+| 10-12   | corruption and the CRC difference in two stages                       |
++---------+-----------------------------------------------------------------------+
+| 13-15   | ordered-set replacement, transport registers across the L             |
++---------+-----------------------------------------------------------------------+
+| 16      | transmit FIFO write                                                   |
++---------+-----------------------------------------------------------------------+
+
+The pass-through latency is 16 cycles (14.2 ns, derived) of the 20-cycle limit, which leaves four
+cycles for transport registers that placement may add. The SOF hold costs at most three receive cycles
+in the FIFO (3.5 ns at 64GFC, 7.1 ns at 32GFC, derived) and none of the pass-through budget, which counts
+from the read. Lane AB crosses three spans of 60 to 105 um (receive FIFO to matcher, matcher to the
+junction, junction to port B's transmit FIFO), and lane BA the same in reverse. Cycles 13 to 15 carry
+their transport registers.
+
+5.3 Throughput
+--------------
+
+At 64GFC a port delivers 850 M beats/s, so the PCS fills 850/1125 = 75.6% of core cycles (derived). At
+32GFC the share is 425/1125 = 37.8%. The SOF hold reads four beats in a burst and the core then catches
+up with the receive clock, because it reads faster than the port writes. The sustained workload run
+must show that every offered beat is forwarded.
+
+6 Memories
+==========
+
+6.1 Macros
+----------
+
+Fourteen macros are used, seven per direction, with the masters of the ASAP7 platform. Their sizes and
+planned powers are listed below.
+
++-------------------+------------------+-------+-----------+------------+---------------------------------+
+| Master            | Size (um)        | Count | Area      | Power each | Use                             |
+|                   |                  |       | (um2)     | (mW)       |                                 |
++===================+==================+=======+===========+============+=================================+
+| fakeram_256x64    | 16.72 x 42.0     | 4     | 2,809     | 3.0        | exchange entries 0-255 and      |
+|                   |                  |       |           |            | 256-511 of each lane            |
++-------------------+------------------+-------+-----------+------------+---------------------------------+
+| fakeram7_256x32   | 8.36 x 42.0      | 2     | 702       | 2.0        | one ledger per direction        |
++-------------------+------------------+-------+-----------+------------+---------------------------------+
+| fakeregfile_32x46 | 6.08 x 16.8      | 8     | 817       | 1.5        | receive and transmit FIFOs, two |
+|                   |                  |       |           |            | per FIFO                        |
++-------------------+------------------+-------+-----------+------------+---------------------------------+
+| total             |                  | 14    | 4,328     |            | 28 mW in all (derived)          |
++-------------------+------------------+-------+-----------+------------+---------------------------------+
+
+The instances are ``u_rx_fifo/u_ram_lo`` and ``u_ram_hi``, ``u_xtrack/u_ram_lo`` and ``u_ram_hi``,
+``u_tx_fifo/u_ram_lo`` and ``u_ram_hi`` in each lane, and ``u_ledger_ab/u_ram`` and
+``u_ledger_ba/u_ram`` at the top. Each macro has its own behavioural model with the exact pin names of
+its LEF, since the shipped model of the register file has wrong ports.
+
+6.2 Macro timing and placement
+------------------------------
+
+The Liberty views of the macros are typical only, so their timing carries a 10% derate and every power
+figure that uses them is an estimate. The read data leaves the macro 218 ps after the clock, or 240 ps
+derated, and is registered before any logic. At clk_core this leaves 862 - 240 = 622 ps (derived) for
+the wire to the capturing register and its setup. The pins are on the macro's left edge on M4 and need
+about 50 ps of hold at every corner, so the address, data and enable paths get hold buffering.
+
+M4 runs horizontally, so a macro may only be placed R0, MY, MX or R180. It then stands upright, with its
+pin edge turned toward the logic it serves. R90 and its variants leave the pins without access.
+
+6.3 FIFO depths
+---------------
+
+Every FIFO is 32 beats deep, the depth of its two register files side by side (92 bits). Each side sees
+the other side's pointer through a two-flop synchronizer, about three cycles of its own clock late. The
+derived occupancy bounds below show that 32 beats are enough. Both ends of the link keep their clocks
+within the usual 100 ppm, so the receive clock and tx_ref differ by at most 200 ppm.
+
++-----------------------------------------+------------------------------------------------------+
+| Quantity                                | Derived value                                        |
++=========================================+======================================================+
+| longest frame                           | 537 words (SOF, 6 header, 528 payload, CRC, EOF),    |
+|                                         | 269 beats                                            |
++-----------------------------------------+------------------------------------------------------+
+| clock drift over the longest frame      | 269 x 200 ppm = 0.054 beat                           |
++-----------------------------------------+------------------------------------------------------+
+| receive FIFO, SOF hold                  | SOF beat and three more, plus about three beats      |
+|                                         | written while the pointer crosses: 7 beats at most   |
++-----------------------------------------+------------------------------------------------------+
+| transmit FIFO, frame start threshold 6  | 3 beats of pointer crossing, 2 beats of arrival      |
+|                                         | jitter through the core, 1 beat for drift            |
++-----------------------------------------+------------------------------------------------------+
+| transmit FIFO, fill deletion at 28      | leaves 4 beats for the 3-cycle crossing of the read  |
+|                                         | pointer and the drift within a frame                 |
++-----------------------------------------+------------------------------------------------------+
+
+The receive FIFO is read faster than it is written, so after the SOF hold it drains back toward empty.
+The transmit FIFO starts a frame only with six beats stored, so a frame once started never runs dry,
+and it deletes fill beats (two IDLE words outside a frame) at 28 beats, so it never reaches 32. Between
+the two thresholds its level floats freely by 22 beats.
+
+7 Credit engine and ledgers
+===========================
+
+7.1 Recovery
+------------
+
+For each direction, every frame that enters the core gets a two-bit ledger record: forwarded, dropped,
+or forwarded with its R_RDY to be withheld. R_RDYs from the far port return credit in frame order and
+pop the records one by one. The engine deletes an R_RDY that meets a withhold record and puts IDLE in
+its place. A dropped frame is never seen by the far port, so its credit comes back only through the far
+port's recovery at the next BB_SCs. A withheld R_RDY comes back only through the sender's recovery at
+the next BB_SCr (Fibre Channel Framing and Signaling (FC-FS), buffer-to-buffer state change).
+
+The engine counts frames and R_RDYs modulo 2^BB_SC_N in both directions, so at every BB_SCs and BB_SCr
+it knows what each port will conclude and can report a mismatch. A recovery interval restores at most
+2^BB_SC_N - 1 losses, and only while the sender has credit left to finish it. The engine therefore
+refuses a drop or withhold that would go past either limit, forwards the frame or R_RDY untouched and
+counts the refusal. The refusal rules, the second check when an R_RDY is deleted and the effect of a
+link reset are given in the Aardwolf-JAM interface specification, section 8.
+
+The update takes one clk_core cycle. Events from both lanes (per lane one SOF, up to two R_RDYs,
+BB_SCs, BB_SCr and LR/LRR) are registered at the engine, resolved together and written back before the
+next beat. The engine answers the lane exactly two cycles after the event.
+
+The recovery protocol is the block's main hazard, so two Murphi models come before its RTL. The message
+model runs port A, the jammer and port B at BB_SC_N = 1. The engine model runs the engine's pipeline
+cycle by cycle with its ledgers, prefetch and bypass.
+
+7.2 Ledger
+----------
+
+A ledger packs sixteen records into one 32-bit word, so one fakeram7_256x32 holds 4096 records. The
+head word and a prefetched next head word are held in flops, and so are the tail word and one buffered
+full word. The macro is read once per 16 popped records and written once per 16 pushed records. Reads
+have priority and a buffered write goes in the next free cycle. When the head reaches the tail the
+records pass through the flops alone. The macro never sees a read and a write in one cycle.
+
+At most two R_RDYs arrive per beat, so the macro is read at most once in eight cycles and a buffered
+write waits one cycle at most (derived).
+
+The capacity is derived from the longest round trip that the block must cover. At 64GFC a port sends
+1.7 G words/s. A full frame with the six IDLE words that follow it takes 543 words, or 319.4 ns. Over
+10 km of fibre the round trip is about 100 us at 5 us/km, so about 100 us / 319.4 ns = 313 full frames
+await their R_RDY. The 4096 records hold 13 times that, or a 1.31 ms round trip of full frames. A sender
+never has more frames outstanding than its login BB_Credit, so the ledger cannot fill while BB_CREDIT_A
+and BB_CREDIT_B are at most 4096.
+
+8 Resets and crossings
+======================
+
+Each clock domain has its own reset input, asserted asynchronously and released through a synchronizer
+in that domain. Registers use the synchronous reset from that synchronizer, since no ASAP7 scan flop has
+an asynchronous reset. A domain in reset accepts no transfer. The AHB slave answers ERROR for core
+registers while clk_core is in reset, a receive port drops beats while its domain or clk_core is in
+reset, and a transmit port drives ``valid`` low while its domain is in reset. What each reset does on its
+own is specified in the Aardwolf-JAM interface specification, section 11.
+
+Each two-clock FIFO is reset as one unit. Either side's reset is synchronized into the other side and
+clears both pointers and their synchronized copies, and neither side moves until both sides are out of
+reset and the release has crossed. A lone reset therefore empties the FIFO and never replays a beat.
+
+The AHB mailbox uses a four-phase request and acknowledge handshake with the address and data held
+stable. Its core half is reset by hresetn synchronized into clk_core, never by core_rst_n. While
+clk_core is in reset it answers every request itself with an error flag and performs nothing, so an
+access is executed once or answered ERROR, never both and never twice.
+
+The crossings are listed below. Every other path between domains is an error for the crossing check.
+
++-------------------------------+---------------------------+---------------------------------------+
+| Crossing                      | Domains                   | Method                                |
++===============================+===========================+=======================================+
+| receive FIFOs (2)             | rx_clk_a/b to clk_core    | Gray pointers, two-flop synchronizers |
++-------------------------------+---------------------------+---------------------------------------+
+| transmit FIFOs (2)            | clk_core to tx_clk_a/b    | Gray pointers, two-flop synchronizers |
++-------------------------------+---------------------------+---------------------------------------+
+| AHB mailbox                   | hclk and clk_core         | four-phase handshake, data held       |
++-------------------------------+---------------------------+---------------------------------------+
+| rate request and acknowledge  | clk_core and tx_ref       | four-phase handshake per generator    |
++-------------------------------+---------------------------+---------------------------------------+
+| reset status flags            | every domain to clk_core  | two-flop synchronizers                |
++-------------------------------+---------------------------+---------------------------------------+
+
+9 Rate change
+=============
+
+A rate change is a software sequence with no reset in it. Software stops frame traffic at both ports
+and sets ``CTRL.HOLD``. Ordered sets keep flowing, and the receive write sides stop only when no frame is
+open and every forwarded frame's R_RDY has come back, so no credit is lost across the change. Software
+then waits for ``STATUS.IDLE``, writes ``CTRL.RATE`` and waits for ``STATUS.RATE`` to show both muxes
+switched. The PCS changes its receive clocks and software clears ``CTRL.HOLD``. The full sequence is in
+the Aardwolf-JAM interface specification, section 12.
+
+``CTRL.RATE`` reaches each clock generator by a request and acknowledge handshake. The divider keeps
+running throughout, so the mux always sees edges on both inputs and can finish its switch. The mux never
+outputs a high or low phase shorter than 588 ps. Frame and R_RDY counts, credits, BB_SC counts, ledgers
+and statistics in clk_core are untouched by a rate change.
+
+10 Floorplan
+============
+
+10.1 Outline and area
+---------------------
+
+The outline is an L, a W x H rectangle with a notch W/3 wide and H/2 tall at the lower-left corner. The
+notch is kept for the PCS/FEC macro and gets no rows, cells, wires or grid. Utilization counts
+standard cells and macros over the L. The first estimate is derived below, and the outline is set again
+from the first synthesis.
+
++------------------------------------------+----------------------+
+| Quantity                                 | Derived value        |
++==========================================+======================+
+| standard cells (first estimate)          | about 8,000 um2      |
++------------------------------------------+----------------------+
+| macros                                   | 4,328 um2            |
++------------------------------------------+----------------------+
+| L at 53% utilization                     | 23,260 um2           |
++------------------------------------------+----------------------+
+| bounding box (the L is 5/6 of it)        | 27,910 um2, about    |
+|                                          | 167 x 167 um         |
++------------------------------------------+----------------------+
+| notch                                    | 55.7 x 83.5 um       |
++------------------------------------------+----------------------+
+
+The L is five sixths of its bounding box, so the box must be about 167 um square. A 155 um box would
+hold 53% only if the macros were left out of the count.
+
+10.2 Regions
+------------
+
+The L is made of three rectangles. The left arm lies over the notch and is a fifth of the L. The lower
+arm lies east of the notch and the upper block above it, each two fifths of the L. The regions and
+their derived loads, at the first cell estimate and 0.17 um2 per cell, are listed below.
+
++------------------+-------------------------+-----------------------------------------------+---------+
+| Region           | Place                   | Contents                                      | Load    |
++==================+=========================+===============================================+=========+
+| Port A           | lower arm, west end     | port A pins on the notch's vertical edge,     | 47%     |
+|                  |                         | receive front end, receive FIFO, transmit     | (lower  |
+|                  |                         | FIFO and clock generator of port A            | arm)    |
++------------------+-------------------------+-----------------------------------------------+         |
+| Lane AB core     | lower arm, east end     | matcher of lane AB, exchange macros upright   |         |
+|                  |                         | (R0) against the east edge, pins facing west  |         |
++------------------+-------------------------+-----------------------------------------------+---------+
+| Port B           | left arm, south end     | port B pins on the notch's horizontal edge,   | 25%     |
+|                  |                         | the same units for port B                     | (left   |
+|                  |                         |                                               | arm)    |
++------------------+-------------------------+-----------------------------------------------+---------+
+| Lane BA core     | upper block, west part  | matcher of lane BA, exchange macros upright,  | 73%     |
+|                  |                         | pins facing the logic                         | (upper  |
++------------------+-------------------------+-----------------------------------------------+ block)  |
+| Junction         | upper block, middle     | credit engine, both ledgers, both transmit    |         |
+|                  |                         | edit stages                                   |         |
++------------------+-------------------------+-----------------------------------------------+         |
+| Registers        | top edge                | AHB slave, register file, statistics          |         |
++------------------+-------------------------+-----------------------------------------------+---------+
+
+The upper block is the densest region. With the register region inside it, the upper block carries
+about 73% and the left arm 25%. The register region may therefore extend along the top edge over
+the north end of the left arm, which brings the loads to about 45% (left arm) and 63% (upper block). The
+placed density per region decides it.
+
+Lane AB runs from port A east along the lower arm, north into the junction and west to port B. Lane BA
+runs from port B into the upper block's west part, east into the junction and south-west to port A. A
+net that crosses more than about 60 um gets a transport register.
+
+10.3 Pin sides
+--------------
+
+The pins are placed by side as listed below. Pins on the vertical edge use M4 and pins on horizontal
+edges use M5, so that each leaves the edge in its layer's preferred direction.
+
++----------------------------+---------------------------------+-------------------------------------+
+| Pins                       | Side                            | Position                            |
++============================+=================================+=====================================+
+| port A group, 136 pins     | notch's vertical edge           | from the lower end up to the inner  |
+|                            | (x = W/3, 0 to H/2)             | corner, about 0.61 um apart         |
++----------------------------+---------------------------------+-------------------------------------+
+| port B group, 136 pins     | notch's horizontal edge         | from the west end to the inner      |
+|                            | (y = H/2, 0 to W/3)             | corner, about 0.41 um apart         |
++----------------------------+---------------------------------+-------------------------------------+
+| tx_ref                     | inner corner (W/3, H/2)         | between the two port groups         |
++----------------------------+---------------------------------+-------------------------------------+
+| ahb_*, hclk, clk_core,     | top edge                        | clk_core at the middle, trig_ab     |
+| trig_*, resets, test pins  |                                 | toward the east end                 |
++----------------------------+---------------------------------+-------------------------------------+
+
+10.4 Pin order
+--------------
+
+Each port group is placed along its notch edge in one order, receive group first and transmit group
+next, running toward the inner corner. The transmit group thus lies nearest tx_ref, which keeps the
+transmit trees short. The order for port A is listed below, and port B follows it with the prefix ``b_``
+and the clock ``rx_clk_b``.
+
++---------+---------------------------------------------+
+| Slot    | Pin                                         |
++=========+=============================================+
+| 1-34    | a_rx_data[0] to a_rx_data[33]               |
++---------+---------------------------------------------+
+| 35      | rx_clk_a                                    |
++---------+---------------------------------------------+
+| 36-65   | a_rx_data[34] to a_rx_data[63]              |
++---------+---------------------------------------------+
+| 66-67   | a_rx_ctrl[0], a_rx_ctrl[1]                  |
++---------+---------------------------------------------+
+| 68      | a_rx_valid                                  |
++---------+---------------------------------------------+
+| 69-102  | a_tx_data[0] to a_tx_data[33]               |
++---------+---------------------------------------------+
+| 103     | a_tx_clk                                    |
++---------+---------------------------------------------+
+| 104-133 | a_tx_data[34] to a_tx_data[63]              |
++---------+---------------------------------------------+
+| 134-135 | a_tx_ctrl[0], a_tx_ctrl[1]                  |
++---------+---------------------------------------------+
+| 136     | a_tx_valid                                  |
++---------+---------------------------------------------+
+
+Slot 1 is at the outer end of the edge and slot 136 next to the inner corner, where tx_ref follows. Each
+clock has 34 pins of its group on one side and 33 on the other. The clock generator of each port sits
+at its forwarded clock pin, about 20 um (port A) and 14 um (port B) from tx_ref (derived).
+
+11 Power grid
+=============
+
+Rails are on M1 and M2, straps on M5 to M7 as the router allows, and the block's supply pins are straps
+on M8 and M9, which the exerciser top joins. Signals stay on M1 to M7. Each macro's single M4 supply
+strip gets M5 straps across it. The notch carries no grid.
+
+Static IR drop is at most 3% per rail from the exerciser's bumps to any cell. The drops of the two
+levels add, so the budget is split as below.
+
++----------------------+-------+-----------------------------------------------------+
+| Level                | Share | Measured                                            |
++======================+=======+=====================================================+
+| aardwolf_jam grid    | 1.5%  | from the block's M9 pins to every cell and macro    |
++----------------------+-------+-----------------------------------------------------+
+| exerciser top grid   | 1.5%  | from the bumps to the block's M9 pins               |
++----------------------+-------+-----------------------------------------------------+
+
+The analysis uses 3.0 mW per fakeram_256x64, 2.0 mW per fakeram7_256x32 and 1.5 mW per
+fakeregfile_32x46, with cell power from the activity of the sustained workload run.
+
+12 Clock trees
+==============
+
+clk_core enters at the middle of the top edge and is built as one tree, with the macros hung on the
+register tree. Receive trees stay local to each receive front end. Each transmit tree starts at tx_ref,
+passes its port's divider and mux, and ends at that port's FIFO read side, output registers and
+forwarded clock. The divider and mux outputs are defined as generated clocks so that the tree is
+balanced through them in each mode (Clock Tree Synthesis: Skew and Latency, section Prerequisites before
+you run CTS). The transmit trees have the tightest reach, so they are built first, as the important
+clocks are in Clock Tree Synthesis in ASIC Back-End Design, section III.
+
+The targets are listed below. They hold in both rate modes on one layout.
+
++----------------------------+---------------+-----------------+
+| Tree                       | Skew (ps)     | Insertion (ps)  |
++============================+===============+=================+
+| clk_core                   | 80            | 350             |
++----------------------------+---------------+-----------------+
+| hclk                       | 80            | 350             |
++----------------------------+---------------+-----------------+
+| rx_clk_a, rx_clk_b         | 80            | 350             |
++----------------------------+---------------+-----------------+
+| tx_clk_a, tx_clk_b, from   | 80            | 420             |
+| tx_ref through divider and |               |                 |
+| mux                        |               |                 |
++----------------------------+---------------+-----------------+
+
+SLVT cells stay at or under 28% of all cells.
+
+13 Checks of the project's own
+==============================
+
+Short project scripts measure what the sign-off command does not. They are listed below.
+
++-------------------------------+-------------------------------------------------------------+
+| Check                         | Measures                                                    |
++===============================+=============================================================+
+| clock trees                   | skew and insertion per domain and rate mode                 |
++-------------------------------+-------------------------------------------------------------+
+| cell mix                      | SLVT share against 28%                                      |
++-------------------------------+-------------------------------------------------------------+
+| floorplan check               | utilization of the L, pin sides and order, keep-outs, macro |
+|                               | orientation, routing layers, scan chains                    |
++-------------------------------+-------------------------------------------------------------+
+| scan flush                    | shift through every chain                                   |
++-------------------------------+-------------------------------------------------------------+
+| four-state simulation         | no control output unknown after reset                       |
++-------------------------------+-------------------------------------------------------------+
+| rate-change simulation        | no mux phase under 588 ps, counts intact                    |
++-------------------------------+-------------------------------------------------------------+
+| pass-through latency          | cycles from receive FIFO read to transmit FIFO write        |
++-------------------------------+-------------------------------------------------------------+
