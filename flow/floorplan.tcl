@@ -1,0 +1,74 @@
+# ============================================================
+# floorplan.tcl  L-shaped outline sized from the netlist
+# ============================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Netlist area
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Outline
+# The die is W x H less the lower-left notch, W/3 x H/2, that the PCS/FEC
+# macro fills. The core keeps the same margin from every edge, the notch
+# edges included, so its area is (W - 2m)(H - 2m) - WH/6, solved here for W
+# with H = aspect * W.
+set margin      1.08
+set aspect      $::env(CORE_ASPECT_RATIO)
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set quad_a      [expr {5.0 * $aspect / 6.0}]
+set quad_b      [expr {-2.0 * $margin * (1.0 + $aspect)}]
+set quad_c      [expr {4.0 * $margin * $margin - $core_target}]
+set width_um    [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
+
+# Steps keep W/3 on the site and M1/M3 track grid (0.108) and H/2 on whole rows
+set width_step  [expr {round(0.324 * $dbu)}]
+set height_step [expr {round(0.540 * $dbu)}]
+set width  [expr {int(ceil($width_um * $dbu / $width_step)) * $width_step}]
+set height [expr {int(ceil($width_um * $aspect * $dbu / $height_step)) * $height_step}]
+set notch_x [expr {$width / 3}]
+set notch_y [expr {$height / 2}]
+set edge    [expr {round($margin * $dbu)}]
+
+proc microns {values} {
+    lmap value $values {expr {double($value) / $::dbu}}
+}
+
+set die_outline [microns [list \
+    $notch_x 0  $width 0  $width $height  0 $height  0 $notch_y  $notch_x $notch_y]]
+set core_outline [microns [list \
+    [expr {$notch_x + $edge}] $edge \
+    [expr {$width - $edge}]   $edge \
+    [expr {$width - $edge}]   [expr {$height - $edge}] \
+    $edge                     [expr {$height - $edge}] \
+    $edge                     [expr {$notch_y + $edge}] \
+    [expr {$notch_x + $edge}] [expr {$notch_y + $edge}]]]
+
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_outline -core_area $core_outline
+make_tracks
+
+set core_area [expr {(double($width - 2 * $edge) * ($height - 2 * $edge) - double($notch_x) * $notch_y) / ($dbu * $dbu)}]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um" \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+    [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}]]
+puts [format "floorplan: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_1_floorplan.def

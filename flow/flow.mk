@@ -1,0 +1,145 @@
+# ============================================================
+# flow.mk  Layout stages, floorplan to placement
+# ============================================================
+
+# Stage settings
+LAYOUT_DIR        ?= build/$(DESIGN_TOP)
+LAYOUT_REPORTS    := $(LAYOUT_DIR)/reports
+LAYOUT_LOGS       := $(LAYOUT_DIR)/logs
+LAYOUT_SDC_DIR    ?= constraints
+LAYOUT_SDC        ?= $(LAYOUT_SDC_DIR)/fc64.sdc
+LAYOUT_MODES      ?= fc64 fc32
+
+CORE_UTILIZATION  ?= 53
+CORE_ASPECT_RATIO ?= 1.0
+PLACE_DENSITY     ?= 0.65
+ASAP7_USE_VT      ?= RVT LVT SLVT
+PLACE_SITE        ?= asap7sc7p5t
+SCAN_UNSCANNED    ?= u_rst_*/* u_ahb/u_reset*/* u_txclk_*/u_reset_*/* u_txclk_*/u_mux/*
+SCAN_STITCH_TCL   ?=
+
+# Shift paths are timed once the chains are stitched. The constraints then
+# leave scan_en and test_mode free in the layout stages.
+LAYOUT_ENV = \
+    FLOW_DIR=$(abspath flow) \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    NUM_CORES=$(THREADS) \
+    DESIGN_NAME=$(DESIGN_TOP) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+    SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+    RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+    REPORTS_DIR=$(abspath $(LAYOUT_REPORTS)) \
+    CORE_UTILIZATION=$(CORE_UTILIZATION) \
+    CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
+    PLACE_DENSITY=$(PLACE_DENSITY) \
+    ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+    PLACE_SITE=$(PLACE_SITE) \
+    SCAN_UNSCANNED="$(SCAN_UNSCANNED)" \
+    SCAN_STITCH_TCL="$(SCAN_STITCH_TCL)" \
+    $(if $(SCAN_STITCH_TCL),JAM_TEST_PINS_FREE=1)
+
+# ============================================================
+# Content stamps
+# ============================================================
+# A stage reruns when the content of its inputs or settings changes, not their
+# dates. Each stamp holds a hash of them and is rewritten only when it differs.
+LAYOUT_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY ASAP7_USE_VT PLACE_SITE \
+                  SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC
+
+define stamp
+$(LAYOUT_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	@{ sha256sum $(2); echo '$(foreach setting,$(LAYOUT_SETTINGS),$(setting)=$($(setting)))'; } \
+	    | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Stage run, its log searched for constraints that match nothing
+define run_stage
+	@echo "layout: $(2)"
+	@$(LAYOUT_ENV) $(3) $(LAYOUT_RUN) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+	@if grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(LAYOUT_LOGS)/$(2).log; then \
+	    rm -f $@; echo "$(2): a constraint matches nothing"; exit 1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================
+# Floorplan
+# ============================================================
+# Mode files source the shared constraints, so every SDC counts
+FLOW_SETUP := flow/setup.tcl $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_SDC_DIR)/*.sdc))
+
+$(eval $(call stamp,2_1_floorplan,flow/floorplan.tcl $(FLOW_SETUP) $(SYNTH_NETLIST)))
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/2_1_floorplan.sha
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(eval $(call stamp,2_2_macros,flow/macros.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/2_1_floorplan.odb))
+$(LAYOUT_DIR)/2_2_macros.odb: $(LAYOUT_DIR)/2_2_macros.sha
+	$(call run_stage,flow/macros.tcl,2_2_macros)
+
+$(eval $(call stamp,2_3_pins,flow/pins.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/2_2_macros.odb))
+$(LAYOUT_DIR)/2_3_pins.odb: $(LAYOUT_DIR)/2_3_pins.sha
+	$(call run_stage,flow/pins.tcl,2_3_pins)
+
+$(eval $(call stamp,2_4_pdn,flow/pdn.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/2_3_pins.odb))
+$(LAYOUT_DIR)/2_4_pdn.odb: $(LAYOUT_DIR)/2_4_pdn.sha
+	$(call run_stage,flow/pdn.tcl,2_4_pdn)
+
+$(eval $(call stamp,2_floorplan,flow/scan_swap.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/2_4_pdn.odb))
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.sha
+	$(call run_stage,flow/scan_swap.tcl,2_floorplan)
+
+.PHONY: floorplan
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+
+# ============================================================
+# Placement
+# ============================================================
+$(eval $(call stamp,3_place,flow/place.tcl $(FLOW_SETUP) $(SCAN_STITCH_TCL) $(LAYOUT_DIR)/2_floorplan.odb))
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha
+	$(call run_stage,flow/place.tcl,3_place)
+
+# Setup slack per clock in each functional mode
+define mode_timing
+$(eval $(call stamp,3_place_timing_$(1),flow/timing.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
+$(LAYOUT_REPORTS)/3_place_timing_$(1).rpt: $(LAYOUT_DIR)/3_place_timing_$(1).sha
+	$$(call run_stage,flow/timing.tcl,3_place_timing_$(1),env -u JAM_TEST_PINS_FREE TIMING_STAGE=3_place TIMING_MODE=$(1) TIMING_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(1).sdc))
+	@grep '^timing ' $(LAYOUT_LOGS)/3_place_timing_$(1).log
+endef
+$(foreach mode,$(LAYOUT_MODES),$(eval $(call mode_timing,$(mode))))
+
+# Picture of the placed design
+$(eval $(call stamp,place_png,flow/picture.tcl $(LAYOUT_DIR)/3_place.odb))
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place_png.sha
+	@echo "layout: place.png"
+	@$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(LAYOUT_DIR)/3_place.def) PICTURE=$(abspath $@) \
+	    $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT_LOGS)/place_png.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/place_png.log; exit 1; }
+
+.PHONY: place
+place: $(LAYOUT_DIR)/3_place.odb $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_REPORTS)/3_place_timing_$(mode).rpt) \
+       $(LAYOUT_DIR)/place.png
+
+# ============================================================
+# Floorplan check
+# ============================================================
+# The check reads the placed DEF. The bad case breaks that design and must fail.
+CHECK_FLOORPLAN = $(LAYOUT_ENV) $(CHECK_RUN) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	@CHECK_DEF=$(abspath $(LAYOUT_DIR)/3_place.def) $(CHECK_FLOORPLAN)
+
+check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
+	@$(LAYOUT_ENV) CASE_DB=$(abspath $(LAYOUT_DIR)/3_place.odb) CASE_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) \
+	    $(LAYOUT_RUN) tests/cases/floorplan_bad.tcl > $(LAYOUT_LOGS)/check_bad.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/check_bad.log; exit 1; }
+	@if CHECK_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) $(CHECK_FLOORPLAN) > $(LAYOUT_LOGS)/check_bad_result.log 2>&1; then \
+	    echo "check-floorplan passed a bad floorplan"; exit 1; fi
+	@grep '^FAIL' $(LAYOUT_LOGS)/check_bad_result.log
+	@for item in notch pin-side pin-order macro-orientation macro-pins signal-layers scan-swap; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/check_bad_result.log \
+	        || { echo "check-floorplan missed the bad $$item"; exit 1; }; done

@@ -1,0 +1,54 @@
+# ============================================================
+# setup.tcl  ASAP7 libraries, corners and wire parasitics
+# ============================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set lef_dir      $platform_dir/lef
+set lib_dir      $platform_dir/lib/NLDM
+set macro_masters {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32}
+
+set_thread_count $::env(NUM_CORES)
+
+# Technology and cells
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+    read_lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+}
+
+# Corners
+# The macros have a typical view only, so both corners read it
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt $::env(ASAP7_USE_VT) {
+        foreach group {AO OA SIMPLE} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $lib_dir/$master.lib
+    }
+}
+
+# Cells kept out of repair
+# Scan flops and clock gates come only from the netlist and the scan swap.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Design load with constraints and parasitics
+# The constraints carry the 5% derates and the macros' own 10%.
+proc load_design {odb_file {sdc_file ""}} {
+    read_db $odb_file
+    read_constraints $sdc_file
+}
+
+proc read_constraints {{sdc_file ""}} {
+    if {$sdc_file eq ""} {
+        set sdc_file $::env(SDC_FILE)
+    }
+    read_sdc $sdc_file
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
