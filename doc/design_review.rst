@@ -16,7 +16,9 @@ fix is now part of the Aardwolf-JAM plan and the Aardwolf-JAM interface specific
 
 Bench runs are named by their planned names (workload, fc32, recovery, ledger, reset_core, reset_ahb,
 reset_rx, reset_tx, rate, regs). The message model and the engine model are the two Murphi models of
-the credit engine.
+the credit engine, both run by ``make model``. The message model runs port A, the jammer and port B
+message by message, and the engine model runs one direction of the engine and its ledger cycle by
+cycle.
 
 2 Cases
 =======
@@ -36,8 +38,8 @@ The cases are listed below with their severity, the fix and the run that covers 
      - At 32GFC a beat is read only every 2.65 core cycles, so the key is complete near cycle 9. The SOF
        beat reaches the decision point first and takes the previous frame's action.
      - high
-     - The receive FIFO holds an SOF beat until three more beats (or an EOF) are stored, then reads all
-       four on consecutive cycles.
+     - The receive FIFO holds an SOF beat until three more beats are stored, then reads all four on
+       consecutive cycles.
      - fc32 run (minimum frames back to back, SOF in either word, every action), latency in workload
        and fc32
    * - R2
@@ -46,7 +48,7 @@ The cases are listed below with their severity, the fix and the run that covers 
      - high
      - Drops and withholds are refused at 2^BB_SC_N - 1 losses per interval, at the login BB_Credit, at
        BB_SC_N = 0 and before the first BB_SCs or BB_SCr. Intervals restart at each forwarded BB_SC.
-     - message model, recovery run (each refusal case)
+     - message model, engine model, recovery run (each refusal case)
    * - R3
      - rx_rst_a_n alone clears the write pointer of a receive FIFO whose read pointer is 34, and the core
        reads 27 stale beats. The transmit FIFO fails the same way.
@@ -111,8 +113,10 @@ The cases are listed below with their severity, the fix and the run that covers 
        BB_SCr interval that already held 2^BB_SC_N - 1 deletions.
      - high
      - A second check at deletion time forwards the R_RDY and counts a refusal when the interval is
-       full.
-     - recovery run
+       full. The models showed that this check also needs SEEN_SCR of the direction and no taint,
+       because before the first BB_SCr, or after a port reset that met open losses, the engine cannot
+       tell what recovery will restore.
+     - recovery run, message model, engine model
    * - C3
      - CRC regeneration gave a frame that arrived damaged and was then corrupted a fresh, valid CRC, so
        the far port accepted it.
@@ -132,11 +136,15 @@ The cases are listed below with their severity, the fix and the run that covers 
        could take an interval past what recovery restores.
      - medium
      - Receive ports are closed during a transmit reset and reopen at a frame boundary. After any port
-       reset, drops and withholds are refused until the next BB_SCs or BB_SCr.
-     - reset_tx, reset_rx
+       reset, drops and withholds are refused until the next BB_SCs or BB_SCr. The message model showed
+       that a port reset meeting an open loss can leave the ports short of credit for good. Such a
+       reset sets TAINT, and drops, withholds and deletions then stay refused until a link reset or a
+       BB_SC_N write.
+     - reset_tx, reset_rx, message model, engine model
    * - C6
      - After LR or LRR the ports restart their credit, but stale ledger records survived. A stale
        WITHHOLD then deleted an R_RDY that no recovery would restore.
      - high
-     - LR or LRR clears both ledgers, the loss and interval counts, and the SEEN flags.
-     - recovery run, message model
+     - LR or LRR clears both ledgers, the loss and interval counts, and the SEEN and TAINT flags. It
+       wins over every other engine event of its cycle.
+     - recovery run, message model, engine model

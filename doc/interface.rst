@@ -136,12 +136,23 @@ positions within a beat are kept.
 +---------------------------------------+-----------------------------------------------------------+
 | beat while the receive port is closed | nothing (section 11)                                      |
 +---------------------------------------+-----------------------------------------------------------+
+| frame cut by a receive reset          | words read before the cut, then one beat of EOFa and IDLE |
+|                                       | (section 11.1)                                            |
++---------------------------------------+-----------------------------------------------------------+
 
-The transmit side also inserts and deletes fill beats, which carry two IDLE words outside a frame. It
-inserts one whenever it has nothing to send outside a frame, and it deletes one when its FIFO holds 28
-beats or more. A frame is sent on consecutive beats without inserted beats, because the transmit side
-starts a frame only with six beats stored. A testbench therefore compares the two streams after
-removing fill beats from both.
+Every beat is written into its transmit FIFO exactly 16 clk_core cycles after it is read from the
+receive FIFO. The receive FIFO holds a beat that carries an SOF until four beats, that beat included,
+are stored (at times one cycle longer, never shorter), and then reads the four on consecutive cycles. A
+beat whose word 1 lies inside a frame is kept in the receive front end until the next beat is written,
+because only then is it known whether that word is the CRC word. Across a gap in ``rx_valid`` within a
+frame, that beat is therefore forwarded later.
+
+The transmit side also inserts and deletes fill beats. A fill beat leaves the core with two IDLE words,
+such as the idle beats between frames and the beats of a dropped frame. The transmit side inserts one
+whenever it has nothing to send outside a frame. It deletes one that arrives while its FIFO holds 28
+beats or more, and at times already at 27, because the level is counted one beat early. A frame is sent
+on consecutive beats without inserted beats, because the transmit side starts a frame only with six
+beats stored. A testbench therefore compares the two streams after removing fill beats from both.
 
 6 Rules, actions and triggers
 =============================
@@ -149,7 +160,7 @@ removing fill beats from both.
 6.1 Key and match
 -----------------
 
-Each lane holds ``RULES`` rules (4 to 12, 8 planned, read from ID). Each frame gives a 96-bit key of
+Each lane holds ``RULES`` rules (4 to 12, 12 as built, read from ID). Each frame gives a 96-bit key of
 three words, listed below.
 
 +-------+---------------------------------------------+
@@ -215,10 +226,11 @@ rule's values and sets it again afterwards.
 
 Every matching rule with TRIG_EN at 1 pulses ``trig_ab[TRIG_LINE]`` (lane AB) or ``trig_ba[TRIG_LINE]``
 (lane BA) high for one clk_core cycle, whatever the frame's action and whether or not it is refused.
-Rules on the same line give one pulse. The pulse comes exactly 7 clk_core cycles after the frame's SOF
-beat is read from the receive FIFO, so it follows the SOF at the receive pins and precedes it at the
-transmit pins. SOF beats are read at least four cycles apart, so the pulses of two frames never merge.
-A frame discarded under HOLD raises no trigger.
+Rules on the same line give one pulse. The pulse comes exactly 8 clk_core cycles after the frame's SOF
+beat is read from the receive FIFO, which is 8 cycles before that beat is written into the transmit
+FIFO. It therefore follows the SOF at the receive pins and precedes it at the transmit pins. SOF beats
+are read at least four cycles apart, so the pulses of two frames never merge. A frame discarded under
+HOLD raises no trigger.
 
 7 Corruption and the CRC difference
 ===================================
@@ -259,14 +271,16 @@ Below, X sends the frames of direction XY and Y returns the R_RDYs. N stands for
 8.2 Ledger
 ----------
 
-Every frame from X that enters the core pushes one record into ledger XY. The record is DROPPED for a
-frame that is dropped, WITHHOLD for a frame whose withhold is recorded, and FORWARDED for every other
-frame, refused ones included. A ledger holds 4096 records.
+Every frame from X that enters the core pushes one two-bit record into ledger XY. The record is
+DROPPED (1) for a frame that is dropped or discarded, WITHHOLD (2) for a frame whose withhold is
+recorded, and FORWARDED (0) for every other frame, refused ones included. A ledger holds 4096 records.
 
 Every R_RDY from Y outside a frame pops the oldest record of ledger XY. A FORWARDED or DROPPED record
 lets the R_RDY pass. A WITHHOLD record has the R_RDY deleted (IDLE in its place) if the deletion check
 of section 8.5 allows it, and otherwise the R_RDY passes and a refusal is counted. An R_RDY that finds
-the ledger empty passes and is counted as unmatched.
+the ledger empty passes and is counted as unmatched. R_RDYs carry no frame identity, so the R_RDY that
+the far port returns for a later frame pops a DROPPED record in its place. The later frame's record is
+then popped by an R_RDY of the far port's recovery after the next BB_SCs.
 
 A frame that finds its ledger holding 4096 records gets no record. It is forwarded untouched, its
 requested drop or withhold is refused and counted, and LEDGER_FULL of its direction is set in ERROR. The
@@ -277,23 +291,27 @@ does not fill while BB_CREDIT_X is at most 4096.
 8.3 Intervals
 -------------
 
-The frame interval of direction XY counts the frames from X since the last BB_SCs from X that the block
-forwarded. The R_RDY interval counts the R_RDYs from Y since the last BB_SCr from Y that it forwarded.
-Both counts include dropped frames and deleted R_RDYs, because they count what the sender sent, and
-both run modulo 2^N. A forwarded BB_SCs restarts the frame interval and its drop count, and a forwarded
-BB_SCr restarts the R_RDY interval and its deletion count.
+The frame interval of direction XY counts the frames from X since the last BB_SCs from X. The R_RDY
+interval counts the R_RDYs from Y since the last BB_SCr from Y. Both counts include dropped, discarded
+and refused frames and deleted and unmatched R_RDYs, because they count what the sender sent, and both
+run modulo 2^N. Every BB_SCs restarts the frame interval and DROPS, and every BB_SCr restarts the R_RDY
+interval and DELETIONS, whether or not the SEEN flag is set. A write to BB_SC_N clears both interval
+counts of both directions but leaves DROPS and DELETIONS until the next BB_SCs and BB_SCr.
 
-A BB_SCs that arrives with a nonzero frame interval count is a mismatch, which is counted and sets
-BBSCS_MISMATCH of its direction in ERROR. A BB_SCr is checked against the R_RDY interval in the same
-way. The first BB_SCs (or BB_SCr) after its SEEN flag was cleared only sets the flag and restarts the
-interval, since the block did not see that interval start.
+A BB_SCs that finds a nonzero frame interval count while SEEN_SCS is set is a mismatch. It is counted in
+BBSCS_MISMATCHES and sets BBSCS_MISMATCH of its direction in ERROR. A BB_SCr is checked against the
+R_RDY interval in the same way, and that count includes an R_RDY that precedes it in its beat. The
+first BB_SCs (or BB_SCr) after its SEEN flag was cleared only sets the flag and restarts the interval,
+since the block did not see that interval start.
 
 8.4 Refusal at frame time
 -------------------------
 
-The losses of direction XY are LOSSES = DROPS + DELETIONS + WITHHOLDS. DROPS counts drops in the open
-frame interval, DELETIONS counts deleted R_RDYs in the open R_RDY interval, and WITHHOLDS counts
-WITHHOLD records not yet popped. A requested drop or withhold is refused, so that the frame is forwarded
+The losses of direction XY are LOSSES = DROPS + DELETIONS + WITHHOLDS. DROPS counts drops and
+discards in the open frame interval, DELETIONS counts deleted R_RDYs in the open R_RDY interval, and
+WITHHOLDS counts WITHHOLD records not yet popped. The check takes them as they were before the R_RDYs
+and BB_SCr of the same cycle, which can only overstate LOSSES, and takes DROPS as 0 when a BB_SCs
+precedes the SOF in its beat. A requested drop or withhold is refused, so that the frame is forwarded
 with a FORWARDED record and the refusal is counted, when any condition marked below holds.
 
 +---------------------------------------------------+------+----------+
@@ -301,7 +319,10 @@ with a FORWARDED record and the refusal is counted, when any condition marked be
 +===================================================+======+==========+
 | N = 0                                             | yes  | yes      |
 +---------------------------------------------------+------+----------+
-| SEEN_SCS of the direction is 0                    | yes  |          |
+| TAINT of the direction is 1                       | yes  | yes      |
++---------------------------------------------------+------+----------+
+| SEEN_SCS of the direction is 0 and no BB_SCs      | yes  |          |
+| precedes the SOF in its beat                      |      |          |
 +---------------------------------------------------+------+----------+
 | SEEN_SCR of the direction is 0                    |      | yes      |
 +---------------------------------------------------+------+----------+
@@ -311,44 +332,75 @@ with a FORWARDED record and the refusal is counted, when any condition marked be
 +---------------------------------------------------+------+----------+
 | ledger XY holds 4096 records                      | yes  | yes      |
 +---------------------------------------------------+------+----------+
+| an LR or LRR reaches the engine in the same cycle | yes  | yes      |
++---------------------------------------------------+------+----------+
 
 The SEEN flags are set by the first BB_SCs from X and BB_SCr from Y. They are cleared by a core reset,
-by any write to BB_SC_N, by an LR or LRR at either receive port, and by a reset of any receive or
-transmit domain. A port reset loses frames and R_RDYs in both directions, so it clears all four flags.
+by any write to BB_SC_N, by an LR or LRR at either receive port, and when the assertion of any receive
+or transmit reset reaches clk_core. A port reset loses frames and R_RDYs in both directions, so it
+clears all four flags, and drops and withholds are refused until the next BB_SCs and BB_SCr.
+
+A port reset may also lose frames or R_RDYs of an interval that already holds losses. The ports can then
+be short of credit for good, and the engine cannot measure it. TAINT_XY is therefore set when the
+assertion of a port reset reaches clk_core while direction XY has an open loss. An open loss is a
+nonzero DROPS, DELETIONS or WITHHOLDS, a drop or deletion in the frame or R_RDY interval closed last, or
+a drop, withhold or deletion granted in that cycle. While TAINT_XY is set, every drop, withhold and
+deletion of the direction is refused. TAINT is cleared only by a core reset, an LR or LRR at either
+port, and a write to BB_SC_N.
 
 8.5 Refusal at deletion time
 ----------------------------
 
 A WITHHOLD record met by an R_RDY is checked again, because the R_RDY may arrive in a later R_RDY
-interval than the frame. The R_RDY is deleted only if DELETIONS + 1 <= 2^N - 1. Otherwise it passes and
-a refusal is counted. Either way the record is popped.
+interval than the frame. The R_RDY is deleted only if all of the following hold, and otherwise it passes
+and a refusal is counted:
+
+* SEEN_SCR of the direction is 1, or a BB_SCr precedes the R_RDY in its beat
+* TAINT of the direction is 0
+* DELETIONS + 1 <= 2^N - 1, where DELETIONS includes a deletion made for word 0 of the same beat
+
+Either way the record is popped and WITHHOLDS falls by one. The credit limit is not checked again.
 
 8.6 Link reset
 --------------
 
 An LR or LRR received at either port clears both ledgers, the interval counts, DROPS, DELETIONS and
-WITHHOLDS of both directions, and the four SEEN flags. The LR or LRR itself is forwarded. Statistics
-are not cleared.
+WITHHOLDS of both directions, and the SEEN and TAINT flags. It wins over every other engine event of
+its cycle from both lanes. A drop or withhold requested in that cycle is refused and counted as a
+refusal, no record is pushed or popped, R_RDYs pass and are counted neither as deleted nor as
+unmatched, and no mismatch is counted. The LR or LRR itself is forwarded. Statistics are not cleared.
 
 8.7 Frames discarded under HOLD
 -------------------------------
 
 A frame that starts while CTRL.HOLD is set is discarded whole and counted in HOLD_DISCARDS. The engine
-treats it as a drop without the refusal checks. It pushes a DROPPED record and counts in the frame
-interval and DROPS, so the far port's BB_SCs recovery restores its credit when the limits allow. It is
-not matched, raises no trigger and does not update the exchange tracker.
+treats it as a drop without the refusal checks, even at N = 0 or with TAINT set. It pushes a DROPPED
+record and counts in the frame interval and DROPS, so the far port's BB_SCs recovery restores its credit
+when the limits allow. It is not counted in DROPPED. It is not matched, raises no trigger and does not
+update the exchange tracker.
 
 8.8 Update
 ----------
 
 The engine resolves all events of one cycle from both lanes together and writes the results back before
-the next beat. Section 15 gives the outcome where events meet.
+the next beat. The events of one beat are resolved in word order. A BB_SCs comes before an SOF in the
+same beat. A BB_SCr comes before the R_RDY of its beat when that R_RDY is in word 1 only, and after it
+otherwise. Two R_RDYs pop in word order. Section 15 gives the outcome where events meet.
+
+Each statistics counter takes one count per cycle, while one cycle can bring up to three refusals and
+two deletions or two unmatched R_RDYs per direction. The engine passes the excess on over the following
+cycles, holding up to seven pending counts per counter.
+
+The limits leave no margin for losses on the line. With LOSSES at BB_CREDIT_X - 1, one frame or R_RDY
+lost in a port reset leaves the sender without credit until its own link reset. This is a limit of the
+method.
 
 9 Exchange tracker
 ==================
 
 Each lane tracks 512 exchanges, indexed by OX_ID[8:0]. Every frame that enters the core reads and
-writes back the entry of its OX_ID. The entry layout is listed below.
+writes back the entry of its OX_ID, except a frame discarded under HOLD. The entry layout is listed
+below.
 
 +---------+---------------+----------------------------------------------------+
 | Bits    | Field         | Meaning                                            |
@@ -369,19 +421,25 @@ writes back the entry of its OX_ID. The entry layout is listed below.
 A frame continues the entry when the entry is VALID with the frame's TAG and SEQ_ID. If its SEQ_CNT
 then differs from NEXT_SEQ_CNT, it is counted as a sequence error. Any other frame starts the entry
 afresh with its TAG and SEQ_ID and counts of zero. In every case the entry becomes VALID, NEXT_SEQ_CNT
-becomes SEQ_CNT + 1, and DROPS or CORRUPTS is raised by one when the frame is dropped or corrupted after
-refusal. Every entry is invalid after a core reset.
+becomes SEQ_CNT + 1, and DROPS or CORRUPTS is raised by one when the frame is dropped by its rule or
+corrupted. A refused drop does not count in DROPS.
 
-A write to XT_INDEX captures a copy of that entry. XT_INDEX.BUSY reads 1 until the copy is taken, and
-XT_DATA_LO and XT_DATA_HI then read its two halves. A frame that updates the same entry in the cycle of
-the capture is applied first.
+After a core reset a sweep clears the entries, which takes at least 256 clk_core cycles and longer
+under traffic. An entry that the sweep has not yet cleared reads as empty, to frames and captures alike.
+
+A write to XT_INDEX starts a capture of that entry in the first cycle that frames leave the macros
+free. Frame reads, frame writes, captures and the sweep take the macros in that order of priority.
+XT_INDEX reads back the index in [8:0] and BUSY in [31], which is 1 until the capture is complete.
+XT_DATA_LO and XT_DATA_HI read the two halves of the last completed capture. A frame writes its entry
+back several cycles after reading it, so a capture of the same entry may return it before or after
+that frame's update.
 
 10 Statistics
 =============
 
 Each counter is 32 bits wide and wraps from 0xFFFFFFFF to 0. Writing 1 to CTRL.STAT_CLEAR clears every
-counter, and writes to the counters themselves are ignored. The lane counters, one set per lane, are
-listed below.
+counter, and writes to the counters themselves are ignored. A count reaches its counter a few clk_core
+cycles after the event. The lane counters, one set per lane, are listed below.
 
 +----------------+------------------------------------------------------------------+
 | Counter        | Counts                                                           |
@@ -394,7 +452,8 @@ listed below.
 +----------------+------------------------------------------------------------------+
 | WITHHELD       | frames whose withhold was recorded                               |
 +----------------+------------------------------------------------------------------+
-| CRC_ERRORS     | frames received with a bad CRC                                   |
+| CRC_ERRORS     | frames received with a bad CRC, and frames cut by a receive      |
+|                | reset                                                            |
 +----------------+------------------------------------------------------------------+
 | STRAY_WORDS    | data words outside a frame, replaced by IDLE                     |
 +----------------+------------------------------------------------------------------+
@@ -409,7 +468,7 @@ The engine counters, one set per direction, are listed below.
 | Counter          | Counts                                                         |
 +==================+================================================================+
 | REFUSALS         | drops and withholds refused at frame time, and deletions       |
-|                  | refused at deletion time                                       |
+|                  | refused at deletion time, link reset refusals included         |
 +------------------+----------------------------------------------------------------+
 | RRDY_DELETED     | R_RDYs from Y deleted                                          |
 +------------------+----------------------------------------------------------------+
@@ -436,16 +495,15 @@ domain. The effect of each reset asserted alone is listed below.
 |             | counts, ledgers, statistics,  | both transmit ports send IDLE    | frame boundary, drops |
 |             | exchange entries), all four   | with valid 1 (a frame in         | and withholds refused |
 |             | FIFOs as units                | progress is cut), AHB accesses   | until the next BB_SCs |
-|             |                               | answered ERROR                   | / BB_SCr              |
+|             |                               | to 0x000-0xBFF answered ERROR    | / BB_SCr              |
 +-------------+-------------------------------+----------------------------------+-----------------------+
-| hresetn     | AHB slave and both halves of  | no AHB access, traffic           | registers keep their  |
-|             | the mailbox                   | unaffected                       | values                |
+| hresetn     | AHB slave and both halves of  | AHB transfers answered ERROR and | registers keep their  |
+|             | the mailbox                   | not executed, traffic unaffected | values                |
 +-------------+-------------------------------+----------------------------------+-----------------------+
 | rx_rst_a_n  | receive domain A and receive  | port A drops beats, a frame from | port A reopens at a   |
-|             | FIFO A as one unit            | A in progress is cut at port B   | frame boundary, drops |
-|             |                               |                                  | and withholds refused |
-|             |                               |                                  | until the next BB_SCs |
-|             |                               |                                  | / BB_SCr              |
+|             | FIFO A as one unit            | A in progress is closed at port  | frame boundary, drops |
+|             |                               | B with EOFa                      | and withholds refused |
+|             |                               |                                  | as in section 8.4     |
 +-------------+-------------------------------+----------------------------------+-----------------------+
 | rx_rst_b_n  | the same for port B           | the same for port B              | the same for port B   |
 +-------------+-------------------------------+----------------------------------+-----------------------+
@@ -457,26 +515,44 @@ domain. The effect of each reset asserted alone is listed below.
 +-------------+-------------------------------+----------------------------------+-----------------------+
 
 A core reset never changes the line rate. A receive, transmit or AHB reset leaves the clk_core
-registers, counts, ledgers and statistics as they were. A frame cut by a reset reaches the far port
-without its remaining words, and the next ordered set sent ends it.
+registers, counts, ledgers and statistics as they were, apart from the SEEN and TAINT flags (section
+8.4). tx_rst_n must be asserted at power-up, because only the transmit reset initializes the rate
+handshake of the clock generators.
+
+A receive reset empties its receive FIFO, beats already stored included. If the core has read part of
+a frame, the lane closes that frame with one beat that holds EOFa (0xBC95F5F5) in word 0 and IDLE in
+word 1. The words read before the cut are sent as the frame's action gives them, but no word of the cut
+frame is taken as its CRC word, so no CRC difference is applied. The cut frame counts once in
+CRC_ERRORS. A frame that was being dropped stays IDLE through the closing beat. A core or transmit
+reset empties a transmit FIFO, and a frame cut there ends on the line without an EOF. The next ordered
+set sent closes it at the far port.
 
 11.2 Reopening at a frame boundary
 ----------------------------------
 
-A receive port reopens after any reset that closed it and after HOLD is cleared. The beats presented
-until the release has crossed into clk_core are dropped. When the port reopens, data words received
-before the first ordered set belong to a frame that was open, so they are not forwarded and not counted.
-The ordered set that ends them closed that frame and is replaced by IDLE, and the other word of its beat
-is kept, so an SOF in word 1 of that beat starts a frame normally. If the first word after reopening is
-an ordered set, no frame was open and beats are forwarded from that word on.
+A receive port is closed while its own domain, clk_core or the transmit domains are in reset, and
+while the write sides are stopped under HOLD (section 12.1). It closes at a frame boundary. The frame
+being written is finished through its EOF, and writing stops before the next beat that begins outside a
+frame. If that closing beat carries the next frame's SOF in word 1, the word is written as IDLE and the
+rest of that frame is not forwarded.
+
+A beat begins outside a frame when its word 0 does not lie inside a frame. A closed port reopens at its
+first valid beat that begins outside a frame after the release, or the clear of HOLD, has crossed into
+its domain. After the port's own reset the line state is unknown until the first ordered set, so the
+beats up to and including the one that carries it are dropped, and so is a frame that starts in that
+beat. These beats are not counted. After any clear of the receive FIFO, and after a beat lost to a full
+FIFO, the write side likewise drops beats until one begins outside a frame.
 
 11.3 First access after a reset
 -------------------------------
 
-An AHB access whose request reaches clk_core while the core is in reset is answered ERROR and is not
-executed. An access in the first cycles after core_rst_n is released is either answered ERROR or
-executed, depending on when the release crosses, but never both. After hresetn is released, the first
-access is executed normally.
+While hresetn is asserted and for two hclk edges after it rises, the slave is in reset, and a transfer
+gets the two-cycle ERROR response and is not executed. An access to 0x000-0xBFF whose request reaches
+clk_core while the core is in reset is answered ERROR and is not executed. A write whose strobe meets
+core reset at the edge where the units sample it is answered ERROR and has no effect. A read that meets
+core reset at any edge from its issue to its return is answered ERROR. An access in the first cycles
+after core_rst_n is released is therefore either answered ERROR or executed, depending on when the
+release crosses, but never both.
 
 12 Rate change and hold
 =======================
@@ -485,14 +561,21 @@ access is executed normally.
 ---------
 
 While CTRL.HOLD is set, ordered sets outside frames keep flowing and a frame that starts is discarded
-(section 8.7). The receive write sides stop when no frame is open and no FORWARDED or WITHHOLD record
-is left in either ledger, so every forwarded frame's R_RDY has come back. STATUS.IDLE reads 1 when the
-write sides have stopped and both lanes' FIFOs and pipelines are empty. The transmit ports then send
-IDLE. Ordered sets that arrive after the write sides stop are not forwarded.
+(section 8.7). HOLD is sampled once per beat as the beat is read from the receive FIFO, and a frame is
+discarded when its SOF beat is read under HOLD. The receive write sides stop once HOLD is set, no frame
+is open in either lane and no FORWARDED or WITHHOLD record is left in either ledger, so every forwarded
+frame's R_RDY has come back. The ledger state is registered twice on its way, so the stop follows the
+last such pop by a few cycles. Once stopped, the write sides stay stopped until HOLD is cleared, and
+STATUS.STOPPED reads 1. STATUS.IDLE reads 1 when the write sides have stopped and both lanes' FIFOs and
+pipelines are empty. The transmit ports then send IDLE. Ordered sets that arrive after the write sides
+stop are not forwarded.
 
-A dropped frame's credit comes back only after the next BB_SCs. While a drop of the open frame interval
-is not yet recovered, a later FORWARDED record stays behind the DROPPED one and the write sides do not
-stop. Software therefore lets every open interval with a drop close before it stops traffic.
+A DROPPED record never keeps the write sides from stopping, but it can hold up a FORWARDED one. The far
+port sends no R_RDY for a dropped frame, so the R_RDY for a later forwarded frame pops the DROPPED
+record (section 8.2). The forwarded frame's record then waits for an R_RDY of the far port's recovery,
+which follows only the next BB_SCs. If frame traffic stops before that BB_SCs, the write sides never
+stop. Software therefore disables every drop rule and waits until DROPS_AB and DROPS_BA read 0 before it
+stops frame traffic.
 
 12.2 Software sequence
 ----------------------
@@ -509,11 +592,16 @@ A rate change takes the steps below, with no reset.
 8. Clear CTRL.HOLD. The receive ports reopen at a frame boundary.
 9. Restart frame traffic at the ports and enable the rules again.
 
-A write to CTRL that changes RATE starts a switch of both clock generators by request and acknowledge.
-The divider keeps running, and no transmit clock shows a high or low phase shorter than 588 ps while it
-switches. Frame and R_RDY counts, ledgers, credits and statistics are not changed by a rate change. A
-core reset sets CTRL.RATE to the rate that the generators acknowledge, and a transmit reset sets it to
-0, so neither reset requests a switch.
+A write to CTRL that changes RATE starts a switch of both clock generators by a four-phase request and
+acknowledge, with the requested rate held until the acknowledge. The divider keeps running, and no
+transmit clock shows a high or low phase shorter than 588 ps while it switches. Frame and R_RDY
+counts, ledgers, credits and statistics are not changed by a rate change. A RATE written while a switch
+is in flight is requested after that handshake completes.
+
+A core reset sets CTRL.RATE to the rate last sent to the generators, and a switch already in flight
+completes. A transmit reset withdraws any request and sets CTRL.RATE to 0, so neither reset requests a
+switch. After a transmit reset each generator stays at 64GFC until it sees the request low, and a RATE
+written before then is ignored.
 
 13 AHB-Lite slave
 =================
@@ -528,18 +616,24 @@ transfers are supported. The responses are listed below.
 | word access (hsize 3'b010, haddr[1:0] = 0) to   | OKAY after wait states, executed once            |
 | 0x000-0xBFF                                     |                                                  |
 +-------------------------------------------------+--------------------------------------------------+
-| word access to 0xC00-0xFFF (reserved)           | OKAY, reads 0, writes ignored                    |
+| word access to 0xC00-0xFFF (reserved)           | OKAY without wait states, reads 0, writes        |
+|                                                 | ignored, also while clk_core is in reset         |
 +-------------------------------------------------+--------------------------------------------------+
 | any other hsize, or haddr[1:0] not 0            | ERROR, not executed                              |
 +-------------------------------------------------+--------------------------------------------------+
-| any access while clk_core is in reset           | ERROR, not executed                              |
+| word access to 0x000-0xBFF that meets a core    | ERROR, not executed                              |
+| reset (section 11.3)                            |                                                  |
++-------------------------------------------------+--------------------------------------------------+
+| any transfer while the slave is in reset        | ERROR, not executed                              |
+| (section 11.3)                                  |                                                  |
 +-------------------------------------------------+--------------------------------------------------+
 
-An ERROR uses the usual two-cycle response. Word accesses cross into clk_core and back by a four-phase
-handshake, so ``ahb_hreadyout`` is low for a variable number of cycles. With two-flop synchronizers in
-both directions and the two-cycle register read, this is at least four hclk cycles (derived), and a
-testbench must accept any number. An access is complete in clk_core before its data phase ends, so
-accesses take effect in bus order. ``ahb_hrdata`` is valid in the last cycle of an OKAY read.
+An ERROR uses the usual two-cycle response. Word accesses to 0x000-0xBFF cross into clk_core and back by
+a four-phase handshake, so ``ahb_hreadyout`` is low for a variable number of cycles. At the planned
+clocks a write takes about 7.5 hclk cycles and a read about 9, address phase included, when the
+handshake is at rest as the access starts. A testbench must accept any number. An access is complete in
+clk_core before its data phase ends, so accesses take effect in bus order. ``ahb_hrdata`` is valid in
+the last cycle of an OKAY read.
 
 Unused addresses within 0x000-0xBFF, the rules from RULES upward and unused lane offsets read 0, ignore
 writes and answer OKAY. Writes to read-only registers are ignored and answered OKAY.
@@ -577,15 +671,16 @@ set in the same cycle stays set.
 +---------+--------+--------+--------------------------------------------------------------+
 | Address | Name   | Access | Bits                                                         |
 +=========+========+========+==============================================================+
-| 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision 0x01, [7:0] RULES            |
+| 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision 0x01, [7:0] RULES (0x0C)     |
 +---------+--------+--------+--------------------------------------------------------------+
 | 0x004   | CTRL   | RW     | [0] HOLD, [1] RATE (0 64GFC, 1 32GFC), [2] STAT_CLEAR        |
 |         |        |        | (write 1 to clear every statistics counter, reads 0)         |
 +---------+--------+--------+--------------------------------------------------------------+
-| 0x008   | STATUS | RO     | [0] IDLE, [1] RATE (1 when both generators run at 32GFC),    |
-|         |        |        | [2] RATE_BUSY (a rate request not yet acknowledged by both   |
-|         |        |        | generators), [3] ERROR (any ERROR bit set), [4] STOPPED      |
-|         |        |        | (receive write sides stopped under HOLD)                     |
+| 0x008   | STATUS | RO     | [0] IDLE, [1] RATE (1 when RATE_BUSY is 0 and CTRL.RATE is   |
+|         |        |        | 1), [2] RATE_BUSY (0 only when both generators have          |
+|         |        |        | completed their handshakes, are out of transmit reset and    |
+|         |        |        | run at CTRL.RATE), [3] ERROR (any ERROR bit set),            |
+|         |        |        | [4] STOPPED (receive write sides stopped under HOLD)         |
 +---------+--------+--------+--------------------------------------------------------------+
 | 0x00C   | ERROR  | W1C    | [0] LEDGER_FULL_AB, [1] LEDGER_FULL_BA, [2] TX_OVERFLOW_A,   |
 |         |        |        | [3] TX_OVERFLOW_B, [4] BBSCS_MISMATCH_AB,                    |
@@ -593,25 +688,30 @@ set in the same cycle stays set.
 |         |        |        | [7] BBSCR_MISMATCH_BA                                        |
 +---------+--------+--------+--------------------------------------------------------------+
 
-CTRL.HOLD resets to 0. TX_OVERFLOW is set when a full transmit FIFO drops a beat. Unlisted bits read 0.
+CTRL.HOLD resets to 0, and CTRL.RATE to the rate last sent to the clock generators (section 12.2). A
+write to CTRL sets HOLD and RATE as well as STAT_CLEAR, so software writes their current values with
+it. TX_OVERFLOW is set when a full transmit FIFO drops a beat. Its source in the transmit FIFO stays
+set until a core reset, so writing 1 to TX_OVERFLOW does not clear it before then. Unlisted bits read
+0.
 
 14.3 Credit engine
 ------------------
 
 The credit engine registers are listed below. BB_SC_N and the credits reset to 0, so every drop and
-withhold is refused until software sets them.
+withhold is refused until software sets them. The other addresses of 0x100-0x1FF read 0.
 
 +---------+-----------------+--------+-------------------------------------------------------+
 | Address | Name            | Access | Bits                                                  |
 +=========+=================+========+=======================================================+
-| 0x100   | BB_SC_N         | RW     | [3:0] N, 0 to 15, any write clears the SEEN flags     |
+| 0x100   | BB_SC_N         | RW     | [3:0] N, 0 to 15, any write clears SEEN, TAINT and    |
+|         |                 |        | the interval counts of both directions                |
 +---------+-----------------+--------+-------------------------------------------------------+
 | 0x104   | BB_CREDIT_A     | RW     | [15:0] port A's login BB_Credit toward port B         |
 +---------+-----------------+--------+-------------------------------------------------------+
 | 0x108   | BB_CREDIT_B     | RW     | [15:0] port B's login BB_Credit toward port A         |
 +---------+-----------------+--------+-------------------------------------------------------+
 | 0x10C   | SEEN            | RO     | [0] SEEN_SCS_AB, [1] SEEN_SCR_AB, [2] SEEN_SCS_BA,    |
-|         |                 |        | [3] SEEN_SCR_BA                                       |
+|         |                 |        | [3] SEEN_SCR_BA, [4] TAINT_AB, [5] TAINT_BA           |
 +---------+-----------------+--------+-------------------------------------------------------+
 | 0x110   | FRAME_COUNT_AB  | RO     | [14:0] frame interval count, modulo 2^N               |
 +---------+-----------------+--------+-------------------------------------------------------+
@@ -681,7 +781,7 @@ below. Events of one beat take effect in word order, word 0 first.
 | STAT_CLEAR write and a counter         | the clear wins, the counter reads 0 and the increment is   |
 | increment                              | lost                                                       |
 +----------------------------------------+------------------------------------------------------------+
-| AHB read of a counter and an increment | order free, the read returns the value before or after     |
+| AHB read of a counter and an increment | the read returns the value before the increment            |
 +----------------------------------------+------------------------------------------------------------+
 | W1C write to ERROR and a new error     | the bit stays set                                          |
 +----------------------------------------+------------------------------------------------------------+
@@ -701,22 +801,32 @@ below. Events of one beat take effect in word order, word 0 first.
 | BB_SCs and SOF in one beat             | the BB_SCs is in word 0 and closes the interval, and the   |
 |                                        | frame is the first of the next                             |
 +----------------------------------------+------------------------------------------------------------+
-| LR or LRR and other engine events in   | the other events of both lanes are resolved first, then    |
-| one cycle                              | the clear, so no record or interval count of that cycle    |
-|                                        | survives, while its statistics are counted                 |
+| LR or LRR and other engine events in   | the LR or LRR wins, requests are refused and counted, no   |
+| one cycle                              | record is pushed or popped, R_RDYs pass uncounted and no   |
+|                                        | mismatch is counted                                        |
 +----------------------------------------+------------------------------------------------------------+
-| write to BB_SC_N and a BB_SCs or       | the write wins, the SEEN flags are 0 after that cycle      |
-| BB_SCr in one cycle                    |                                                            |
+| write to BB_SC_N and a BB_SCs, BB_SCr, | the write wins, SEEN, TAINT and the interval counts are 0  |
+| frame, R_RDY or port reset in one      | after that cycle                                           |
+| cycle                                  |                                                            |
++----------------------------------------+------------------------------------------------------------+
+| port reset and a loss granted in one   | the loss is open, so TAINT is set                          |
+| cycle                                  |                                                            |
 +----------------------------------------+------------------------------------------------------------+
 | AHB rule write and a frame's compare   | a frame uses the rule values present in the cycle of its   |
 |                                        | compare, and a write in that cycle may or may not be seen  |
 +----------------------------------------+------------------------------------------------------------+
-| XT_INDEX capture and a frame's update  | the frame first, the capture holds the updated entry       |
-| of the same entry                      |                                                            |
+| XT_INDEX capture and a frame's update  | order free, the capture holds the entry before or after    |
+| of the same entry                      | the update                                                 |
 +----------------------------------------+------------------------------------------------------------+
 | CTRL.HOLD set as a frame starts        | order free, the frame is forwarded whole or discarded      |
 |                                        | whole                                                      |
 +----------------------------------------+------------------------------------------------------------+
 | rate request and tx_rst_n              | the reset wins, both generators run at 64GFC and           |
 |                                        | CTRL.RATE reads 0                                          |
++----------------------------------------+------------------------------------------------------------+
+| CTRL.RATE write during a transmit      | the write is ignored, CTRL.RATE reads 0                    |
+| reset                                  |                                                            |
++----------------------------------------+------------------------------------------------------------+
+| CTRL.RATE write while a switch is in   | the switch completes, then the new value is requested      |
+| flight                                 |                                                            |
 +----------------------------------------+------------------------------------------------------------+

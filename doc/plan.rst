@@ -29,7 +29,7 @@ computed from the planned numbers below and will be replaced by measured ones as
 The block is one hardened level, implemented flat. The top module, the level and its sign-off
 configuration share the name ``aardwolf_jam``. The rule count per direction is the parameter ``RULES``,
 planned at 8 and accepted from 4 to 12. It is set after the first synthesis to the value whose netlist,
-the 14 macros included, comes nearest 50,000 instances.
+the 14 macros included, comes nearest 50,000 instances. The RTL as built sets it to 12.
 
 Each direction is one instance of ``jam_lane``. Lane AB (``u_lane_ab``) carries the frames of port A to
 port B, and lane BA (``u_lane_ba``) the reverse. The credit engine, the ledgers, the registers, the AHB
@@ -235,39 +235,91 @@ wrapper (``jam_rf_32x46``, ``jam_ram_256x64``, ``jam_ram_256x32``, ``jam_icg``, 
 ------------
 
 The core path has a fixed latency and never stalls, so it accepts one beat per direction in every
-clk_core cycle. The read side of each receive FIFO holds a beat that carries an SOF until the three beats
-after it (or an EOF) are stored, and then reads the four on consecutive cycles. The header is therefore
-complete three cycles after the SOF is read in both rate modes, although at 32GFC beats arrive only once
-in 2.65 core cycles. The planned stages, counted from the receive FIFO read, are listed below.
+clk_core cycle. The read side of each receive FIFO holds a beat that carries an SOF until four beats,
+that one included, are stored, and then reads the four on consecutive cycles. It counts against the
+write pointer of the cycle before, so the hold may last one core cycle longer but never ends early. The
+header is therefore complete in cycle 5 in both rate modes, although at 32GFC beats arrive only once in
+2.65 core cycles. The stages as built, counted from the cycle in which the receive FIFO presents a beat,
+are listed below.
 
 +---------+-----------------------------------------------------------------------+
 | Cycle   | Stage                                                                 |
 +=========+=======================================================================+
-| 0-1     | FIFO read, read data registered                                       |
+| 0       | receive FIFO read                                                     |
 +---------+-----------------------------------------------------------------------+
-| 2-4     | header words captured, key complete three beats after the SOF         |
+| 1       | core input register, HOLD sampled with the beat                       |
 +---------+-----------------------------------------------------------------------+
-| 5-6     | rule compare, then priority and action                                |
+| 2-4     | header beats captured, key complete in cycle 5                        |
 +---------+-----------------------------------------------------------------------+
-| 5-8     | exchange read (issued when OX_ID arrives), entry update, bypass       |
+| 5-7     | rule compare, priority, action and trigger registers                  |
 +---------+-----------------------------------------------------------------------+
-| 9       | decision meets the delayed SOF beat, credit engine event              |
+| 5-11    | exchange read (issued when OX_ID arrives), entry update, bypass,      |
+|         | write back after the final action                                     |
 +---------+-----------------------------------------------------------------------+
-| 10-12   | corruption and the CRC difference in two stages                       |
+| 8       | trigger at the pins, decision meets the delayed SOF beat              |
 +---------+-----------------------------------------------------------------------+
-| 13-15   | ordered-set replacement, transport registers across the L             |
+| 9-10    | credit engine event registered, then resolved                         |
++---------+-----------------------------------------------------------------------+
+| 11-12   | engine answer, drop, ordered-set replacement and corruption decided,  |
+|         | then the data edited with the CRC difference                          |
++---------+-----------------------------------------------------------------------+
+| 13-15   | transport registers across the L                                      |
 +---------+-----------------------------------------------------------------------+
 | 16      | transmit FIFO write                                                   |
 +---------+-----------------------------------------------------------------------+
 
-The pass-through latency is 16 cycles (14.2 ns, derived) of the 20-cycle limit, which leaves four
-cycles for transport registers that placement may add. The SOF hold costs at most three receive cycles
-in the FIFO (3.5 ns at 64GFC, 7.1 ns at 32GFC, derived) and none of the pass-through budget, which counts
-from the read. Lane AB crosses three spans of 60 to 105 um (receive FIFO to matcher, matcher to the
-junction, junction to port B's transmit FIFO), and lane BA the same in reverse. Cycles 13 to 15 carry
-their transport registers.
+The pass-through latency is 16 cycles (14.2 ns, derived) of the 20-cycle limit, which leaves four cycles
+for transport registers that placement may add. The SOF hold costs at most three receive cycles and one
+core cycle in the FIFO (4.4 ns at 64GFC, 7.9 ns at 32GFC, derived) and none of the pass-through budget,
+which counts from the read. Lane AB crosses three spans of 60 to 105 um (receive FIFO to matcher,
+matcher to the junction, junction to port B's transmit FIFO), and lane BA the same in reverse. Cycles 13
+to 15 carry their transport registers.
 
-5.3 Throughput
+5.3 Beat format
+---------------
+
+The receive front end tags every beat, and the receive FIFO carries the 92 bits listed below.
+
++---------+----------------------------------------------------------------------+
+| Bits    | Field                                                                |
++=========+======================================================================+
+| [63:0]  | word 1 and word 0 as received                                        |
++---------+----------------------------------------------------------------------+
+| [65:64] | ordered-set flag of each word                                        |
++---------+----------------------------------------------------------------------+
+| [67:66] | SOF of each word                                                     |
++---------+----------------------------------------------------------------------+
+| [69:68] | EOF of each word, the first ordered set inside a frame               |
++---------+----------------------------------------------------------------------+
+| [71:70] | frame word of each word, between SOF and EOF                         |
++---------+----------------------------------------------------------------------+
+| [73:72] | CRC failure, set on the EOF of a frame whose CRC check failed        |
++---------+----------------------------------------------------------------------+
+| [76:74] | kind of word 0 (0 other, 1 R_RDY, 2 BB_SCs, 3 BB_SCr, 4 LR, 5 LRR,   |
+|         | 6 SOF, 7 EOF)                                                        |
++---------+----------------------------------------------------------------------+
+| [79:77] | kind of word 1                                                       |
++---------+----------------------------------------------------------------------+
+| [82:80] | index of word 0 in its frame (0 to 5 for H0 to H5, 6 for the next    |
+|         | word, 7 for later words and words outside frames)                    |
++---------+----------------------------------------------------------------------+
+| [85:83] | index of word 1                                                      |
++---------+----------------------------------------------------------------------+
+| [86]    | a data word outside a frame in the beat                              |
++---------+----------------------------------------------------------------------+
+| [87]    | word 0 is the frame's CRC word (word 1 is its EOF)                   |
++---------+----------------------------------------------------------------------+
+| [88]    | word 1 is the frame's CRC word (word 0 of the next beat is its EOF)  |
++---------+----------------------------------------------------------------------+
+| [91:89] | zero                                                                 |
++---------+----------------------------------------------------------------------+
+
+The CRC word is marked by the EOF that follows it, so a beat whose word 1 is a frame word waits in the
+front end's output register until the next beat is written. Beats that arrive back to back are not
+delayed by this. The transmit FIFO has the same width and takes the edited words, the ordered-set
+flags, a frame-open flag in [66], a fill flag in [67] and an SOF flag in [68], with the rest at zero.
+
+5.4 Throughput
 --------------
 
 At 64GFC a port delivers 850 M beats/s, so the PCS fills 850/1125 = 75.6% of core cycles (derived). At
@@ -339,13 +391,15 @@ within the usual 100 ppm, so the receive clock and tx_ref differ by at most 200 
 |                                         | jitter through the core, 1 beat for drift            |
 +-----------------------------------------+------------------------------------------------------+
 | transmit FIFO, fill deletion at 28      | leaves 4 beats for the 3-cycle crossing of the read  |
-|                                         | pointer and the drift within a frame                 |
+|                                         | pointer and the drift within a frame, 5 beats where  |
+|                                         | the early count deletes at 27                        |
 +-----------------------------------------+------------------------------------------------------+
 
 The receive FIFO is read faster than it is written, so after the SOF hold it drains back toward empty.
 The transmit FIFO starts a frame only with six beats stored, so a frame once started never runs dry,
-and it deletes fill beats (two IDLE words outside a frame) at 28 beats, so it never reaches 32. Between
-the two thresholds its level floats freely by 22 beats.
+and it deletes fill beats (two IDLE words outside a frame) at 28 beats, so it never reaches 32. Its
+level is counted one beat early in some cycles, so a fill beat may already be deleted at 27. Between the
+two thresholds its level floats freely by 21 to 22 beats.
 
 7 Credit engine and ledgers
 ===========================
@@ -378,11 +432,13 @@ cycle by cycle with its ledgers, prefetch and bypass.
 7.2 Ledger
 ----------
 
-A ledger packs sixteen records into one 32-bit word, so one fakeram7_256x32 holds 4096 records. The
-head word and a prefetched next head word are held in flops, and so are the tail word and one buffered
-full word. The macro is read once per 16 popped records and written once per 16 pushed records. Reads
-have priority and a buffered write goes in the next free cycle. When the head reaches the tail the
-records pass through the flops alone. The macro never sees a read and a write in one cycle.
+A ledger packs sixteen two-bit records (0 FORWARDED, 1 DROPPED, 2 WITHHOLD) into one 32-bit word, so one
+fakeram7_256x32 holds 4096 records. Each ledger also counts its DROPPED records, and it reports records
+outstanding while it holds any other record, which the HOLD stop waits for. The head word and a
+prefetched next head word are held in flops, and so are the tail word and one buffered full word. The
+macro is read once per 16 popped records and written once per 16 pushed records. Reads have priority and
+a buffered write goes in the next free cycle. When the head reaches the tail the records pass through
+the flops alone. The macro never sees a read and a write in one cycle.
 
 At most two R_RDYs arrive per beat, so the macro is read at most once in eight cycles and a buffered
 write waits one cycle at most (derived).
@@ -432,12 +488,13 @@ The crossings are listed below. Every other path between domains is an error for
 9 Rate change
 =============
 
-A rate change is a software sequence with no reset in it. Software stops frame traffic at both ports
-and sets ``CTRL.HOLD``. Ordered sets keep flowing, and the receive write sides stop only when no frame is
-open and every forwarded frame's R_RDY has come back, so no credit is lost across the change. Software
-then waits for ``STATUS.IDLE``, writes ``CTRL.RATE`` and waits for ``STATUS.RATE`` to show both muxes
-switched. The PCS changes its receive clocks and software clears ``CTRL.HOLD``. The full sequence is in
-the Aardwolf-JAM interface specification, section 12.
+A rate change is a software sequence with no reset in it. Software disables the drop rules, waits until
+no drop of an open interval is left, stops frame traffic at both ports and sets ``CTRL.HOLD``. Ordered
+sets keep flowing, and the receive write sides stop only when no frame is open and every forwarded
+frame's R_RDY has come back, so no credit is lost across the change. Software then waits for
+``STATUS.IDLE``, writes ``CTRL.RATE`` and waits for ``STATUS.RATE`` to show both muxes switched. The PCS
+changes its receive clocks and software clears ``CTRL.HOLD``. The full sequence is in the Aardwolf-JAM
+interface specification, section 12.
 
 ``CTRL.RATE`` reaches each clock generator by a request and acknowledge handshake. The divider keeps
 running throughout, so the mux always sees edges on both inputs and can finish its switch. The mux never
