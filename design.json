@@ -25,32 +25,101 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.88889, "target_ns": 0.88889},
-    {"port": "rx_clk_a", "period_ns": 1.17647, "target_ns": 1.17647},
-    {"port": "rx_clk_b", "period_ns": 1.17647, "target_ns": 1.17647},
-    {"port": "tx_ref",   "period_ns": 1.17647, "target_ns": 1.17647},
-    {"port": "hclk",     "period_ns": 2.0,     "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "rx_clk_a",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "rx_clk_b",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "tx_ref",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn",    "active": "low"},
-    {"port": "rx_rst_a_n", "active": "low"},
-    {"port": "rx_rst_b_n", "active": "low"},
-    {"port": "tx_rst_n",   "active": "low"}
+    {
+      "port": "hresetn",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_a_n",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_b_n",
+      "active": "low"
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low"
+    }
   ],
   "bench": {
     "top": "aardwolf_jam_tb",
-    "files": ["tb/jam_tb_pkg.sv", "tb/jam_ref_pkg.sv", "tb/jam_port_pkg.sv", "tb/aardwolf_jam_tb.sv"],
+    "files": [
+      "tb/jam_tb_pkg.sv",
+      "tb/jam_ref_pkg.sv",
+      "tb/jam_port_pkg.sv",
+      "tb/aardwolf_jam_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fc32",
+      "+test=recovery",
+      "+test=ledger",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_rx",
+      "+test=reset_tx",
+      "+test=rate",
+      "+test=regs",
+      "+test=random +seed=6",
+      "+test=hold"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/jam_ref_pkg.sv",
-  "macros": ["fakeregfile_32x46", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/fc64.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fc64.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
