@@ -16,7 +16,7 @@ PLACE_DENSITY     ?= 0.65
 ASAP7_USE_VT      ?= RVT LVT SLVT
 PLACE_SITE        ?= asap7sc7p5t
 SCAN_UNSCANNED    ?= u_rst_*/* u_ahb/u_reset*/* u_txclk_*/u_reset_*/* u_txclk_*/u_mux/*
-SCAN_STITCH_TCL   ?=
+SCAN_STITCH_TCL   ?= flow/scan_stitch.tcl
 
 # Shift paths are timed once the chains are stitched. The constraints then
 # leave scan_en and test_mode free in the layout stages.
@@ -143,3 +143,133 @@ check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
 	@for item in notch pin-side pin-order macro-orientation macro-pins signal-layers scan-swap; do \
 	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/check_bad_result.log \
 	        || { echo "check-floorplan missed the bad $$item"; exit 1; }; done
+
+# ============================================================
+# Clock tree
+# ============================================================
+$(eval $(call stamp,4_cts,flow/clock.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
+	$(call run_stage,flow/clock.tcl,4_cts)
+
+.PHONY: cts
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+# ============================================================
+# Routing
+# ============================================================
+# Global route with its repairs stops on any overflow, so that detailed
+# routing starts only from a clean global route.
+$(eval $(call stamp,5_1_grt,flow/route.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/4_cts.odb))
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/5_1_grt.sha
+	$(call run_stage,flow/route.tcl,5_1_grt,ROUTE_STEP=global)
+
+$(eval $(call stamp,5_route,flow/route.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/5_1_grt.odb))
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha
+	$(call run_stage,flow/route.tcl,5_route,ROUTE_STEP=detailed)
+
+.PHONY: grt route
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_route.odb
+
+# ============================================================
+# Final database, GDS and pictures
+# ============================================================
+$(eval $(call stamp,6_final,flow/final.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/5_route.odb))
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
+	$(call run_stage,flow/final.tcl,6_final)
+
+# Cell layouts of every threshold voltage in use. The platform has no layout
+# of its SRAM macros, which stay empty cells.
+GDS_VT_TAGS     = $(patsubst %VT,%,$(ASAP7_USE_VT))
+GDS_LEFS        = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                  $(foreach tag,$(GDS_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                  $(foreach master,fakeregfile_32x46 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+GDS_CELLS       = $(foreach tag,$(GDS_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+GDS_RUN         = klayout -zz -r
+
+$(eval $(call stamp,6_final_gds,flow/merge_gds.py $(LAYOUT_DIR)/6_final.odb))
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha
+	@echo "layout: 6_final.gds"
+	@$(LAYOUT_ENV) GDS_DEF=$(abspath $(LAYOUT_DIR)/6_final.def) GDS_OUT=$(abspath $@) \
+	    GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	    $(GDS_RUN) flow/merge_gds.py > $(LAYOUT_LOGS)/6_final_gds.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LAYOUT_LOGS)/6_final_gds.log; exit 1; }
+
+$(eval $(call stamp,route_png,flow/picture.tcl $(LAYOUT_DIR)/6_final.odb))
+$(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/route_png.sha
+	@echo "layout: route.png"
+	@$(LAYOUT_ENV) PICTURE_DEF=$(abspath $(LAYOUT_DIR)/6_final.def) PICTURE=$(abspath $@) \
+	    $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT_LOGS)/route_png.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/route_png.log; exit 1; }
+
+# Small picture of the GDS for the README
+$(eval $(call stamp,layout_png,flow/layout_picture.py $(LAYOUT_DIR)/6_final.gds))
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/layout_png.sha
+	@echo "layout: layout.png"
+	@$(LAYOUT_ENV) PICTURE_GDS=$(abspath $(LAYOUT_DIR)/6_final.gds) PICTURE=$(abspath $@) \
+	    $(GDS_RUN) flow/layout_picture.py > $(LAYOUT_LOGS)/layout_png.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/layout_png.log; exit 1; }
+
+.PHONY: final gds
+final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/route.png
+gds: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/layout.png
+
+# ============================================================
+# Clock tree and threshold voltage checks
+# ============================================================
+# Both read the routed design, the clock report with its extracted
+# parasitics, in each mode. Each bad case breaks that design and must fail.
+CHECK_MODES ?= fc64 fc32 shift
+CLOCK_REPORT = $(LAYOUT_ENV) REPORT_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) $(LAYOUT_RUN) scripts/clock_report.tcl
+SLVT_SHARE   = $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/slvt_share.tcl
+
+.PHONY: check-clocks check-clocks-bad check-slvt check-slvt-bad
+check-clocks: $(LAYOUT_DIR)/6_final.odb
+	@status=0; for mode in $(CHECK_MODES); do \
+	    REPORT_MODE=$$mode REPORT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) \
+	    REPORT_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc REPORT_FILE=$(abspath $(LAYOUT_REPORTS))/clock_$$mode.rpt \
+	    $(CLOCK_REPORT) > $(LAYOUT_LOGS)/clock_$$mode.log 2>&1 || status=1; \
+	    { cat $(LAYOUT_REPORTS)/clock_$$mode.rpt && grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/clock_$$mode.log; } \
+	        || { tail -n 20 $(LAYOUT_LOGS)/clock_$$mode.log; status=1; }; \
+	done; exit $$status
+
+check-clocks-bad: $(LAYOUT_DIR)/6_final.odb
+	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/clock_bad.odb) \
+	    $(LAYOUT_RUN) tests/cases/clock_tree_bad.tcl > $(LAYOUT_LOGS)/clock_bad.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/clock_bad.log; exit 1; }
+	@if REPORT_MODE=fc64 REPORT_DB=$(abspath $(LAYOUT_DIR)/clock_bad.odb) REPORT_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc \
+	    REPORT_FILE=$(abspath $(LAYOUT_REPORTS))/clock_bad.rpt REPORT_SPEF= $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/clock_report.tcl \
+	    > $(LAYOUT_LOGS)/clock_bad_result.log 2>&1; then \
+	    echo "check-clocks passed a bad clock tree"; exit 1; fi
+	@grep -E '^clk_core .*FAIL' $(LAYOUT_LOGS)/clock_bad_result.log \
+	    || { echo "check-clocks missed the late register"; tail -n 20 $(LAYOUT_LOGS)/clock_bad_result.log; exit 1; }
+
+check-slvt: $(LAYOUT_DIR)/6_final.odb
+	@REPORT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) $(SLVT_SHARE) > $(LAYOUT_LOGS)/slvt.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/slvt.log || tail -n 20 $(LAYOUT_LOGS)/slvt.log; exit $$status
+
+check-slvt-bad: $(LAYOUT_DIR)/6_final.odb
+	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/slvt_bad.odb) \
+	    $(LAYOUT_RUN) tests/cases/slvt_bad.tcl > $(LAYOUT_LOGS)/slvt_bad.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/slvt_bad.log; exit 1; }
+	@if REPORT_DB=$(abspath $(LAYOUT_DIR)/slvt_bad.odb) $(SLVT_SHARE) > $(LAYOUT_LOGS)/slvt_bad_result.log 2>&1; then \
+	    echo "check-slvt passed a bad design"; exit 1; fi
+	@grep '^FAIL slvt share' $(LAYOUT_LOGS)/slvt_bad_result.log
+
+# ============================================================
+# Hand-off views
+# ============================================================
+# Abstract, constraints, and a timing model for each mode and corner, each
+# model from a session of its own.
+VIEW_MODES   ?= fc64 fc32
+VIEW_CORNERS ?= ss ff
+
+.PHONY: views
+views: $(LAYOUT_DIR)/6_final.odb
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    echo "layout: views $$mode $$corner"; \
+	    $(LAYOUT_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc \
+	        $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 30 $(LAYOUT_LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done

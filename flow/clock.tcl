@@ -1,0 +1,178 @@
+# ============================================================
+# clock.tcl  Clock trees, then setup and hold repair
+# ============================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_design $::env(RESULTS_DIR)/3_place.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock wires on M5
+# The platform prices clock wire at 51 ohm/um, M5 has 19, so the tree
+# would otherwise be built for a wire that is never drawn.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock pins off the nets
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers that they exchange data with. They are hung on the
+# register tree below instead.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend macro_clock_pins [list $iterm $net]
+                $iterm disconnect
+            }
+        }
+    }
+}
+puts "clock: [llength $macro_clock_pins] macro clock pins taken off their nets"
+
+# Tree
+# Low-Vt buffers keep the insertion delay under 350 ps from the top edge.
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 50
+
+# Leaf nets below a root net
+# Walks down through buffers only, so that no leaf lies behind a clock gate
+# or an inversion. Returns the nets that drive register clock pins.
+proc clock_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set drives_registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
+                set drives_registers 1
+            }
+        }
+        if {$drives_registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Distance from a point to the nearest pin of a net, in database units
+proc net_distance {net x y} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
+# SRAM clock pins on the register tree
+# Each pin (25 fF, some 40 flops' worth) gets a buffer of its own beside it,
+# fed from the net that feeds the nearest leaf buffer, so that it sits at
+# the same depth as the registers around it.
+set macro_buffers 0
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    set leaves [clock_leaves $root]
+    if {![llength $leaves]} {
+        error "clock: [$root getName] has no register leaf for [[$iterm getInst] getName]"
+    }
+    set pin [$iterm getBBox]
+    set best ""
+    foreach leaf $leaves {
+        set distance [net_distance $leaf [$pin xCenter] [$pin yCenter]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+
+    # Driver of the leaf, and the net above it
+    set leaf_driver ""
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm getIoType] eq "OUTPUT"} {
+            set leaf_driver [$leaf_iterm getInst]
+        }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        $iterm connect $best
+        puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName] itself"
+        continue
+    }
+    set feed [[$leaf_driver findITerm A] getNet]
+
+    set name   clkbuf_macro_$macro_buffers
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr macro_buffers
+    puts [format "clock: %s/%s behind %s, fed from %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$feed getName]]
+}
+global_connect
+detailed_placement
+
+# Constraints again, now on the built tree
+# The port budgets count from the mean arrival at the registers, which the
+# constraints read from the tree once clock_tree_built is set.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Setup and hold repair, both corners
+# Hold is repaired to 10 ps over the limit, for the 4 to 6 ps that a block
+# loses once timed flat in the exerciser top. The macros' own hold of about
+# 50 ps comes from their Liberty view.
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def

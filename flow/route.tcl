@@ -1,0 +1,76 @@
+# ============================================================
+# route.tcl  Global route with repair, then detailed route
+# ============================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+    load_design $::env(RESULTS_DIR)/4_cts.odb
+    set_wire_rc -clock -layer M5
+
+    # Signals on M2 to M7, clocks from M4; M8 and M9 carry power only
+    set_routing_layers -signal M2-M7 -clock M4-M7
+
+    # Global route
+    # A quarter of each layer is held back for the detailed router's vias
+    # and pin access. The route fails on any overflow.
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # Repair on global routes
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin 10
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion_repair.rpt
+    global_connect
+
+    # Antennas
+    # The ASAP7 technology LEF carries no antenna rules, so the check is kept
+    # for a kit that has them and finds nothing here.
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antenna.rpt] > 0} {
+        repair_antennas -jumper_only
+        check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antenna_repaired.rpt
+    }
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    check_placement -verbose
+
+    write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    write_def $::env(RESULTS_DIR)/5_1_grt.def
+} elseif {$step eq "detailed"} {
+    load_design $::env(RESULTS_DIR)/5_1_grt.odb
+    set_routing_layers -signal M2-M7 -clock M4-M7
+
+    # Row fill
+    # Filler and decap cells go in before the wires, so that the router
+    # keeps its own spacing to them. Each threshold voltage needs fill of
+    # its own implant.
+    set fillers {}
+    foreach vt $::env(ASAP7_USE_VT) {
+        foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${name}_ASAP7_75t_[string map {VT ""} $vt]
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+
+    # Detailed route
+    set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    write_def $::env(RESULTS_DIR)/5_route.def
+} else {
+    error "route: ROUTE_STEP is global or detailed, not $step"
+}
