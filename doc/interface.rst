@@ -336,13 +336,13 @@ with a FORWARDED record and the refusal is counted, when any condition marked be
 +---------------------------------------------------+------+----------+
 
 The SEEN flags are set by the first BB_SCs from X and BB_SCr from Y. They are cleared by a core reset,
-by any write to BB_SC_N, by an LR or LRR at either receive port, and when the assertion of any receive
-or transmit reset reaches clk_core. A port reset loses frames and R_RDYs in both directions, so it
+by any write to BB_SC_N, by an LR or LRR at either receive port, and in every cycle in which any
+receive or transmit reset, synchronized into clk_core, is asserted and in the cycle after. A port reset loses frames and R_RDYs in both directions, so it
 clears all four flags, and drops and withholds are refused until the next BB_SCs and BB_SCr.
 
 A port reset may also lose frames or R_RDYs of an interval that already holds losses. The ports can then
-be short of credit for good, and the engine cannot measure it. TAINT_XY is therefore set when the
-assertion of a port reset reaches clk_core while direction XY has an open loss. An open loss is a
+be short of credit for good, and the engine cannot measure it. TAINT_XY is therefore set in any cycle
+in which a port reset is seen in clk_core (as above) while direction XY has an open loss. An open loss is a
 nonzero DROPS, DELETIONS or WITHHOLDS, a drop or deletion in the frame or R_RDY interval closed last, or
 a drop, withhold or deletion granted in that cycle. While TAINT_XY is set, every drop, withhold and
 deletion of the direction is refused. TAINT is cleared only by a core reset, an LR or LRR at either
@@ -690,9 +690,9 @@ set in the same cycle stays set.
 
 CTRL.HOLD resets to 0, and CTRL.RATE to the rate last sent to the clock generators (section 12.2). A
 write to CTRL sets HOLD and RATE as well as STAT_CLEAR, so software writes their current values with
-it. TX_OVERFLOW is set when a full transmit FIFO drops a beat. Its source in the transmit FIFO stays
-set until a core reset, so writing 1 to TX_OVERFLOW does not clear it before then. Unlisted bits read
-0.
+it. TX_OVERFLOW is set when a full transmit FIFO first drops a beat, and writing 1 clears it. The flag
+inside the transmit FIFO stays set until a core reset, so a second overflow before a core reset is not
+reported again. Unlisted bits read 0.
 
 14.3 Credit engine
 ------------------
