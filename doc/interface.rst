@@ -151,8 +151,12 @@ The transmit side also inserts and deletes fill beats. A fill beat leaves the co
 such as the idle beats between frames and the beats of a dropped frame. The transmit side inserts one
 whenever it has nothing to send outside a frame. It deletes one that arrives while its FIFO holds 28
 beats or more, and at times already at 27, because the level is counted one beat early. A frame is sent
-on consecutive beats without inserted beats, because the transmit side starts a frame only with six
-beats stored. A testbench therefore compares the two streams after removing fill beats from both.
+on consecutive beats without inserted beats, because the transmit side starts a frame only with twenty
+beats stored. The twenty beats cover a receive beat held back behind an SOF (section 5) and the receive
+gaps (beats with valid at 0) of the frame, up to 11 gaps in one frame, or in one train of frames sent
+back to back. A frame or train with more receive gaps than that can run the transmit FIFO dry, and an
+IDLE beat is then sent inside the frame. A testbench therefore compares the two streams after removing
+fill beats from both.
 
 6 Rules, actions and triggers
 =============================

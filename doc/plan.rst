@@ -396,8 +396,10 @@ within the usual 100 ppm, so the receive clock and tx_ref differ by at most 200 
 +-----------------------------------------+------------------------------------------------------+
 
 The receive FIFO is read faster than it is written, so after the SOF hold it drains back toward empty.
-The transmit FIFO starts a frame only with six beats stored, so a frame once started never runs dry,
-and it deletes fill beats (two IDLE words outside a frame) at 28 beats, so it never reaches 32. Its
+The transmit FIFO starts a frame only with twenty beats stored. About four beats are taken by the
+crossing of the write pointer and one by a receive beat held behind an SOF, which leaves about 11 beats
+for receive gaps within a frame, or within a train of frames sent back to back. More gaps than that run
+the FIFO dry inside a frame, a limit stated in the interface specification. The FIFO deletes fill beats (two IDLE words outside a frame) at 28 beats, so it never reaches 32. Its
 level is counted one beat early in some cycles, so a fill beat may already be deleted at 27. Between the
 two thresholds its level floats freely by 21 to 22 beats.
 
