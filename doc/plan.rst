@@ -401,7 +401,7 @@ crossing of the write pointer and one by a receive beat held behind an SOF, whic
 for receive gaps within a frame, or within a train of frames sent back to back. More gaps than that run
 the FIFO dry inside a frame, a limit stated in the interface specification. The FIFO deletes fill beats (two IDLE words outside a frame) at 28 beats, so it never reaches 32. Its
 level is counted one beat early in some cycles, so a fill beat may already be deleted at 27. Between the
-two thresholds its level floats freely by 21 to 22 beats.
+two thresholds its level floats freely by 7 to 8 beats.
 
 7 Credit engine and ledgers
 ===========================
