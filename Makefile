@@ -12,6 +12,7 @@ all: place
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/scan.mk
 include flow/flow.mk
 include model/model.mk
 

@@ -416,6 +416,10 @@ proc source_of {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(INV|CKINV)} $master]} {
             incr inversions
+        } elseif {[regexp {^DLL} $master]} {
+            # lockup latch between chain segments of two clock domains
+            set net [[$inst findITerm D] getNet]
+            continue
         } elseif {![regexp {^(BUF|HB)} $master]} {
             return [list $driver $inversions]
         }
@@ -470,12 +474,14 @@ checked {
     set looped 0
     set from_port 0
     set next {}
+    set first [dict create]
     foreach inst $scan_flops {
         set source [lindex [source_of [[$inst findITerm SI] getNet]] 0]
         if {$source eq [$inst findITerm QN]} {
             incr looped
         } elseif {[string match scan_in* $source]} {
             incr from_port
+            dict set first $source [$inst getName]
         } elseif {$source ne ""} {
             dict set next [[$source getInst] getName] [$inst getName]
         }
@@ -487,8 +493,7 @@ checked {
         set lengths {}
         foreach port [bits scan_in] {
             set length 0
-            set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {[$iterm getInst] getName}]
-            set current [lindex $loads 0]
+            set current [expr {[dict exists $first $port] ? [dict get $first $port] : ""}]
             while {$current ne ""} {
                 incr length
                 set current [expr {[dict exists $next $current] ? [dict get $next $current] : ""}]
