@@ -5,6 +5,7 @@
 include = "signoff/aardwolf_jam.limits.toml"
 design  = "design.json"
 
+# An earlier stage's database for the netlist checks: -D layout=build/aardwolf_jam/3_place
 [vars]
 layout = "build/aardwolf_jam/6_final"
 
@@ -100,12 +101,6 @@ from   = ["core_rst_n", "hresetn", "rx_rst_a_n", "rx_rst_b_n", "tx_rst_n"]
 modes  = ["fc64", "fc32"]
 reason = "asynchronous reset inputs, asserted at once and released through two-flop reset synchronizers in each domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "hresetn", "rx_rst_a_n", "rx_rst_b_n", "tx_rst_n"]
-modes  = ["shift"]
-reason = "in shift, test_mode passes each reset input straight into its domain, and the tester holds the resets steady while it shifts"
-
 # ============================================================
 # Scan
 # ============================================================
@@ -115,6 +110,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the launching clock is low"
 
 # ============================================================
 # Power
