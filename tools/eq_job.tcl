@@ -44,7 +44,9 @@ set channel [open $netlist]
 set text [read $channel]
 close $channel
 if {$kind eq "layout"} {
-    if {![regsub {(\n\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text {\1wire\2 scan_out;} text]} {
+    set wire_exists [regexp {\n\s*wire(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text]
+    set replacement [expr {$wire_exists ? "\\1" : "\\1wire\\2 scan_out;"}]
+    if {![regsub {(\n\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text $replacement text]} {
         error "no scan_out output in $netlist"
     }
     if {![regsub {(module\s+\S+\s*\([^)]*?),\s*scan_out\s*([,)])} $text {\1\2} text]} {

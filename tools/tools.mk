@@ -46,10 +46,10 @@ eq: $(SYNTH_NETLIST)
 	RTL_INC="$(RTL_INC)" tclsh tools/eq_job.tcl synth $(DESIGN_TOP) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages \
 	    $(EQ_DIR)/synth $(THREADS) "$(EQ_CLOCKS)" $(RTL_FILES)
 
-# Placed or routed netlist with scan against the RTL
+# Placed or routed netlist with scan against the RTL; the synthesis stages still guide it
 .PHONY: eq-layout
 eq-layout:
-	RTL_INC="$(RTL_INC)" tclsh tools/eq_job.tcl layout $(DESIGN_TOP) $(LAYOUT_NETLIST) - \
+	RTL_INC="$(RTL_INC)" tclsh tools/eq_job.tcl layout $(DESIGN_TOP) $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages \
 	    $(EQ_DIR)/layout $(THREADS) "$(EQ_CLOCKS)" $(RTL_FILES)
 
 # The same job on a netlist with one gate changed must find the difference
