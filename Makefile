@@ -13,6 +13,7 @@ all: place
 include tools/tools.mk
 include tools/pnr.mk
 include tools/scan.mk
+include tools/xcheck.mk
 include flow/flow.mk
 include model/model.mk
 
@@ -23,12 +24,31 @@ include model/model.mk
 # placed design.
 SIGNOFF_SOURCES := lock,design,bench,mutants
 
-.PHONY: signoff-sources signoff-early signoff
+.PHONY: signoff-sources signoff-early signoff signoff-scripts
 signoff-sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff_sources
 
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def
+
+# The whole run from the routed layout, then the project's own checks. Every
+# check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
+              scan-flush scan-flush-broken xcheck xcheck-bad xcheck-netlist
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 # ============================================================
 # Continuous integration
@@ -41,7 +61,11 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
 	$(MAKE) eq
+	$(MAKE) $(LAYOUT_DIR)/3_place.v
+	$(MAKE) eq-layout LAYOUT_NETLIST=$(LAYOUT_DIR)/3_place.v
 	$(MAKE) signoff-early
 
 .PHONY: clean
