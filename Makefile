@@ -12,9 +12,9 @@ all: place
 
 include tools/tools.mk
 include tools/pnr.mk
+include flow/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
-include flow/flow.mk
 include model/model.mk
 
 # ============================================================
