@@ -1,19 +1,36 @@
 .. ============================================================
-.. runs.rst  Table of runs
+.. runs.rst  Table of layout and synthesis runs
 .. ============================================================
 
-============
+====
 Runs
-============
+====
 
-Each run that decided something is listed below with its record. Slack figures are at the slow
-corner in ps; hold at the fast corner. A dash means the stage was not reached or the figure was not
-measured in that run.
+Each run that decided something is listed below, with its record in this folder. Setup slack (WNS) is
+at the slow corner, hold at the worse of the slow and fast corners, both in ps over all modes. Overflow
+is that of global route, and DRC counts the router's violations after detailed routing. A dash means
+the stage was not reached or the figure was not measured.
 
-+-----+-------------------------------+-----------+-----------+----------+------+----------+-----+-------------+
-| Run | Stage reached                 | WNS (ps)  | TNS (ns)  | Hold (ps)| Ovfl | DRC      | RULES| Area (um2) |
-+=====+===============================+===========+===========+==========+======+==========+=====+=============+
-| 01  | synthesis (RULES 8)           | -98.2     | -         | -        | -    | -        | 8   | 11,311.7    |
-+-----+-------------------------------+-----------+-----------+----------+------+----------+-----+-------------+
-| 01  | synthesis (RULES 12)          | -71.2     | -         | -        | -    | -        | 12  | 12,093.7    |
-+-----+-------------------------------+-----------+-----------+----------+------+----------+-----+-------------+
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+| Run | Stage reached                 | RULES   | WNS     | TNS (ns)  | Hold     | Ovfl | DRC     |
++=====+===============================+=========+=========+===========+==========+======+=========+
+| 01  | synthesis                     | 8       | -98.2   | -         | -        | -    | -       |
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+| 01  | synthesis                     | 12      | -71.2   | -         | -        | -    | -       |
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+| 02  | placement, trial global route | 8       | +10.1   | 0         | -        | 0    | -       |
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+| 03  | route, final, GDS             | 12      | +82.1   | 0         | -132.2   | 0    | 1,165   |
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+
+The cell area of each run is listed below, in um2 of standard cells and macros.
+
++-----+-----------------------+--------------------------------+
+| Run | Area (um2)            | Source                         |
++=====+=======================+================================+
+| 01  | 11,311.7 and 12,093.7 | synthesis at RULES 8 and 12    |
++-----+-----------------------+--------------------------------+
+| 02  | 12,819 as placed      | 58.7% of the 21,840 um2 L core |
++-----+-----------------------+--------------------------------+
+| 03  | -                     | not recorded                   |
++-----+-----------------------+--------------------------------+
