@@ -227,8 +227,11 @@ proc side {box} {
     }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box xMin] <= $::notch_x && [$box xMax] >= $::notch_x && $y <= $::notch_y} { return notch_vertical }
-    if {[$box yMin] <= $::notch_y && [$box yMax] >= $::notch_y && $x <= $::notch_x} { return notch_horizontal }
+    # Pins on the notch edges stand just inside them, because the router
+    # takes the notch as an obstruction that a touching pin would short.
+    set reach [expr {round(0.2 * $::dbu)}]
+    if {[$box xMin] <= $::notch_x + $reach && [$box xMax] >= $::notch_x && $y <= $::notch_y} { return notch_vertical }
+    if {[$box yMin] <= $::notch_y + $reach && [$box yMax] >= $::notch_y && $x <= $::notch_x} { return notch_horizontal }
     if {[$box yMax] >= $::height} { return top }
     if {[$box xMax] >= $::width} { return east }
     if {[$box yMin] <= 0} { return south }
