@@ -87,11 +87,14 @@ if {$jam_mode eq "shift"} {
     # Shift: scan enable and test mode are held on by the tester
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
-} elseif {![info exists ::env(JAM_TEST_PINS_FREE)]} {
-    # Functional modes: scan enable and test mode are held off. The layout flow sets
-    # JAM_TEST_PINS_FREE so that shift paths are repaired at the functional clock too.
-    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Functional modes: test mode is held off
     set_case_analysis 0 [get_ports test_mode]
+    if {![info exists ::env(JAM_SCAN_EN_FREE)]} {
+        # and so is scan enable. The layout flow sets JAM_SCAN_EN_FREE so that shift
+        # paths are timed and repaired at the functional clocks too.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # ============================================================
@@ -156,6 +159,13 @@ set_output_delay {*}$clock -min 0                $ports
 set ports [get_ports scan_in*]
 set_input_delay {*}$clock -max $scan_delay_max $ports
 set_input_delay {*}$clock -min 0               $ports
+
+# Scan enable and test mode, against the core clock. Under case analysis the delays
+# do nothing; where the layout stages leave scan enable free they time its tree and
+# the shift paths, which then get hold repair.
+set ports [get_ports {scan_en test_mode}]
+set_input_delay {*}$clock -max $scan_delay_max $ports
+set_input_delay {*}$clock -min 0               $ports
 set ports [get_ports scan_out*]
 set_output_delay {*}$clock -max $scan_delay_max $ports
 set_output_delay {*}$clock -min 0               $ports
@@ -176,6 +186,10 @@ if {$jam_mode eq "shift"} {
         set_input_delay {*}$clock -max 1000 [get_ports $reset]
         set_input_delay {*}$clock -min 0    [get_ports $reset]
     }
+    # and holds every reset released for the whole shift, so each reset input is constant
+    # here. Test mode passes the inputs straight to their domains, and their release is
+    # timed in fc64 and fc32 through the reset synchronizers.
+    set_case_analysis 1 [get_ports [dict keys $resets]]
 } else {
     set ports [get_ports [dict keys $resets]]
     # Functional modes: every reset is asynchronous and enters through its synchronizers, so
@@ -197,6 +211,19 @@ set crossings {
     tx_clk_b clk_core    clk_core tx_clk_b
     tx_ref   clk_core    clk_core tx_ref
     hclk     clk_core    clk_core hclk
+}
+
+# Scan lockup latches, functional modes only. Each passes a chain from one clock domain to
+# a scan input of the next, which the scan flop takes only while scan enable is on. The
+# latches exist once the chains are stitched.
+if {$jam_mode ne "shift"} {
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups]} {
+        # Shift-only crossing between asynchronous clocks: bounded by the core period
+        set_max_delay $core_period -ignore_clock_latency -from $lockups
+        # and no hold check, which shift mode times with the clocks in step
+        set_false_path -hold -from $lockups
+    }
 }
 
 # Functional modes only. In shift the tester drives every clock in step, so all paths are timed.

@@ -143,6 +143,58 @@ foreach entry $macro_clock_pins {
         [[$iterm getMTerm] getName] $name [$feed getName]]
 }
 global_connect
+
+# Buffers on ports that still meet logic
+# The forwarded transmit clocks, on the root net of their tree, and any
+# clock input whose net feeds more than the tree's root buffer get one
+# buffer each beside the pin. It drives the logic side of an input and the
+# port of an output.
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+proc port_meets_logic {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} {
+        continue
+    }
+    if {![port_meets_logic $bterm]} {
+        continue
+    }
+    set name   [$bterm getName]
+    set clean  [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$clean]
+    set side   [odb::dbNet_create $block port_buffer_${clean}_net]
+    $side setSigType [$net getSigType]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $side
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $side
+    } else {
+        $bterm disconnect
+        $bterm connect $side
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $side
+    }
+    set pin [$bterm getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "clock: $name behind [$buffer getName]"
+    incr port_buffers
+}
+puts "clock: $port_buffers port buffers added after the tree"
+global_connect
 detailed_placement
 
 # Constraints again, now on the built tree
@@ -157,13 +209,14 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
-# Setup and hold repair, both corners
-# Hold is repaired to 10 ps over the limit, for the 4 to 6 ps that a block
-# loses once timed flat in the exerciser top. The macros' own hold of about
-# 50 ps comes from their Liberty view.
-repair_design
+# Setup and hold repair of the flow's mode, both corners
+# Hold is repaired to 15 ps over the limit, for the 4 to 6 ps that a block
+# loses once timed flat in the exerciser top and the few that extraction
+# takes off the estimate. The macros' own hold of about 50 ps comes from
+# their Liberty view. The other modes follow, each in a session of its own.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 
 detailed_placement
 check_placement -verbose
@@ -174,5 +227,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
-write_def $::env(RESULTS_DIR)/4_cts.def
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
+write_def $::env(RESULTS_DIR)/4_1_cts.def

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/5_route.odb
+load_design $::env(RESULTS_DIR)/5_eco.odb
 
 global_connect
 check_placement -verbose

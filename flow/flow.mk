@@ -1,5 +1,5 @@
 # ============================================================
-# flow.mk  Layout stages, floorplan to placement
+# flow.mk  Layout stages, floorplan to GDS
 # ============================================================
 
 # Stage settings
@@ -19,7 +19,7 @@ SCAN_UNSCANNED    ?= u_rst_*/* u_ahb/u_reset*/* u_txclk_*/u_reset_*/* u_txclk_*/
 SCAN_STITCH_TCL   ?= flow/scan_stitch.tcl
 
 # Shift paths are timed once the chains are stitched. The constraints then
-# leave scan_en and test_mode free in the layout stages.
+# leave scan_en free in the layout stages.
 LAYOUT_ENV = \
     FLOW_DIR=$(abspath flow) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -36,7 +36,7 @@ LAYOUT_ENV = \
     PLACE_SITE=$(PLACE_SITE) \
     SCAN_UNSCANNED="$(SCAN_UNSCANNED)" \
     SCAN_STITCH_TCL="$(SCAN_STITCH_TCL)" \
-    $(if $(SCAN_STITCH_TCL),JAM_TEST_PINS_FREE=1)
+    $(if $(SCAN_STITCH_TCL),JAM_SCAN_EN_FREE=1)
 
 # ============================================================
 # Content stamps
@@ -44,7 +44,7 @@ LAYOUT_ENV = \
 # A stage reruns when the content of its inputs or settings changes, not their
 # dates. Each stamp holds a hash of them and is rewritten only when it differs.
 LAYOUT_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY ASAP7_USE_VT PLACE_SITE \
-                  SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC
+                  SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC HOLD_MODES
 
 define stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
@@ -106,7 +106,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha
 define mode_timing
 $(eval $(call stamp,3_place_timing_$(1),flow/timing.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
 $(LAYOUT_REPORTS)/3_place_timing_$(1).rpt: $(LAYOUT_DIR)/3_place_timing_$(1).sha
-	$$(call run_stage,flow/timing.tcl,3_place_timing_$(1),env -u JAM_TEST_PINS_FREE TIMING_STAGE=3_place TIMING_MODE=$(1) TIMING_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(1).sdc))
+	$$(call run_stage,flow/timing.tcl,3_place_timing_$(1),env -u JAM_SCAN_EN_FREE TIMING_STAGE=3_place TIMING_MODE=$(1) TIMING_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(1).sdc))
 	@grep '^timing ' $(LAYOUT_LOGS)/3_place_timing_$(1).log
 endef
 $(foreach mode,$(LAYOUT_MODES),$(eval $(call mode_timing,$(mode))))
@@ -147,9 +147,34 @@ check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
 # ============================================================
 # Clock tree
 # ============================================================
-$(eval $(call stamp,4_cts,flow/clock.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
-	$(call run_stage,flow/clock.tcl,4_cts)
+# The tree and repair in the flow's mode, then hold and removal repair in
+# each other mode, each in a session of its own, and the flow's mode again
+# for the setup that hold cost.
+HOLD_MODES ?= fc32 shift
+FLOW_MODE  := $(basename $(notdir $(LAYOUT_SDC)))
+
+# Hold stage: output, input, mode, wires (placement or global)
+define hold_stage
+$(eval $(call stamp,$(1),flow/hold.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/$(2).odb))
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	$$(call run_stage,flow/hold.tcl,$(1),HOLD_IN=$(2) HOLD_OUT=$(1) HOLD_MODE=$(3) HOLD_WIRES=$(4) \
+	    HOLD_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(3).sdc))
+	@grep '^hold ' $(LAYOUT_LOGS)/$(1).log
+endef
+
+# Chain of hold stages from a first database to a last one
+# Arguments: prefix, first stage, last stage, wires
+define hold_chain
+$(foreach mode,$(HOLD_MODES),$(eval $(call hold_stage,$(1)_$(mode),$(if $(previous),$(previous),$(2)),$(mode),$(4)))$(eval previous := $(1)_$(mode)))
+$(eval $(call hold_stage,$(3),$(if $(previous),$(previous),$(2)),$(FLOW_MODE),$(4)))
+$(eval previous :=)
+endef
+
+$(eval $(call stamp,4_1_cts,flow/clock.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha
+	$(call run_stage,flow/clock.tcl,4_1_cts)
+
+$(eval $(call hold_chain,4_2_cts,4_1_cts,4_cts,placement))
 
 .PHONY: cts
 cts: $(LAYOUT_DIR)/4_cts.odb
@@ -158,23 +183,43 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 # Routing
 # ============================================================
 # Global route with its repairs stops on any overflow, so that detailed
-# routing starts only from a clean global route.
-$(eval $(call stamp,5_1_grt,flow/route.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/4_cts.odb))
-$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/5_1_grt.sha
-	$(call run_stage,flow/route.tcl,5_1_grt,ROUTE_STEP=global)
+# routing starts only from a clean global route. Hold and removal are then
+# repaired on the global routes in each mode, as after the tree.
+$(eval $(call stamp,5_1_1_grt,flow/route.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/4_cts.odb))
+$(LAYOUT_DIR)/5_1_1_grt.odb: $(LAYOUT_DIR)/5_1_1_grt.sha
+	$(call run_stage,flow/route.tcl,5_1_1_grt,ROUTE_STEP=global)
+
+$(eval $(call hold_chain,5_1_2_grt,5_1_1_grt,5_1_grt,global))
 
 $(eval $(call stamp,5_route,flow/route.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/5_1_grt.odb))
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha
 	$(call run_stage,flow/route.tcl,5_route,ROUTE_STEP=detailed)
 
-.PHONY: grt route
+# Routed repair of the last misses, a session for each mode, the flow's mode
+# first for setup. Each writes its own database, routed again where it changed.
+ECO_MODES ?= $(FLOW_MODE) $(HOLD_MODES)
+
+# ECO stage: output, input, mode
+define eco_stage
+$(eval $(call stamp,$(1),flow/eco.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/$(2).odb))
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	$$(call run_stage,flow/eco.tcl,$(1),ECO_IN=$(2) ECO_OUT=$(1) ECO_MODE=$(3) \
+	    ECO_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(3).sdc))
+	@grep '^eco ' $(LAYOUT_LOGS)/$(1).log
+endef
+
+$(foreach mode,$(filter-out $(lastword $(ECO_MODES)),$(ECO_MODES)),$(eval $(call eco_stage,5_2_eco_$(mode),$(if $(eco_previous),$(eco_previous),5_route),$(mode)))$(eval eco_previous := 5_2_eco_$(mode)))
+$(eval $(call eco_stage,5_eco,$(if $(eco_previous),$(eco_previous),5_route),$(lastword $(ECO_MODES))))
+
+.PHONY: grt route eco
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
 
 # ============================================================
 # Final database, GDS and pictures
 # ============================================================
-$(eval $(call stamp,6_final,flow/final.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/5_route.odb))
+$(eval $(call stamp,6_final,flow/final.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/5_eco.odb))
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
 	$(call run_stage,flow/final.tcl,6_final)
 

@@ -93,16 +93,19 @@ place u_lane_ba/u_xtrack/u_ram_hi [expr {$notch_x + $xtrack_width + $channel}] $
 
 # Ledgers, junction
 # One column against the east edge above the lane AB exchange, pins west to
-# the credit engine, below a strip of rows kept for the register file.
+# the credit engine, below a strip of rows kept for the register file. The
+# two stand a row apart: the upper one's lowest pin is 48 nm above its edge,
+# and a wire leaving it needs 72 nm from the lower one's obstruction.
 set ledger_width  [macro_width u_ledger_ab/u_ram]
 set ledger_height [macro_height u_ledger_ab/u_ram]
+set ledger_gap 0.27
 set top_strip 14.04
-set ledger_y [expr {$y1 - $top_strip - 2 * $ledger_height}]
+set ledger_y [expr {$y1 - $top_strip - 2 * $ledger_height - $ledger_gap}]
 if {$ledger_y < $y0 + $xtrack_height} {
     error "macros: the east edge is too short for the exchange and ledger macros"
 }
 place u_ledger_ab/u_ram [expr {$x1 - $ledger_width}] $ledger_y R0
-place u_ledger_ba/u_ram [expr {$x1 - $ledger_width}] [expr {$ledger_y + $ledger_height}] R0
+place u_ledger_ba/u_ram [expr {$x1 - $ledger_width}] [expr {$ledger_y + $ledger_height + $ledger_gap}] R0
 
 # Every macro placed and fixed
 dict for {path inst} $macros {

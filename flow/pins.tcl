@@ -52,24 +52,57 @@ proc pin_size {layer_name} {
     return [list $width $length]
 }
 
-# Pins spread evenly along an edge
+# Nearest routing track of a layer across its preferred direction
+proc on_track {layer_name position} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid  [$::block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+    } else {
+        set tracks [$grid getGridX]
+    }
+    set target [expr {round($position * $::dbu)}]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    expr {double($best) / $::dbu}
+}
+
+# Clearance from the notch
+# The router reads the notch as an obstruction on every layer, and ASAP7
+# counts its full width (USEMINSPACING OBS OFF), so a pin needs the 72 nm
+# wide-metal spacing from it. Two pitches leave room for the end-of-line
+# keep-out of the wire that leaves the pin.
+set notch_clearance 0.096
+
+# Pins spread evenly along an edge, each on a track
 # The edge is the line axis = at (x or y), with the die on the side of
-# inward (+1 or -1), and positions run from, to.
+# inward (+1 or -1), and positions run from, to. The shape starts
+# clearance inside the edge.
 set placed {}
-proc spread {names layer axis at inward from to} {
+proc spread {names layer axis at inward from to {clearance 0.0}} {
     set size  [pin_size $layer]
     set depth [expr {$axis eq "x" ? [lindex $size 0] : [lindex $size 1]}]
-    set at    [expr {$at + $inward * $depth / 2}]
+    set at    [expr {$at + $inward * ($clearance + $depth / 2)}]
     set step  [expr {($to - $from) / max(1, [llength $names] - 1)}]
     set position $from
+    set previous ""
     foreach name $names {
+        set track [on_track $layer $position]
+        if {$previous ne "" && $track == $previous} {
+            error "pins: $name shares a $layer track with the pin before it"
+        }
         if {$axis eq "x"} {
-            set location [list $at $position]
+            set location [list $at $track]
         } else {
-            set location [list $position $at]
+            set location [list $track $at]
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         lappend ::placed $name
+        set previous $track
         set position [expr {$position + $step}]
     }
 }
@@ -81,13 +114,13 @@ foreach port {a b} {
 }
 
 # Port A on the notch's vertical edge (M4), receive at the south end
-spread [concat $rx_a $tx_a] M4 x $notch_x 1 2.0 [expr {$notch_y - 3.0}]
+spread [concat $rx_a $tx_a] M4 x $notch_x 1 2.0 [expr {$notch_y - 3.0}] $notch_clearance
 
 # tx_ref at the inner corner, between the two transmit groups
-spread tx_ref M4 x $notch_x 1 [expr {$notch_y - 1.0}] [expr {$notch_y - 1.0}]
+spread tx_ref M4 x $notch_x 1 [expr {$notch_y - 1.0}] [expr {$notch_y - 1.0}] $notch_clearance
 
 # Port B on the notch's horizontal edge (M5), receive at the west end
-spread [concat $rx_b $tx_b] M5 y $notch_y 1 2.0 [expr {$notch_x - 3.0}]
+spread [concat $rx_b $tx_b] M5 y $notch_y 1 2.0 [expr {$notch_x - 3.0}] $notch_clearance
 
 # Top edge (M5)
 # clk_core at the middle, each trigger bus above its own lane

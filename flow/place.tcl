@@ -16,9 +16,71 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
     source $::env(SCAN_STITCH_TCL)
 }
 
+set block [ord::get_db_block]
+
+# Transmit clock generators
+# Each generator (divider, clock mux and the reset synchronizers on tx_ref)
+# stands beside the tx_ref pin at the inner corner, between the two transmit
+# bundles, port A's below the corner and port B's above it. Global placement
+# draws it toward the rate request logic in mid-die, which put up to 100 um
+# of wire, a slew buffer and deeper trees into the 32GFC clock path.
+set reference_pin [[lindex [[$block findBTerm tx_ref] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set anchor_x [expr {[$reference_pin xMax] + round(3.0 * $dbu)}]
+foreach {side offset} {a -3.0 b 3.0} {
+    set anchor_y [expr {[$reference_pin yMin] + round($offset * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_txclk_$side.* $name]} {
+            $inst setLocation $anchor_x $anchor_y
+            incr moved
+        }
+    }
+    if {[$block findInst u_txclk_$side.u_mux.u_merge] eq "NULL" || $moved < 4} {
+        error "place: u_txclk_$side has no clock mux to place"
+    }
+    puts "place: $moved cells of u_txclk_$side beside tx_ref"
+}
+
+# Port buffers
+# Every port that switches meets a buffer of its own, the mode pins too.
+# Clock ports are left to the clock tree stage, which also buffers each
+# forwarded clock port from the root of its tree: the buffer put there now
+# would become a sink of the tree and forward the clock after the whole
+# insertion delay.
+estimate_parasitics -placement
+free_mode_pins
+buffer_ports -inputs -outputs
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {![get_property $source is_port] || [get_property $source direction] ne "output"} {
+            continue
+        }
+        set bterm  [$block findBTerm [get_full_name $source]]
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set root [[$driver findITerm A] getNet]
+        set port_net [$bterm getNet]
+        $bterm disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $port_net
+        $bterm connect $root
+        puts "place: [get_full_name $source] back on [$root getName]"
+    }
+}
+
 # Electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+hold_mode_pins [file rootname [file tail $::env(SDC_FILE)]]
 global_connect
 
 # Legalization

@@ -24,9 +24,9 @@ if {$step eq "global"} {
 
     # Repair on global routes
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 10
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    repair_timing -hold -hold_margin 15
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion_repair.rpt
     global_connect
@@ -45,8 +45,8 @@ if {$step eq "global"} {
     report_tns -digits 1
     check_placement -verbose
 
-    write_db $::env(RESULTS_DIR)/5_1_grt.odb
-    write_def $::env(RESULTS_DIR)/5_1_grt.def
+    write_db $::env(RESULTS_DIR)/5_1_1_grt.odb
+    write_def $::env(RESULTS_DIR)/5_1_1_grt.def
 } elseif {$step eq "detailed"} {
     load_design $::env(RESULTS_DIR)/5_1_grt.odb
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -68,6 +68,9 @@ if {$step eq "global"} {
     # Detailed route
     set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
     detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set channel [open $drc_report]
+    puts "route: [regexp -all {violation type} [read $channel]] router violations"
+    close $channel
 
     write_db $::env(RESULTS_DIR)/5_route.odb
     write_def $::env(RESULTS_DIR)/5_route.def

@@ -52,3 +52,24 @@ proc read_constraints {{sdc_file ""}} {
     read_sdc $sdc_file
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# Mode pins
+# Case analysis holds them in each mode as the constraints say, and
+# buffer_ports and repair_design pass a constant net by, while sign-off
+# checks its slew as well. They are freed around electrical repair.
+set mode_pins {scan_en test_mode core_rst_n hresetn rx_rst_a_n rx_rst_b_n tx_rst_n}
+
+proc free_mode_pins {} {
+    unset_case_analysis [get_ports $::mode_pins]
+}
+
+proc hold_mode_pins {mode} {
+    if {$mode eq "shift"} {
+        set_case_analysis 1 [get_ports $::mode_pins]
+    } else {
+        set_case_analysis 0 [get_ports test_mode]
+        if {![info exists ::env(JAM_SCAN_EN_FREE)]} {
+            set_case_analysis 0 [get_ports scan_en]
+        }
+    }
+}
