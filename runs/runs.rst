@@ -22,6 +22,8 @@ the stage was not reached or the figure was not measured.
 +-----+-------------------------------+---------+---------+-----------+----------+------+---------+
 | 03  | route, final, GDS             | 12      | +82.1   | 0         | -132.2   | 0    | 1,165   |
 +-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+| 04  | route, ECO, final, GDS        | 12      | +93.9   | 0         | +13.4    | 0    | 0       |
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
 
 The cell area of each run is listed below, in um2 of standard cells and macros.
 
@@ -33,4 +35,6 @@ The cell area of each run is listed below, in um2 of standard cells and macros.
 | 02  | 12,819 as placed      | 58.7% of the 21,840 um2 L core |
 +-----+-----------------------+--------------------------------+
 | 03  | -                     | not recorded                   |
++-----+-----------------------+--------------------------------+
+| 04  | 11,266.5 synthesized  | synthesis report of the run    |
 +-----+-----------------------+--------------------------------+
