@@ -116,6 +116,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the launching clock is low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "every transfer is taken as single, so HTRANS[1] alone tells NONSEQ from IDLE; BUSY arises only inside bursts, which the slave treats as idle"
+
 # ============================================================
 # Power
 # ============================================================
