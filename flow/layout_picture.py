@@ -16,6 +16,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
+
+# The macros have no layout in the kit, so their names would be drawn
+view.set_config("ghost-cells-visible", "false")
+view.set_config("cell-box-text-font", "-1")
 view.max_hier()
 
 # Supply straps above M7 cover the cells at this size
