@@ -12,6 +12,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
         continue
     }
+    # Port and clock buffers are held by the flow and refuse a new master
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     if {[incr index] % 5 < 2} {
         set twin [$db findMaster ${stem}SL]
         if {$twin ne "NULL" && [$inst swapMaster $twin]} {
