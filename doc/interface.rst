@@ -459,7 +459,8 @@ cycles after the event. The lane counters, one set per lane, are listed below.
 | CRC_ERRORS     | frames received with a bad CRC, and frames cut by a receive      |
 |                | reset                                                            |
 +----------------+------------------------------------------------------------------+
-| STRAY_WORDS    | data words outside a frame, replaced by IDLE                     |
+| STRAY_WORDS    | beats with a data word outside a frame (replaced by IDLE); a     |
+|                | beat with two such words counts once                             |
 +----------------+------------------------------------------------------------------+
 | SEQ_ERRORS     | frames with an unexpected SEQ_CNT (section 9)                    |
 +----------------+------------------------------------------------------------------+
@@ -697,6 +698,11 @@ write to CTRL sets HOLD and RATE as well as STAT_CLEAR, so software writes their
 it. TX_OVERFLOW is set when a full transmit FIFO first drops a beat, and writing 1 clears it. The flag
 inside the transmit FIFO stays set until a core reset, so a second overflow before a core reset is not
 reported again. Unlisted bits read 0.
+
+A beat that a full transmit FIFO drops can leave a frame without its end. The write side therefore drops
+every following beat until one begins outside a frame, so the port never sends a frame that has lost a
+beat in its middle: the frame ends where the FIFO dropped it and the next one starts whole. The next
+ordered set sent then closes the cut frame at the far port.
 
 14.3 Credit engine
 ------------------
