@@ -22,7 +22,7 @@ include model/model.mk
 # ============================================================
 # Groups that need only the sources, and the early constraint check on the
 # placed design.
-SIGNOFF_SOURCES := lock,design,bench,mutants
+SIGNOFF_SOURCES := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-sources signoff-early signoff signoff-scripts
 signoff-sources:
