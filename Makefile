@@ -5,6 +5,7 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 CONFIG  := signoff/aardwolf_jam.toml
 
 .PHONY: all
@@ -38,7 +39,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
 
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
