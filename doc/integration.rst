@@ -92,9 +92,11 @@ The budget is split as listed below.
 +----------------------+-------+---------------------------------------------------+
 
 The top's grid must join every M8 and M9 supply strap of each copy, since the block's figure assumes
-that every strap is fed. The macros draw 28 mW per copy and 112 mW for the four copies (derived, from
-3.0 mW per fakeram_256x64, 2.0 mW per fakeram7_256x32 and 1.5 mW per fakeregfile_32x46). Cell power
-comes from the sustained workload run.
+that every strap is fed. The specification's macro figures (3.0 mW per fakeram_256x64, 2.0 mW per
+fakeram7_256x32 and 1.5 mW per fakeregfile_32x46) give 28 mW per copy. The block's own drop was
+measured with the macros' Liberty power added to those figures, 90.5 mW of macro power in the workload
+run, so it holds with margin for the specification's figures. Those power figures rest on typical-only
+macro views and are estimates. Each copy's supply pins are M8 and M9 straps at a 5.4 um pitch.
 
 5 Clocks and constraints
 ========================
