@@ -97,10 +97,10 @@ reason = "reset status flags, which close the ports of the other domains while a
 
 [[crossing]]
 scheme = "other"
-from   = ["u_lane_*.u_tx_fifo.out_data*"]
+from   = ["u_lane_*.u_tx_fifo.*", "u_txclk_*"]
 to     = ["scan_out"]
 modes  = ["fc64", "fc32"]
-reason = "the last flop of the chain that ends in a transmit domain drives its scan output; outside shift the pin carries no data, and in shift every clock is the tester's"
+reason = "the last flop of the chain that ends in a transmit domain (the stitch picks it by placement) drives its scan output; outside shift the pin carries no data, and in shift every clock is the tester's"
 
 [[crossing]]
 scheme = "reset"
