@@ -97,7 +97,7 @@ reason = "reset status flags, which close the ports of the other domains while a
 
 [[crossing]]
 scheme = "other"
-from   = ["u_lane_*.u_tx_fifo.*", "u_txclk_*"]
+from   = ["u_lane_*.u_tx_fifo.*"]
 to     = ["scan_out"]
 modes  = ["fc64", "fc32"]
 reason = "the last flop of the chain that ends in a transmit domain (the stitch picks it by placement) drives its scan output; outside shift the pin carries no data, and in shift every clock is the tester's"
