@@ -24,6 +24,8 @@ the stage was not reached or the figure was not measured.
 +-----+-------------------------------+---------+---------+-----------+----------+------+---------+
 | 04  | route, ECO, final, GDS        | 12      | +93.9   | 0         | +13.4    | 0    | 0       |
 +-----+-------------------------------+---------+---------+-----------+----------+------+---------+
+| 06  | whole sign-off, clean checkout| 12      | +95.4   | 0         | +13.3    | 0    | 0       |
++-----+-------------------------------+---------+---------+-----------+----------+------+---------+
 
 The cell area of each run is listed below, in um2 of standard cells and macros.
 
@@ -37,4 +39,6 @@ The cell area of each run is listed below, in um2 of standard cells and macros.
 | 03  | -                     | not recorded                   |
 +-----+-----------------------+--------------------------------+
 | 04  | 11,266.5 synthesized  | synthesis report of the run    |
++-----+-----------------------+--------------------------------+
+| 06  | 11,269.1 synthesized  | synthesis report of the run    |
 +-----+-----------------------+--------------------------------+
