@@ -33,7 +33,8 @@ The three failures had these causes and outcomes in the reruns:
               -> PASS  gatesim      24 of 24 items passed
     mutants   24 of 30 caught (bar 26); checks on the transmit FIFO's realignment added
               -> OPEN  mutants      1 of 2 items passed: 25 of 30 caught (signoff/pending)
-    crossings the scan output of the chain that ends in a transmit domain had no entry
+    crossings the scan output of the chain that ends in a transmit domain had no entry (entry added)
+              -> PASS  crossings    14 of 14 items passed
 
 The main figures were setup +95.4 ps and hold +13.3 ps over every mode and corner, IR drop 0.87%
 (VDD) and 0.94% (VSS), 111.0 mW in the workload (macro power from typical-only views, an estimate),
