@@ -1,5 +1,5 @@
 # ============================================================
-# floorplan.tcl  L-shaped outline sized from the netlist
+# floorplan.tcl  Fixed L-shaped outline of the block
 # ============================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -26,22 +26,16 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The die is W x H less the lower-left notch, W/3 x H/2, that the PCS/FEC
-# macro fills. The core keeps the same margin from every edge, the notch
-# edges included, so its area is (W - 2m)(H - 2m) - WH/6, solved here for W
-# with H = aspect * W.
-set margin      1.08
-set aspect      $::env(CORE_ASPECT_RATIO)
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set quad_a      [expr {5.0 * $aspect / 6.0}]
-set quad_b      [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set quad_c      [expr {4.0 * $margin * $margin - $core_target}]
-set width_um    [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
-
-# Steps keep W/3 on the site and M1/M3 track grid (0.108) and H/2 on whole rows
-set width_step  [expr {round(0.324 * $dbu)}]
-set height_step [expr {round(0.540 * $dbu)}]
-set width  [expr {int(ceil($width_um * $dbu / $width_step)) * $width_step}]
-set height [expr {int(ceil($width_um * $aspect * $dbu / $height_step)) * $height_step}]
+# macro fills. It was sized at RTL freeze to 53% utilization of the L core
+# and is fixed since then, so that a later netlist keeps the outline, the
+# pins and the macro sites. W/3 stays on the site and M1/M3 track grid
+# (0.108 um) and H/2 on whole rows.
+set margin 1.08
+set width  [expr {round($::env(DIE_WIDTH) * $dbu)}]
+set height [expr {round($::env(DIE_HEIGHT) * $dbu)}]
+if {$width % round(0.324 * $dbu) || $height % round(0.540 * $dbu)} {
+    error "floorplan: die $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um is off the 0.324 x 0.540 um grid"
+}
 set notch_x [expr {$width / 3}]
 set notch_y [expr {$height / 2}]
 set edge    [expr {round($margin * $dbu)}]

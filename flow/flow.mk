@@ -11,7 +11,8 @@ LAYOUT_SDC        ?= $(LAYOUT_SDC_DIR)/fc64.sdc
 LAYOUT_MODES      ?= fc64 fc32
 
 CORE_UTILIZATION  ?= 53
-CORE_ASPECT_RATIO ?= 1.0
+DIE_WIDTH         ?= 164.268
+DIE_HEIGHT        ?= 164.16
 PLACE_DENSITY     ?= 0.65
 ASAP7_USE_VT      ?= RVT LVT SLVT
 PLACE_SITE        ?= asap7sc7p5t
@@ -30,7 +31,8 @@ LAYOUT_ENV = \
     RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
     REPORTS_DIR=$(abspath $(LAYOUT_REPORTS)) \
     CORE_UTILIZATION=$(CORE_UTILIZATION) \
-    CORE_ASPECT_RATIO=$(CORE_ASPECT_RATIO) \
+    DIE_WIDTH=$(DIE_WIDTH) \
+    DIE_HEIGHT=$(DIE_HEIGHT) \
     PLACE_DENSITY=$(PLACE_DENSITY) \
     ASAP7_USE_VT="$(ASAP7_USE_VT)" \
     PLACE_SITE=$(PLACE_SITE) \
@@ -43,7 +45,7 @@ LAYOUT_ENV = \
 # ============================================================
 # A stage reruns when the content of its inputs or settings changes, not their
 # dates. Each stamp holds a hash of them and is rewritten only when it differs.
-LAYOUT_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY ASAP7_USE_VT PLACE_SITE \
+LAYOUT_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ASAP7_USE_VT PLACE_SITE \
                   SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC HOLD_MODES
 
 define stamp
@@ -137,10 +139,12 @@ check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
 	@$(LAYOUT_ENV) CASE_DB=$(abspath $(LAYOUT_DIR)/3_place.odb) CASE_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) \
 	    $(LAYOUT_RUN) tests/cases/floorplan_bad.tcl > $(LAYOUT_LOGS)/check_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/check_bad.log; exit 1; }
-	@if CHECK_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) $(CHECK_FLOORPLAN) > $(LAYOUT_LOGS)/check_bad_result.log 2>&1; then \
+	@# The layout is also held to a die one site column wider than its own
+	@if CHECK_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) $(LAYOUT_ENV) DIE_WIDTH=164.592 $(CHECK_RUN) scripts/check_floorplan.tcl \
+	    > $(LAYOUT_LOGS)/check_bad_result.log 2>&1; then \
 	    echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep '^FAIL' $(LAYOUT_LOGS)/check_bad_result.log
-	@for item in notch pin-side pin-order macro-orientation macro-pins signal-layers scan-swap; do \
+	@for item in outline notch pin-side pin-order macro-orientation macro-pins signal-layers scan-swap; do \
 	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/check_bad_result.log \
 	        || { echo "check-floorplan missed the bad $$item"; exit 1; }; done
 

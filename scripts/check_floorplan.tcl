@@ -74,7 +74,7 @@ proc overlaps {box lx ly ux uy} {
 # ============================================================
 # Outline
 # ============================================================
-# The die is W x H less the lower-left notch of W/3 x H/2
+# The frozen die is W x H less the lower-left notch of W/3 x H/2
 checked {
     set die    [$block getDieArea]
     set width  [$die dx]
@@ -100,8 +100,12 @@ checked {
             incr missing
         }
     }
-    verdict [expr {$missing == 0 && [llength [lsort -unique $corners]] == 6}] outline \
-        "die [um $width] x [um $height] um, notch [um $notch_x] x [um $notch_y] um"
+    # Frozen at RTL freeze
+    set frozen [expr {abs($width - round($::env(DIE_WIDTH) * $dbu)) <= 1
+                      && abs($height - round($::env(DIE_HEIGHT) * $dbu)) <= 1}]
+    verdict [expr {$frozen && $missing == 0 && [llength [lsort -unique $corners]] == 6}] outline \
+        "die [um $width] x [um $height] um (frozen $::env(DIE_WIDTH) x $::env(DIE_HEIGHT)),\
+         notch [um $notch_x] x [um $notch_y] um"
 }
 
 # ============================================================
