@@ -16,6 +16,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/races.mk
 include model/model.mk
 
 # ============================================================
@@ -35,7 +36,8 @@ signoff-early: $(LAYOUT_DIR)/3_place.odb
 # The whole run from the routed layout, then the project's own checks. Every
 # check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
-              scan-flush scan-flush-broken xcheck xcheck-bad xcheck-netlist
+              scan-flush scan-flush-broken xcheck xcheck-bad xcheck-netlist \
+              races races-bad
 
 signoff: gds
 	@status=0; \
