@@ -34,7 +34,7 @@ scan-flush: $(SCAN_FLUSH_NETLIST) $(SCAN_CHAINS)
 	    && grep -q '^scan flush: 16 passed, 0 failed' $(SCAN_FLUSH_DIR)/good/flush.log \
 	    || { echo "scan-flush: failed, see $(SCAN_FLUSH_DIR)/good/flush.log"; exit 1; }
 
-# Chain 3 cut and chain 11 one flop short must fail, the other chains pass
+# Chain 3 cut, chain 11 one flop short and chain 7 ungated must fail, the other chains pass
 scan-flush-broken: $(LAYOUT_DIR)/3_place.odb $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_FLUSH_DIR)/broken
 	@CASE_DB=$(abspath $<) CASE_CHAINS=$(abspath $(SCAN_CHAINS)) CASE_NETLIST=$(abspath $(SCAN_FLUSH_DIR)/broken/3_place_broken.v) \
@@ -46,6 +46,8 @@ scan-flush-broken: $(LAYOUT_DIR)/3_place.odb $(SCAN_CHAINS)
 	@for chain in 3 11; do \
 	    grep -q "scan flush: chain $$chain length .* bits wrong" $(SCAN_FLUSH_DIR)/broken/flush.log \
 	        || { echo "scan-flush-broken: chain $$chain not caught"; exit 1; }; done
-	@grep -q '^scan flush: 14 passed, 2 failed' $(SCAN_FLUSH_DIR)/broken/flush.log \
+	@grep -q "scan flush: chain 7 length .* 0 of [0-9]* bits wrong, [1-9][0-9]* not 0 with scan_en low" $(SCAN_FLUSH_DIR)/broken/flush.log \
+	    || { echo "scan-flush-broken: ungated chain 7 not caught"; exit 1; }
+	@grep -q '^scan flush: 13 passed, 3 failed' $(SCAN_FLUSH_DIR)/broken/flush.log \
 	    || { echo "scan-flush-broken: sound chains failed too"; exit 1; }
-	@echo "scan-flush-broken: chains 3 and 11 caught"
+	@echo "scan-flush-broken: chains 3 and 11 and the ungated chain 7 caught"
