@@ -18,7 +18,7 @@ proc scan_master {name} {
 # The lockup latch is transparent while the launching clock is low
 set lockup_master [scan_master DLLx1_ASAP7_75t_R]
 set buffer_master [scan_master BUFx4f_ASAP7_75t_R]
-set output_master [scan_master BUFx2_ASAP7_75t_R]
+set gate_master   [scan_master AND2x2_ASAP7_75t_R]
 
 proc scan_path {inst} {
     string map {\\ "" . /} [$inst getName]
@@ -242,6 +242,8 @@ proc scan_port_net {name} {
     return $net
 }
 
+set enable_net [scan_port_net scan_en]
+set output_gates {}
 set report_lines {}
 set lockup_count 0
 set wire 0
@@ -279,7 +281,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous $element
     }
 
-    # Output port behind its own buffer, off the functional net
+    # Scan output gated by scan enable
+    # The last flop of a chain is often a data register without reset, so an
+    # ungated port would be unknown after reset and carry core data across the
+    # boundary. The gate holds it at 0 whenever scan_en is low.
     set port_net [scan_port_net scan_out\[$chain\]]
     set old_driver [scan_driver $port_net]
     if {$old_driver ne ""} {
@@ -289,12 +294,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             odb::dbInst_destroy $old_inst
         }
     }
-    set buffer [odb::dbInst_create $::scan_block $output_master scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $port_net
-    scan_place $buffer [lindex $previous 2] [lindex $previous 3]
+    set gate [odb::dbInst_create $::scan_block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $port_net
+    scan_place $gate [lindex $previous 2] [lindex $previous 3]
+    lappend output_gates $gate
 
-    # Every SDFH stage inverts; latches and buffers do not
+    # Every SDFH stage inverts; latches and the output gate do not
     set domains [lsort -unique [lmap element $elements {lindex $element 1}]]
     lappend report_lines "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $elements] lockups $lockups\
         inversion [expr {[llength $elements] % 2}] domains [join $domains ,]"
@@ -309,7 +316,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # ============================================================
 # The buffers and inverter pairs that placement put on scan_en are replaced
 # by a tree ordered like the chains, so every buffer serves neighbouring flops.
-set enable_net [scan_port_net scan_en]
 set sinks {}
 set tree_cells {}
 set pending [list $enable_net 0]
@@ -338,12 +344,14 @@ foreach inst $tree_cells {
     odb::dbNet_destroy $output
 }
 
-# Sinks in chain order, then anything else on scan_en
+# Sinks in chain order, each output gate after its last flop, then anything
+# else on scan_en
 set chain_sinks {}
 set in_chain {}
-foreach elements $chains {
-    foreach element $elements {
-        set iterm [[lindex $element 0] findITerm SE]
+foreach elements $chains gate $output_gates {
+    set iterms [lmap element $elements {[lindex $element 0] findITerm SE}]
+    lappend iterms [$gate findITerm B]
+    foreach iterm $iterms {
         lappend chain_sinks $iterm
         dict set in_chain $iterm 1
     }
@@ -398,6 +406,7 @@ set channel [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $channel "# chain: ports, flops, lockup latches, inversion of scan_out against scan_in, domains"
 puts $channel "# flop: position from scan_in, instance, clock domain"
 puts $channel "# lockup: latch ahead of the next flop, launching domain, its clock net"
+puts $channel "# every scan_out is the last flop's QN gated by scan_en, so it reads 0 while scan_en is low"
 foreach line $report_lines {
     puts $channel $line
 }

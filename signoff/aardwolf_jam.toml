@@ -96,13 +96,6 @@ from   = ["u_rst_core.stage2", "u_rst_rx_*.stage2", "u_txclk_*.u_reset_out.stage
 reason = "reset status flags, which close the ports of the other domains while a domain is in reset"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_lane_*.u_tx_fifo.*"]
-to     = ["scan_out"]
-modes  = ["fc64", "fc32"]
-reason = "the last flop of the chain that ends in a transmit domain (the stitch picks it by placement) drives its scan output; outside shift the pin carries no data, and in shift every clock is the tester's"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "hresetn", "rx_rst_a_n", "rx_rst_b_n", "tx_rst_n"]
 modes  = ["fc64", "fc32"]

@@ -1,5 +1,5 @@
 # ============================================================
-# scan_chain_broken.tcl  Placed design with two broken chains
+# scan_chain_broken.tcl  Placed design with three broken chains
 # ============================================================
 
 read_db $::env(CASE_DB)
@@ -41,5 +41,14 @@ set skipped [chain_flop 11 500]
 set scan_input [[chain_flop 11 501] findITerm SI]
 $scan_input disconnect
 $scan_input connect [[$skipped findITerm SI] getNet]
+
+# Chain 7 ungated: its output gate takes the chain's data on both inputs
+set gate [$block findInst scan_out_gate_7]
+if {$gate eq "NULL"} {
+    error "no output gate on chain 7"
+}
+set enable_input [$gate findITerm B]
+$enable_input disconnect
+$enable_input connect [[$gate findITerm A] getNet]
 
 write_verilog -remove_cells {TAPCELL_WITH_FILLER_ASAP7_75t_R} $::env(CASE_NETLIST)

@@ -16,6 +16,7 @@ module scan_flush_tb;
   localparam int  STREAM   = PREAMBLE + FIXED + WALKING + RANDOM;
 
   logic        clock;
+  logic        scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
@@ -58,7 +59,7 @@ module scan_flush_tb;
     .trig_ab       (),
     .trig_ba       (),
     .test_mode     (1'b1),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -95,6 +96,7 @@ module scan_flush_tb;
   bit [31:0] state  [CHAINS];
   int        checked[CHAINS];
   int        errors [CHAINS];
+  int        gate_errors[CHAINS];
   int        first_error[CHAINS];
 
   int longest;
@@ -103,18 +105,21 @@ module scan_flush_tb;
 
   initial begin
     clock   = 1'b0;
+    scan_en = 1'b1;
     scan_in = '0;
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain]       = 32'h9e3779b9 ^ (chain * 32'h01000193);
       checked[chain]     = 0;
       errors[chain]      = 0;
+      gate_errors[chain] = 0;
       first_error[chain] = -1;
       longest = LENGTH[chain] > longest ? LENGTH[chain] : longest;
     end
     cycles = STREAM + longest + 1;
 
-    // Data changes at the falling edge; scan_out is strobed before each rising edge
+    // Data changes at the falling edge; scan_out is strobed before each rising edge,
+    // then again with scan_en low, where every scan output must read 0
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         bit value;
@@ -122,7 +127,7 @@ module scan_flush_tb;
         sent[chain].push_back(value);
         scan_in[chain] = value;
       end
-      #(PERIOD / 2 - 0.25);
+      #(PERIOD / 2 - 0.75);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int source;
         source = cycle - LENGTH[chain];
@@ -136,19 +141,35 @@ module scan_flush_tb;
           end
         end
       end
-      #0.25 clock = 1'b1;
+
+      // No clock edge while scan_en is low, so the chains keep their contents
+      scan_en = 1'b0;
+      #0.25;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int source;
+        source = cycle - LENGTH[chain];
+        if (source >= PREAMBLE && source < STREAM && scan_out[chain] !== 1'b0) begin
+          gate_errors[chain]++;
+          if (first_error[chain] < 0) begin
+            first_error[chain] = cycle;
+          end
+        end
+      end
+      scan_en = 1'b1;
+
+      #0.5 clock = 1'b1;
       #(PERIOD / 2) clock = 1'b0;
     end
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (errors[chain] == 0 && checked[chain] == STREAM - PREAMBLE) begin
-        $display("scan flush: chain %0d length %0d inversion %0d, %0d bits checked, passed",
+      if (errors[chain] == 0 && gate_errors[chain] == 0 && checked[chain] == STREAM - PREAMBLE) begin
+        $display("scan flush: chain %0d length %0d inversion %0d, %0d bits checked, 0 with scan_en low, passed",
                  chain, LENGTH[chain], INVERSION[chain], checked[chain]);
       end else begin
         failed++;
-        $error("scan flush: chain %0d length %0d inversion %0d, %0d of %0d bits wrong, first at cycle %0d",
-               chain, LENGTH[chain], INVERSION[chain], errors[chain], checked[chain], first_error[chain]);
+        $error("scan flush: chain %0d length %0d inversion %0d, %0d of %0d bits wrong, %0d not 0 with scan_en low, first at cycle %0d",
+               chain, LENGTH[chain], INVERSION[chain], errors[chain], checked[chain], gate_errors[chain], first_error[chain]);
       end
     end
     $display("scan flush: %0d passed, %0d failed", CHAINS - failed, failed);
