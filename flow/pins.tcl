@@ -36,7 +36,7 @@ proc group {bases} {
 
 # Clock in the middle of its group
 proc with_clock {names clock} {
-    linsert $names [expr {[llength $names] / 2}] $clock
+    linsert $names [expr {([llength $names] + 1) / 2}] $clock
 }
 
 # Pin shape of a layer

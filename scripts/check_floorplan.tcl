@@ -276,14 +276,38 @@ checked {
     }
     verdict [expr {[llength $wrong] == 0}] pin-side "[llength $wrong] pins misplaced [lrange $wrong 0 4]"
 
-    # PCS order from the outer end of each notch edge toward the inner corner
-    foreach {label names axis} [list port_a $port_a y port_b $port_b x] {
-        set positions [lmap name $names {
+    # PCS order from the outer end of each notch edge toward the inner corner,
+    # slot by slot against the table of the plan
+    set reference_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER)
+                              : [file join [file dirname [file normalize [info script]]] .. constraints pin_order.csv]}]
+    set reference {}
+    if {[catch {
+        set channel [open $reference_file]
+        foreach line [lrange [lsearch -all -inline -not [split [string trim [read $channel]] \n] #*] 1 end] {
+            lassign [split $line ,] port slot name
+            dict lappend reference $port $name
+        }
+        close $channel
+    } message]} {
+        verdict 0 pin-order "no reference order: $message"
+    }
+    foreach {port names axis} [list a $port_a y b $port_b x] {
+        set expected [expr {[dict exists $reference $port] ? [dict get $reference $port] : {}}]
+        set placed [lsort -integer -index 0 [lmap name $names {
             set box [pin_box $name]
-            expr {$axis eq "x" ? [$box xMin] : [$box yMin]}
-        }]
-        set ordered [expr {[lsort -integer $positions] eq $positions && [llength [lsort -unique $positions]] == [llength $positions]}]
-        verdict $ordered pin-order "$label, [llength $names] pins in PCS order along the notch edge"
+            list [expr {$axis eq "x" ? [$box xMin] : [$box yMin]}] $name
+        }]]
+        set order [lmap entry $placed {lindex $entry 1}]
+        set first ""
+        for {set slot 0} {$slot < max([llength $order], [llength $expected])} {incr slot} {
+            if {[lindex $order $slot] ne [lindex $expected $slot]} {
+                set first "slot [expr {$slot + 1}] holds [lindex $order $slot], the plan [lindex $expected $slot]"
+                break
+            }
+        }
+        set distinct [expr {[llength [lsort -unique -index 0 $placed]] == [llength $placed]}]
+        verdict [expr {$first eq "" && $distinct && [llength $expected] > 0}] pin-order \
+            "port_$port, [llength $order] pins against [llength $expected] slots of [file tail $reference_file] $first"
     }
 
     set high {}
