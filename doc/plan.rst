@@ -181,7 +181,8 @@ Three consequences set the placement of the port registers.
 The block has full scan and clock gating throughout. In ``shift`` the 16 chains are balanced and follow
 the clock domains, and a chain that crosses domains gets a lockup latch. Reset synchronizers and the
 clock generators' rate registers are bypassed in test mode and are not scanned. Every other register is
-a scan flop, and no chain ends on the first stage of a synchronizer.
+a scan flop, and no chain ends on the first stage of a synchronizer. Each scan output is its chain's
+last flop ANDed with ``scan_en``, so it reads 0 outside shift, from power-up and through every reset.
 
 5 Units and pipeline
 ====================
