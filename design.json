@@ -95,7 +95,7 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=rate",
-      "+test=regs",
+      "+test=regs +then=test_mode",
       "+test=random +seed=6",
       "+test=hold"
     ]

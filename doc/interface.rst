@@ -292,6 +292,11 @@ ledger then holds one record fewer than the frames outstanding, so one later R_R
 counted as unmatched. A sender never has more frames outstanding than its login BB_Credit, so the ledger
 does not fill while BB_CREDIT_X is at most 4096.
 
+A core reset, and an LR or LRR at either port, empties both ledgers whole, records that have not yet
+reached the ledger memory included. No record pushed before the reset is popped after it, and the
+first R_RDY after it finds an empty ledger or a record pushed since. A receive, transmit or AHB reset
+leaves the ledgers as they are.
+
 8.3 Intervals
 -------------
 
@@ -403,8 +408,8 @@ method.
 ==================
 
 Each lane tracks 512 exchanges, indexed by OX_ID[8:0]. Every frame that enters the core reads and
-writes back the entry of its OX_ID, except a frame discarded under HOLD. The entry layout is listed
-below.
+writes back the entry of its OX_ID, except a frame discarded under HOLD and a frame cut by a receive
+reset before its H4 word was read (section 11.1). The entry layout is listed below.
 
 +---------+---------------+----------------------------------------------------+
 | Bits    | Field         | Meaning                                            |
@@ -532,6 +537,11 @@ CRC_ERRORS. A frame that was being dropped stays IDLE through the closing beat. 
 reset empties a transmit FIFO, and a frame cut there ends on the line without an EOF. The next ordered
 set sent closes it at the far port.
 
+A frame cut within its first four beats updates its exchange entry only if its H4 word was read before
+the cut, and then with its own OX_ID, SEQ_ID and SEQ_CNT as section 9 gives. H3 always precedes H4, so
+a forwarded frame updates its entry exactly when H4 reaches the far port ahead of the EOFa. A frame cut
+earlier changes no exchange entry and counts no sequence error.
+
 11.2 Reopening at a frame boundary
 ----------------------------------
 
@@ -558,6 +568,33 @@ core reset at the edge where the units sample it is answered ERROR and has no ef
 core reset at any edge from its issue to its return is answered ERROR. An access in the first cycles
 after core_rst_n is released is therefore either answered ERROR or executed, depending on when the
 release crosses, but never both.
+
+11.4 Release of the transmit reset
+----------------------------------
+
+Both transmit ports leave reset a fixed number of tx_ref cycles after tx_rst_n rises, whatever the rate
+before the reset. a_tx_valid and b_tx_valid rise on the 11th rising edge of tx_ref, where edge 1 is the
+first rising edge that samples tx_rst_n high, and they are 0 at every edge before it. The forwarded
+clocks run at the tx_ref rate throughout. The count is made up of the stages listed below, which each
+clock generator releases in turn.
+
++-----------------------------------------------+--------------+-------+
+| Stage                                         | Clock        | Edges |
++===============================================+==============+=======+
+| reset synchronizer on tx_ref                  | tx_ref       | 2     |
++-----------------------------------------------+--------------+-------+
+| divided side of the mux, two synchronizers    | tx_ref       | 4     |
++-----------------------------------------------+--------------+-------+
+| mux control                                   | tx_ref       | 2     |
++-----------------------------------------------+--------------+-------+
+| reset synchronizer on the transmit clock      | tx_clk_a/_b  | 2     |
++-----------------------------------------------+--------------+-------+
+| valid register of the transmit FIFO           | tx_clk_a/_b  | 1     |
++-----------------------------------------------+--------------+-------+
+
+The transmit clocks equal tx_ref from the reset on, so every stage counts in tx_ref edges. A release
+of tx_rst_n within the setup and hold window of a tx_ref edge may be sampled one edge later, so in
+silicon the count from the release itself is 11 or 12.
 
 12 Rate change and hold
 =======================
@@ -602,6 +639,19 @@ acknowledge, with the requested rate held until the acknowledge. The divider kee
 transmit clock shows a high or low phase shorter than 588 ps while it switches. Frame and R_RDY
 counts, ledgers, credits and statistics are not changed by a rate change. A RATE written while a switch
 is in flight is requested after that handshake completes.
+
+Between the last high phase of the old clock and the first of the new one, each transmit clock is held
+low for the time listed below. Towards 32GFC the mux closes input 0 at a tx_ref edge and opens input 1
+at a later rising edge of the divider, so the gap depends on the divider's phase. Towards 64GFC input 1
+closes in step with the divider, so the gap is fixed.
+
++-----------------+---------------------+-------------------+
+| Switch          | Low, tx_ref periods | Low (ns)          |
++=================+=====================+===================+
+| 64GFC to 32GFC  | 6.5 or 7.5          | 7.65 or 8.82      |
++-----------------+---------------------+-------------------+
+| 32GFC to 64GFC  | 3                   | 3.53              |
++-----------------+---------------------+-------------------+
 
 A core reset sets CTRL.RATE to the rate last sent to the generators, and a switch already in flight
 completes. A transmit reset withdraws any request and sets CTRL.RATE to 0, so neither reset requests a
@@ -840,3 +890,46 @@ below. Events of one beat take effect in word order, word 0 first.
 | CTRL.RATE write while a switch is in   | the switch completes, then the new value is requested      |
 | flight                                 |                                                            |
 +----------------------------------------+------------------------------------------------------------+
+
+16 Test mode
+============
+
+The test inputs are listed below. In function both test_mode and scan_en are held at 0.
+
++----------------+----------------------------------------------------------------------------+
+| Input          | Effect at 1                                                                |
++================+============================================================================+
+| test_mode      | every reset synchronizer passes its reset input straight through, both     |
+|                | transmit clock muxes select tx_ref, every clock gate is open               |
++----------------+----------------------------------------------------------------------------+
+| scan_en        | every clock gate is open, and in the netlist every scan flop takes its     |
+|                | scan input, so the chains shift                                            |
++----------------+----------------------------------------------------------------------------+
+| scan_in[15:0]  | chain inputs, used only in the netlist with scan_en at 1                   |
++----------------+----------------------------------------------------------------------------+
+| scan_out[15:0] | chain outputs, 0 in the RTL                                                |
++----------------+----------------------------------------------------------------------------+
+
+With test_mode at 1 each clock domain is in reset exactly while its reset input is low, with no
+release delay. A transfer on the first hclk edge after hresetn rises is executed, and a_tx_valid and
+b_tx_valid rise on the first rising edge of tx_ref after tx_rst_n rises. Both forwarded clocks run at
+the tx_ref rate whatever CTRL.RATE holds, while the rate handshake and STATUS.RATE work as in function.
+
+An open clock gate makes the register bank behind it load on every clock edge. The FIFO stages, the
+ledger words and the credit engine registers keep their load conditions in their data, so frames and
+ordered sets are forwarded as in function. The other banks change as listed below while test_mode is
+at 1.
+
++-------------------------+------------------------------------------------------------------+
+| Registers               | Content                                                          |
++=========================+==================================================================+
+| statistics counters     | advance by one in every clk_core cycle outside core reset        |
++-------------------------+------------------------------------------------------------------+
+| rule registers          | the data word of the last register write, so after a write of 0  |
+|                         | every rule is disabled                                           |
++-------------------------+------------------------------------------------------------------+
+| register reads          | current values at 0x000-0x0FF and 0x200-0x3FF, others undefined  |
++-------------------------+------------------------------------------------------------------+
+
+scan_en at 1 is for shifting the chains alone. The netlist then holds no function, so none is
+specified for the RTL either.
