@@ -37,7 +37,7 @@ signoff-early: $(LAYOUT_DIR)/3_place.odb
 # check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
               scan-flush scan-flush-broken xcheck xcheck-bad xcheck-netlist \
-              races races-bad
+              races races-bad rate-record rate-record-bad
 
 signoff: gds
 	@status=0; \
@@ -52,6 +52,21 @@ signoff-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
+
+# Rate-change record from the whole run's bench and gate-level logs; its
+# bad case must fail
+SIGNOFF_OUT := build/signoff/aardwolf_jam
+
+.PHONY: rate-record rate-record-bad
+rate-record:
+	python3 scripts/rate_record.py --rtl $(SIGNOFF_OUT) --netlist $(SIGNOFF_OUT) \
+	    --output $(LAYOUT_REPORTS)/rate_change.rst
+
+rate-record-bad:
+	@mkdir -p build
+	@if python3 scripts/rate_record.py --rtl tests/cases/rate_record_bad --netlist tests/cases/rate_record_bad \
+	    > build/rate_record_bad.log 2>&1; then echo "rate-record passed its bad case"; exit 1; fi
+	@grep -c . build/rate_record_bad.log | xargs echo "rate-record-bad: failed as it must, lines:"
 
 # ============================================================
 # Continuous integration
