@@ -27,7 +27,10 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
             set net [$iterm getNet]
             if {$net ne "NULL"} {
-                lappend macro_clock_pins [list $iterm $net]
+                set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+                set transmit [expr {[llength [lsearch -all $clocks tx_clk_*]] > 0}]
+                lappend macro_clock_pins [list $iterm $net $transmit]
                 $iterm disconnect
             }
         }
@@ -41,6 +44,95 @@ clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 50
+
+# Divider clock pins
+# The tree builder may hang a divider several levels down the tx_ref tree,
+# among the generator's registers, although every 32GFC transmit clock
+# passes it. Each divider is clocked from the tree's root buffer instead.
+set reference_net [[$block findBTerm tx_ref] getNet]
+set trunks {}
+foreach iterm [$reference_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        lappend trunks [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {[llength $trunks] != 1} {
+    error "clock: tx_ref has [llength $trunks] root buffers"
+}
+set trunk [lindex $trunks 0]
+
+set divider_outputs {}
+foreach clock_name {tx_div_a tx_div_b} {
+    set source  [get_property [get_clocks $clock_name] sources]
+    set divider [$block findInst [get_full_name [get_property $source instance]]]
+    set clock_iterm [$divider findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $trunk
+    lappend divider_outputs [[$divider findITerm [get_property $source lib_pin_name]] getNet]
+}
+
+# Divider outputs
+# A divided clock reaches its mux gate and the registers beside it through
+# one inverter, which the tree builder puts two buffers below the divider,
+# about 55 ps of every 32GFC transmit clock path. Cells that drive clock
+# pins go back onto the divider output. The buffers keep the divider's data
+# loads, one of them 50 um away, which would slow the divider down.
+proc drives_clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set moved 0
+foreach root $divider_outputs {
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {$net ne $root && [drives_clock_pin $inst]} {
+                $iterm disconnect
+                $iterm connect $root
+                incr moved
+            }
+        }
+    }
+}
+
+# Tree buffers left without loads
+set removed 1
+set idle_buffers 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set below [[$inst findITerm Y] getNet]
+        if {$below eq "NULL" || ([llength [$below getITerms]] == 1 && ![llength [$below getBTerms]])} {
+            odb::dbInst_destroy $inst
+            if {$below ne "NULL"} {
+                odb::dbNet_destroy $below
+            }
+            incr idle_buffers
+            set removed 1
+        }
+    }
+}
+puts "clock: dividers on [$trunk getName], $moved clock cells on their outputs, $idle_buffers idle buffers removed"
 
 # Leaf nets below a root net
 # Walks down through buffers only, so that no leaf lies behind a clock gate
@@ -97,10 +189,13 @@ proc net_distance {net x y} {
 # SRAM clock pins on the register tree
 # Each pin (25 fF, some 40 flops' worth) gets a buffer of its own beside it,
 # fed from the net that feeds the nearest leaf buffer, so that it sits at
-# the same depth as the registers around it.
+# the same depth as the registers around it. On a transmit tree that
+# buffer is the strongest one, because the FIFO read side was the latest
+# sink of port B's tree behind a copy of a weaker leaf buffer.
 set macro_buffers 0
+set transmit_macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $macro_clock_pins {
-    lassign $entry iterm root
+    lassign $entry iterm root transmit
     set leaves [clock_leaves $root]
     if {![llength $leaves]} {
         error "clock: [$root getName] has no register leaf for [[$iterm getInst] getName]"
@@ -129,8 +224,9 @@ foreach entry $macro_clock_pins {
     }
     set feed [[$leaf_driver findITerm A] getNet]
 
+    set master [expr {$transmit ? $transmit_macro_master : [$leaf_driver getMaster]}]
     set name   clkbuf_macro_$macro_buffers
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed

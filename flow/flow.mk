@@ -307,18 +307,169 @@ check-slvt-bad: $(LAYOUT_DIR)/6_final.odb
 	@grep '^FAIL slvt share' $(LAYOUT_LOGS)/slvt_bad_result.log
 
 # ============================================================
+# Transmit clock report
+# ============================================================
+# One session for each mode and corner on the routed design with its
+# extracted parasitics, then one table of them all. The constraints hold
+# scan_en at 0, as sign-off does. The bad case slows port B's tree and
+# must fail, and so must a report without parasitics.
+TX_CLOCK_MODES   ?= fc64 fc32 shift
+TX_CLOCK_CORNERS ?= ss ff
+TX_CLOCK_PARTS    = $(foreach mode,$(TX_CLOCK_MODES),$(foreach corner,$(TX_CLOCK_CORNERS), \
+                        $(abspath $(LAYOUT_REPORTS))/tx_clock_$(mode)_$(corner).txt))
+TX_CLOCK_REPORT   = $(LAYOUT_ENV) env -u JAM_SCAN_EN_FREE $(LAYOUT_RUN) scripts/tx_clock_report.tcl
+
+.PHONY: tx-clock-report tx-clock-report-bad
+tx-clock-report: $(LAYOUT_DIR)/6_final.odb
+	@status=0; for mode in $(TX_CLOCK_MODES); do for corner in $(TX_CLOCK_CORNERS); do \
+	    part=$(abspath $(LAYOUT_REPORTS))/tx_clock_$${mode}_$${corner}.txt; log=$(LAYOUT_LOGS)/tx_clock_$${mode}_$${corner}.log; \
+	    rm -f $$part; \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_PART=$$part REPORT_DB=$(LAYOUT_DIR)/6_final.odb \
+	    REPORT_SPEF=$(LAYOUT_DIR)/6_final.spef REPORT_SDC=$(LAYOUT_SDC_DIR)/$$mode.sdc \
+	        $(TX_CLOCK_REPORT) > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
+	done; done; \
+	REPORT_PARTS="$(strip $(TX_CLOCK_PARTS))" \
+	REPORT_FILE=$(LAYOUT_REPORTS)/tx_clock.rst $(TX_CLOCK_REPORT) > $(LAYOUT_LOGS)/tx_clock.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/tx_clock.log || { tail -n 20 $(LAYOUT_LOGS)/tx_clock.log; status=1; }; \
+	exit $$status
+
+tx-clock-report-bad: $(LAYOUT_DIR)/6_final.odb
+	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/tx_clock_bad.odb) \
+	    $(LAYOUT_RUN) tests/cases/tx_clock_bad.tcl > $(LAYOUT_LOGS)/tx_clock_bad.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/tx_clock_bad.log; exit 1; }
+	@if REPORT_MODE=fc32 REPORT_CORNER=ss REPORT_PART=$(abspath $(LAYOUT_REPORTS))/tx_clock_bad.txt \
+	    REPORT_DB=$(LAYOUT_DIR)/tx_clock_bad.odb REPORT_SPEF=$(LAYOUT_DIR)/6_final.spef REPORT_SDC=$(LAYOUT_SDC_DIR)/fc32.sdc \
+	    $(TX_CLOCK_REPORT) > $(LAYOUT_LOGS)/tx_clock_bad_result.log 2>&1; then \
+	    echo "tx-clock-report passed a late transmit tree"; exit 1; fi
+	@grep -E '^FAIL .*tx_clk_b FAIL insertion.*b_tx_clk offset' $(LAYOUT_LOGS)/tx_clock_bad_result.log \
+	    || { echo "tx-clock-report missed the late tree"; tail -n 20 $(LAYOUT_LOGS)/tx_clock_bad_result.log; exit 1; }
+	@if REPORT_MODE=fc32 REPORT_CORNER=ss REPORT_PART=$(abspath $(LAYOUT_REPORTS))/tx_clock_bad.txt \
+	    REPORT_DB=$(LAYOUT_DIR)/6_final.odb REPORT_SPEF=$(LAYOUT_DIR)/tx_clock_bad.spef REPORT_SDC=$(LAYOUT_SDC_DIR)/fc32.sdc \
+	    $(TX_CLOCK_REPORT) > $(LAYOUT_LOGS)/tx_clock_bad_spef.log 2>&1; then \
+	    echo "tx-clock-report passed without parasitics"; exit 1; fi
+	@grep -E '^FAIL .*tx_clock_bad.spef is missing' $(LAYOUT_LOGS)/tx_clock_bad_spef.log \
+	    || { echo "tx-clock-report missed the missing parasitics"; tail -n 20 $(LAYOUT_LOGS)/tx_clock_bad_spef.log; exit 1; }
+
+# ============================================================
 # Hand-off views
 # ============================================================
-# Abstract, constraints, and a timing model for each mode and corner, each
-# model from a session of its own.
-VIEW_MODES   ?= fc64 fc32
+# Every view is written from the final database into VIEW_DIR. The timing
+# models take one mode and one corner a session, and constraints without
+# the driving cell, which the model would count into every arc. Functional
+# modes hold scan_en at 0 there, as sign-off does.
+VIEW_DIR     := $(LAYOUT_DIR)/views
+VIEW_MODES   ?= fc64 fc32 shift
 VIEW_CORNERS ?= ss ff
+VIEW_SDC_DIR := $(VIEW_DIR)/undriven
+VIEW_ENV      = $(LAYOUT_ENV) VIEW_DIR=$(abspath $(VIEW_DIR))
+VIEW_MODELS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+
+$(VIEW_SDC_DIR)/%.sdc: $(LAYOUT_SDC_DIR)/%.sdc
+	@mkdir -p $(dir $@)
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(eval $(call stamp,views_layout,flow/views.tcl $(LAYOUT_DIR)/6_final.odb))
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(LAYOUT_DIR)/views_layout.sha
+	@echo "layout: views abstract, netlists, pin order"
+	@mkdir -p $(VIEW_DIR)
+	@$(VIEW_ENV) VIEW_STEP=layout $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_layout.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LAYOUT_LOGS)/views_layout.log; exit 1; }
+
+# Timing model: mode, corner
+define view_model
+$(eval $(call stamp,views_$(1)_$(2),flow/views.tcl $(LAYOUT_DIR)/6_final.odb $(patsubst $(LAYOUT_SDC_DIR)/%,$(VIEW_SDC_DIR)/%,$(FLOW_SETUP))))
+$(VIEW_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib: $(LAYOUT_DIR)/views_$(1)_$(2).sha
+	@echo "layout: views $(1) $(2)"
+	@mkdir -p $(VIEW_DIR)
+	@$(VIEW_ENV) env -u JAM_SCAN_EN_FREE VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	    VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/$(1).sdc) SPEF_FILE=$(abspath $(LAYOUT_DIR)/6_final.spef) \
+	    $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$(1)_$(2).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(LAYOUT_LOGS)/views_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# ASAP7's extraction rules hold one corner, so one SPEF serves every corner
+$(VIEW_DIR)/$(DESIGN_TOP).spef: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(LAYOUT_DIR)/6_final.spef $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 .PHONY: views
-views: $(LAYOUT_DIR)/6_final.odb
-	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    echo "layout: views $$mode $$corner"; \
-	    $(LAYOUT_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc \
-	        $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$${mode}_$$corner.log 2>&1 \
-	        || { tail -n 30 $(LAYOUT_LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
-	done; done
+views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_MODELS) $(VIEW_DIR)/$(DESIGN_TOP).spef $(VIEW_DIR)/$(DESIGN_TOP).gds
+	@ls -l $(VIEW_DIR) | grep -v '^total'
+
+# Pin order of the plan, which the floorplan check holds the layout to
+.PHONY: pin-order
+pin-order:
+	tclsh scripts/pin_order.tcl doc/plan.rst constraints/pin_order.csv
+
+# ============================================================
+# Hand-off views check
+# ============================================================
+# Each timing model, in a one-instance top, against the routed block's own
+# slack at its boundary arcs, one mode and corner a session for each side.
+# The abstract and the pin order file are read back against the final DEF.
+CHECK_VIEW_MODES  ?= fc64 fc32
+VIEW_CHECK_DIR    := $(LAYOUT_DIR)/views_check
+# Slack may differ by this much (ps) between model and block, and the model
+# may read lower by the common-path allowance on the transmit arcs
+VIEW_TOLERANCE    ?= 2.0
+VIEW_COMMON_PATH  ?= 20.0
+# At 32GFC the forwarded clock passes the divider register, which the
+# model writer carries as no arc, so those models cannot time the transmit
+# ports against it. They are reported, not judged.
+VIEW_UNMODELED    ?= fc32:a_tx fc32:b_tx
+
+# Shell steps of the check, which leave status at 1 on any miss
+# Arguments: views folder, modes, corners, log name
+define check_views
+for mode in $(2); do for corner in $(3); do \
+    table=$(abspath $(VIEW_CHECK_DIR))/$(4)_block_$${mode}_$$corner.tcl; \
+    rm -f $$table; \
+    $(LAYOUT_ENV) env -u JAM_SCAN_EN_FREE CHECK_ROLE=block CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+        CHECK_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CHECK_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) \
+        CHECK_SDC=$(abspath $(VIEW_SDC_DIR))/$$mode.sdc CHECK_TABLE=$$table \
+        $(LAYOUT_RUN) scripts/check_views.tcl > $(LAYOUT_LOGS)/$(4)_block_$${mode}_$$corner.log 2>&1 \
+        || { grep '^FAIL' $(LAYOUT_LOGS)/$(4)_block_$${mode}_$$corner.log \
+             || tail -n 20 $(LAYOUT_LOGS)/$(4)_block_$${mode}_$$corner.log; status=1; continue; }; \
+    $(LAYOUT_ENV) CHECK_ROLE=model CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_TABLE=$$table \
+        CHECK_LIB=$(abspath $(1))/$(DESIGN_TOP)_$${mode}_$$corner.lib CHECK_WORK=$(abspath $(VIEW_CHECK_DIR)) \
+        CHECK_TOLERANCE=$(VIEW_TOLERANCE) CHECK_COMMON_PATH=$(VIEW_COMMON_PATH) CHECK_UNMODELED="$(VIEW_UNMODELED)" \
+        $(LAYOUT_RUN) scripts/check_views.tcl > $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log 2>&1 || status=1; \
+    grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log \
+        || { tail -n 20 $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log; status=1; }; \
+done; done; \
+$(LAYOUT_ENV) CHECK_ROLE=abstract CHECK_DEF=$(abspath $(LAYOUT_DIR)/6_final.def) \
+    CHECK_LEF=$(abspath $(1))/$(DESIGN_TOP).lef CHECK_PINS=$(abspath $(1))/$(DESIGN_TOP)_pins.csv \
+    $(CHECK_RUN) scripts/check_views.tcl > $(LAYOUT_LOGS)/$(4)_abstract.log 2>&1 || status=1; \
+grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/$(4)_abstract.log || { tail -n 20 $(LAYOUT_LOGS)/$(4)_abstract.log; status=1; }
+endef
+
+.PHONY: check-views check-views-bad
+check-views: views
+	@mkdir -p $(VIEW_CHECK_DIR); status=0; \
+	$(call check_views,$(VIEW_DIR),$(CHECK_VIEW_MODES),$(VIEW_CORNERS),check_views); \
+	exit $$status
+
+# Bad views: the fast fc64 model as the model writer leaves it, with the
+# driving cell and without the derates on its delay arcs, and an abstract
+# with a pin moved and its obstructions left over the notch. The check
+# must fail on each.
+VIEW_BAD_DIR := $(LAYOUT_DIR)/views_bad
+
+check-views-bad: views
+	@mkdir -p $(VIEW_CHECK_DIR) $(VIEW_BAD_DIR)
+	@$(LAYOUT_ENV) env -u JAM_SCAN_EN_FREE VIEW_DIR=$(abspath $(VIEW_DIR)) CASE_DIR=$(abspath $(VIEW_BAD_DIR)) \
+	    CASE_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc CASE_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) \
+	    $(LAYOUT_RUN) tests/cases/views_bad.tcl > $(LAYOUT_LOGS)/views_bad.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/views_bad.log; exit 1; }
+	@status=0; { $(call check_views,$(VIEW_BAD_DIR),fc64,ff,views_bad); } > $(LAYOUT_LOGS)/views_bad_result.log 2>&1; \
+	    if [ $$status -eq 0 ]; then echo "check-views passed bad views"; exit 1; fi
+	@grep '^FAIL' $(LAYOUT_LOGS)/views_bad_result.log
+	@for item in "arc trig setup" "arc ahb_out hold" "lef-pin-shapes" "lef-notch"; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/views_bad_result.log \
+	        || { echo "check-views missed the bad $$item"; exit 1; }; done

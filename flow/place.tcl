@@ -43,6 +43,37 @@ foreach {side offset} {a -3.0 b 3.0} {
     puts "place: $moved cells of u_txclk_$side beside tx_ref"
 }
 
+# Divider flops
+# The divider's clock-to-output lies on every 32GFC transmit clock path.
+# The x1 scan flop took about 100 ps at SS, the strongest low-Vt one 65
+# ps. The repair steps leave scan flops as they are. Synthesis names the
+# divider's toggle gate and the inverter to the divided phase outside
+# u_txclk_*, so they stay where global placement put them. One such
+# inverter stood 45 um from both the divider and the mux gate that it
+# alone drives, 90 ps of the 32GFC transmit clock. The gates on the
+# divider's output and data input are moved to the divider.
+set divider_master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+foreach clock_name {tx_div_a tx_div_b} {
+    set source  [get_property [get_clocks $clock_name] sources]
+    set divider [get_property $source instance]
+    set inst [$block findInst [get_full_name $divider]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]] || ![$inst swapMaster $divider_master]} {
+        error "place: the $clock_name divider [get_full_name $divider] takes no [$divider_master getName]"
+    }
+    lassign [$inst getLocation] divider_x divider_y
+    set glue 0
+    foreach pin_name [list D [get_property $source lib_pin_name]] {
+        foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+            set cell [$iterm getInst]
+            if {$cell ne $inst && ![[$cell getMaster] isSequential]} {
+                $cell setLocation $divider_x $divider_y
+                incr glue
+            }
+        }
+    }
+    puts "place: [$inst getName] is now [$divider_master getName], $glue gates beside it"
+}
+
 # Port buffers
 # Every port that switches meets a buffer of its own, the mode pins too.
 # Clock ports are left to the clock tree stage, which also buffers each
