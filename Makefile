@@ -37,7 +37,8 @@ signoff-early: $(LAYOUT_DIR)/3_place.odb
 # check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
               scan-flush scan-flush-broken xcheck xcheck-bad xcheck-netlist \
-              races races-bad rate-record rate-record-bad
+              races races-bad rate-record rate-record-bad tx-clock-report tx-clock-report-bad \
+              check-views check-views-bad
 
 signoff: gds
 	@status=0; \

@@ -1,50 +1,268 @@
 # ============================================================
-# views.tcl  Abstract, timing model and constraints for the top
+# views.tcl  Hand-off views of the final database
 # ============================================================
 
 set platform_dir $::env(PLATFORM_DIR)
 set lef_dir      $platform_dir/lef
 set lib_dir      $platform_dir/lib/NLDM
-set corner       $::env(VIEW_CORNER)
-set mode         $::env(VIEW_MODE)
-set view         $::env(RESULTS_DIR)/views/$::env(DESIGN_NAME)
+set design       $::env(DESIGN_NAME)
+set view_dir     $::env(VIEW_DIR)
+set step         $::env(VIEW_STEP)
 
 set_thread_count $::env(NUM_CORES)
-file mkdir [file dirname $view]
+file mkdir $view_dir
 
-# One corner per session
-# With both corners loaded, the fast model takes the slow clock-to-output
-# and hides hold misses at the exerciser top.
-set tag [dict get {ss SS ff FF} $corner]
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $::env(ASAP7_USE_VT) {
     read_lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
-    foreach group {AO OA SIMPLE} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
     read_lef $lef_dir/$master.lef
-    read_liberty $lib_dir/$master.lib
 }
 
+# ============================================================
+# Timing model and constraints of one mode and corner
+# ============================================================
+# One corner per session
+# With both corners loaded, the fast model takes the slow clock-to-output
+# and hides hold misses at the exerciser top.
+if {$step eq "model"} {
+    set mode   $::env(VIEW_MODE)
+    set corner $::env(VIEW_CORNER)
+    set tag    [dict get {ss SS ff FF} $corner]
+    foreach vt $::env(ASAP7_USE_VT) {
+        foreach group {AO OA SIMPLE} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+        read_liberty $lib_dir/$master.lib
+    }
+
+    # Constraints without the driving cell
+    # The model would count the driver into every arc, about 25 ps, and the
+    # top would then read hold too well.
+    foreach sdc [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
+        set channel [open $sdc]
+        set found [regexp -line {^\s*set_driving_cell} [read $channel]]
+        close $channel
+        if {$found} {
+            error "views: $sdc sets a driving cell"
+        }
+    }
+
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    read_spef $::env(SPEF_FILE)
+
+    set model $view_dir/${design}_${mode}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner $model
+
+    # Delay arcs derated
+    # The model writer applies the 5% derates to the setup and hold arcs
+    # but not to the delay arcs, which then read up to 20 ps optimistic at
+    # the outputs. Their delay tables are scaled here, the early tables (the
+    # groups with an sdf_cond) by the early factor and the others by the late.
+    # The clock tree latencies stay nominal for the top's tree builder.
+    set derates {}
+    foreach sdc [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
+        set channel [open $sdc]
+        foreach {line bound factor kind} [regexp -all -inline -line \
+                {^\s*set_timing_derate\s+-(early|late)\s+(\S+)\s+-(cell_delay|net_delay)\s*$} [read $channel]] {
+            dict set derates $bound $kind $factor
+        }
+        close $channel
+    }
+    foreach bound {early late} {
+        if {![dict exists $derates $bound cell_delay] || ![dict exists $derates $bound net_delay]
+            || [dict get $derates $bound cell_delay] != [dict get $derates $bound net_delay]} {
+            error "views: no single $bound derate for cells and nets in the constraints"
+        }
+    }
+    set channel [open $model]
+    set lines [split [read $channel] \n]
+    close $channel
+    set result {}
+    set scaled 0
+    set kind ""
+    set factor ""
+    foreach line $lines {
+        if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            set kind ""
+            set bound late
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> kind]} {
+        } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+            set bound early
+        } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} {
+            set factor ""
+            if {$table in {cell_rise cell_fall} && $kind in {rising_edge falling_edge combinational}} {
+                set factor [dict get $derates $bound cell_delay]
+                incr scaled
+            } elseif {$table in {cell_rise cell_fall} && $kind ni {min_clock_tree_path max_clock_tree_path}} {
+                error "views: delay table in a '$kind' arc of $model"
+            }
+        } elseif {[regexp {^\s*\}} $line]} {
+            set factor ""
+        } elseif {$factor ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+            set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value * $factor}]}] ,]
+            set line $head$numbers$tail
+        }
+        lappend result $line
+    }
+    set channel [open $model w]
+    puts -nonewline $channel [join $result \n]
+    close $channel
+    puts "views: $scaled delay tables derated"
+
+    if {$corner eq "ss"} {
+        write_sdc $view_dir/${design}_$mode.sdc
+    }
+    exit
+}
+
+# ============================================================
+# Abstract, netlists and pin order
+# ============================================================
 read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set notch_x [expr {[$die dx] / 3}]
+set notch_y [expr {[$die dy] / 2}]
 
-# Ports driven ideally
-# The constraints' driving cell would be counted into every arc of the
-# model, about 25 ps, and the top then reads hold too well.
-set_drive 0 [all_inputs]
+write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
-write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner \
-    ${view}_${mode}_$corner.lib
-
-# Abstract and constraints, once
-if {$mode eq "fc64" && $corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers ${view}.lef
+# Notch kept free
+# The abstract obstructs the whole bounding box on every occupied layer,
+# the notch included. Each such rectangle is cut into the two that make up
+# the L, so that the exerciser top can place the PCS/FEC macro there.
+set width_um   [expr {double([$die dx]) / $dbu}]
+set height_um  [expr {double([$die dy]) / $dbu}]
+set notch_x_um [expr {double($notch_x) / $dbu}]
+set notch_y_um [expr {double($notch_y) / $dbu}]
+set channel [open $view_dir/$design.lef]
+set lines [split [read $channel] \n]
+close $channel
+set cut 0
+set in_obstruction 0
+set result {}
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+    }
+    if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent lx ly ux uy]} {
+        if {$lx == 0 && $ly == 0 && abs($ux - $width_um) < 1e-4 && abs($uy - $height_um) < 1e-4} {
+            lappend result [format "%sRECT  %.4f 0 %.4f %.4f ;" $indent $notch_x_um $width_um $notch_y_um]
+            lappend result [format "%sRECT  0 %.4f %.4f %.4f ;" $indent $notch_y_um $width_um $height_um]
+            incr cut
+            continue
+        }
+        if {$lx < $notch_x_um && $ly < $notch_y_um} {
+            error "views: obstruction inside the notch: $line"
+        }
+    }
+    lappend result $line
 }
-write_sdc ${view}_${mode}.sdc
+if {$cut == 0} {
+    error "views: the abstract has no obstruction over the bounding box"
+}
+set channel [open $view_dir/$design.lef w]
+puts -nonewline $channel [join $result \n]
+close $channel
+
+# Netlists
+# Fill, decap, tap and end cap cells hold no logic and stay out of the
+# logical netlist. The physical one keeps them, with supply connections.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $view_dir/$design.v
+write_verilog -include_pwr_gnd $view_dir/${design}_physical.v
+
+# Pin order
+# Slots count along each edge from the outer end of a notch edge toward the
+# inner corner, and from west to east on the top edge.
+set rows {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+    if {[llength $boxes] != 1} {
+        error "views: port [$bterm getName] has [llength $boxes] pin shapes"
+    }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [expr {round(0.2 * $dbu)}]
+    if {[$box xMin] <= $notch_x + $reach && [$box xMax] >= $notch_x && $y <= $notch_y} {
+        set side notch_vertical
+        set along $y
+    } elseif {[$box yMin] <= $notch_y + $reach && [$box yMax] >= $notch_y && $x <= $notch_x} {
+        set side notch_horizontal
+        set along $x
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set side top
+        set along $x
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+        set along $y
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+        set along $x
+    } else {
+        set side west
+        set along $y
+    }
+    lappend rows [list $side $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+}
+set channel [open $view_dir/${design}_pins.csv w]
+puts $channel "slot,pin,side,layer,x_um,y_um"
+foreach side {notch_vertical notch_horizontal top east south west} {
+    set slot 0
+    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $side]] {
+        lassign $row side along name layer x y
+        puts $channel [format "%d,%s,%s,%s,%.3f,%.3f" [incr slot] $name $side $layer \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+close $channel
+
+# Notes for the exerciser top
+set channel [open $view_dir/README.txt w]
+puts $channel "$design hand-off views, written from [file tail $::env(RESULTS_DIR)]/6_final.odb
+
+  $design.gds                 merged layout
+  $design.lef                 abstract, supply straps on M8 and M9 as pins
+  $design.v                   netlist without fill, decap, tap and end cap cells
+  ${design}_physical.v        netlist with every cell and the supply connections
+  ${design}_MODE_CORNER.lib   timing model of a mode (fc64, fc32, shift) at SS or FF
+  ${design}_MODE.sdc          constraints of a mode as the models were written
+  $design.spef                parasitics
+  ${design}_pins.csv          pin order by edge: slot, pin, side, layer, centre (um)
+
+The 14 SRAM macros (fakeram_256x64, fakeram7_256x32, fakeregfile_32x46)
+are abstracts without layout, so they are empty cells in the GDS and their
+layout must come from the memory views of the exerciser top.
+
+The ASAP7 extraction rules hold one corner, so the one SPEF serves the
+slow, typical and fast corners alike.
+
+The constraints carry no driving cell. The models take the 5% derates on
+every arc. The transmit data and the forwarded clock share the tree from
+tx_ref, whose derate the block's own timing takes off again, so the
+models read lower slack at the transmit ports than the block. At 32GFC the forwarded clocks (a_tx_clk, b_tx_clk) pass the divider
+register and have no arc in the fc32 models, so the transmit ports must be
+timed against them from the block's own sign-off or flat with the SPEF.
+Clock tree latencies in the models are nominal."
+close $channel
