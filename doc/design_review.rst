@@ -9,10 +9,9 @@ Aardwolf-JAM design review
 1 Review
 ========
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the
-requirements and the plan alone. Each case below is one in which the plan, as first written, failed. R1
-to R10 came from the first reading, C1 to C6 from a second reading of the plan after those fixes. Every
-fix is now part of the Aardwolf-JAM plan and the Aardwolf-JAM interface specification.
+Each case below is one in which the plan, as first written, failed when read against the requirements.
+R1 to R10 came from the first reading, C1 to C6 from a second reading of the plan after those fixes.
+Every fix is now part of the Aardwolf-JAM plan and the Aardwolf-JAM interface specification.
 
 Bench runs are named by their planned names (workload, fc32, recovery, ledger, reset_core, reset_ahb,
 reset_rx, reset_tx, rate, regs). The message model and the engine model are the two Murphi models of

@@ -583,7 +583,7 @@ clock generator releases in turn.
 +===============================================+==============+=======+
 | reset synchronizer on tx_ref                  | tx_ref       | 2     |
 +-----------------------------------------------+--------------+-------+
-| divided side of the mux, two synchronizers    | tx_ref       | 4     |
+| divided side of the mux, two delay stages     | tx_ref       | 4     |
 +-----------------------------------------------+--------------+-------+
 | mux control                                   | tx_ref       | 2     |
 +-----------------------------------------------+--------------+-------+
@@ -907,7 +907,7 @@ The test inputs are listed below. In function both test_mode and scan_en are hel
 +----------------+----------------------------------------------------------------------------+
 | scan_in[15:0]  | chain inputs, used only in the netlist with scan_en at 1                   |
 +----------------+----------------------------------------------------------------------------+
-| scan_out[15:0] | chain outputs, 0 in the RTL                                                |
+| scan_out[15:0] | chain outputs, 0 in the RTL and 0 in the netlist while scan_en is 0        |
 +----------------+----------------------------------------------------------------------------+
 
 With test_mode at 1 each clock domain is in reset exactly while its reset input is low, with no
@@ -933,3 +933,67 @@ at 1.
 
 scan_en at 1 is for shifting the chains alone. The netlist then holds no function, so none is
 specified for the RTL either.
+
+17 Scan
+=======
+
+17.1 Modes
+----------
+
+The block has full scan. Every register is a scan flop except the reset synchronizers and the control
+flops of the two transmit clock generators, which ``test_mode`` bypasses. The scan flops form 16 chains,
+each from scan_in[i] to scan_out[i]. The pins ``test_mode`` and ``scan_en`` select the mode as listed
+below.
+
++------------+-----------+---------+------------------------------------------+
+| Mode       | test_mode | scan_en | scan_out[15:0]                           |
++============+===========+=========+==========================================+
+| fc64, fc32 | 0         | 0       | 0                                        |
++------------+-----------+---------+------------------------------------------+
+| capture    | 1         | 0       | 0                                        |
++------------+-----------+---------+------------------------------------------+
+| shift      | 1         | 1       | the last flop of each chain              |
++------------+-----------+---------+------------------------------------------+
+
+Each scan output is its chain's last flop ANDed with ``scan_en``. It reads 0 whenever ``scan_en`` is 0,
+from power-up and through every reset, whatever the last flop holds, and it carries no core data in the
+functional modes. The top may leave the scan outputs open or share their pads without a gate of its
+own.
+
+In ``shift`` the tester drives every clock port (clk_core, hclk, rx_clk_a, rx_clk_b, tx_ref) at 250 MHz
+in phase and holds every reset released, and ``test_mode`` passes tx_ref through both transmit clock
+muxes. A chain takes scan_in[i] at each rising edge and scan_out[i] changes after it, so the tester
+strobes scan_out[i] before the next rising edge. The constraints leave 1,000 ps of the 4,000 ps period
+outside the block for scan_in and for scan_out, against clk_core. Because of the gate, the first bit of
+an unload appears only when ``scan_en`` has returned to 1 after a capture, and it must be strobed then.
+
+A bit taken at scan_in[i] appears at scan_out[i] after as many rising edges as the chain has flops.
+The scan flops have an inverting output only, so the bit comes out inverted when that number is odd.
+Lockup latches and the output gate neither invert nor add a cycle. A lockup latch stands wherever a
+chain passes from one clock domain to the next, and is transparent while the launching clock is low.
+
+17.2 Chains
+-----------
+
+The chains of the first routed layout with gated scan outputs, on which the scan flush and the
+four-state check were run, are listed below. The domains of chains 14 and 15 are given in order from
+scan_in, each with its number of flops. The stitch cuts the chains by placement, so another layout
+keeps the number and length of the chains but may move the domain boundaries. The chain table that
+the stitch writes with each layout (``scan_chains.txt``) is the reference for test patterns.
+
++-------------+----------------------------------------+-------+---------+----------+------------------+
+| scan_out[i] | Clock domains from scan_in             | Flops | Lockups | Inverted | Functional modes |
++=============+========================================+=======+=========+==========+==================+
+| 0 to 4      | clk_core                               | 890   | 0       | no       | 0                |
++-------------+----------------------------------------+-------+---------+----------+------------------+
+| 5 to 13     | clk_core                               | 889   | 0       | yes      | 0                |
++-------------+----------------------------------------+-------+---------+----------+------------------+
+| 14          | tx_clk_b (103), rx_clk_b (604),        | 889   | 3       | yes      | 0                |
+|             | hclk (82), clk_core (100)              |       |         |          |                  |
++-------------+----------------------------------------+-------+---------+----------+------------------+
+| 15          | tx_ref (16), tx_clk_a (186),           | 889   | 3       | yes      | 0                |
+|             | rx_clk_a (604), tx_clk_b (83)          |       |         |          |                  |
++-------------+----------------------------------------+-------+---------+----------+------------------+
+
+The chains hold 14,229 flops and 6 lockup latches. tx_clk_a and tx_clk_b are the transmit clocks behind
+each port's clock mux, which carry tx_ref in ``shift``.
