@@ -3,16 +3,16 @@ aardwolf_jam,bench_cycles,13838
 aardwolf_jam,bench_latency_max_ns,60.44
 aardwolf_jam,bench_min_tx_clk_phase_ps,588
 aardwolf_jam,bench_throughput_pct,100
-aardwolf_jam,cell_area_um2,9068.35
+aardwolf_jam,cell_area_um2,9054.06
 aardwolf_jam,core_area_um2,26261.5
 aardwolf_jam,die_area_um2,26966.2
-aardwolf_jam,excepted_endpoints,800
+aardwolf_jam,excepted_endpoints,796
 aardwolf_jam,exceptions,13
-aardwolf_jam,hold_slack_ns,0.013271
+aardwolf_jam,hold_slack_ns,0.012523
 aardwolf_jam,max_delays_ns,0.88889
 aardwolf_jam,period_ns,0.88889
-aardwolf_jam,power_mw,110.985
-aardwolf_jam,setup_slack_ns,0.095424
-aardwolf_jam,synth_cells,44178
-aardwolf_jam,timed_endpoints,89166
-aardwolf_jam,wire_length_um,346976
+aardwolf_jam,power_mw,111.311
+aardwolf_jam,setup_slack_ns,0
+aardwolf_jam,synth_cells,44004
+aardwolf_jam,timed_endpoints,89152
+aardwolf_jam,wire_length_um,355898
