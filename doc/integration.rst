@@ -11,45 +11,75 @@ Aardwolf-JAM integration notes
 
 Aardwolf-JAM is a hardened block, ``aardwolf_jam``, that sits inline on one Fibre Channel link between
 the exerciser's PCS/FEC macro and its link logic. The exerciser ASIC places four copies, one per
-monitored link. Each copy has an L-shaped outline whose lower-left notch, W/3 wide and H/2 tall, takes
-that link's PCS/FEC macro, so that the macro can sit beside its SerDes. The block is specified in the
-Aardwolf-JAM plan and its ports and registers in the Aardwolf-JAM interface specification.
+monitored link. Each copy has an L-shaped outline, 164.268 x 164.16 um, whose lower-left notch, W/3 wide
+and H/2 tall (54.756 x 82.08 um), takes that link's PCS/FEC macro, so that the macro can sit beside its
+SerDes. The block is specified in the Aardwolf-JAM plan and its ports and registers in the Aardwolf-JAM
+interface specification. The figures below come from the release layout named in the README.
 
-2 Views
-=======
-
-The repository's Makefile builds the hand-off views from a clean checkout. They are listed below.
-
-+-----------------+-------------------------------------------------------------------------+
-| View            | Contents                                                                |
-+=================+=========================================================================+
-| GDS             | full layout of the block, macros merged                                 |
-+-----------------+-------------------------------------------------------------------------+
-| LEF             | abstract with the L outline, pins, routing obstructions on M1 to M7     |
-|                 | over the L only, and the supply pins on M8 and M9                       |
-+-----------------+-------------------------------------------------------------------------+
-| Liberty         | timing model of the block, one per corner (SS 0.63 V 100 C for setup,   |
-|                 | SS and FF for hold)                                                     |
-+-----------------+-------------------------------------------------------------------------+
-| netlist         | gate-level Verilog of the block with its 14 macros                      |
-+-----------------+-------------------------------------------------------------------------+
-| SPEF            | extracted parasitics, one per corner                                    |
-+-----------------+-------------------------------------------------------------------------+
-| SDC             | one per mode: ``fc64``, ``fc32``, ``shift``                             |
-+-----------------+-------------------------------------------------------------------------+
-
-The macro Liberty views of the ASAP7 platform are typical only. Paths through the macros carry a 10%
-derate, and every figure that rests on them is an estimate.
-
-The LEF describes the outline as the L, not as its bounding box, so that the PCS/FEC macro may be
-placed in the notch. The notch holds no rows, cells, wires or grid of the block.
-
-3 Placement
-===========
+2 Placement of the copies
+=========================
 
 Each copy may be placed R0, MY, MX or R180. A turn by 90 degrees is not allowed, because the block's
-M4 macro pins and its layer directions would then cross the top's. The notch faces the SerDes of its
-link, and the PCS/FEC macro's pins must follow the block's pin order.
+macro pins are on M4 and its layer directions would then cross the top's. Mirrored copies must stay on
+the top's track grid, so their origins are placed on multiples of the M1 to M3 pitch (0.108 um) in x and
+of the row height (0.54 um) in y.
+
+The notch of each copy faces the SerDes of its link, and that link's PCS/FEC macro is placed in it. The
+notch holds no rows, cells, wires, grid or obstruction of the block, so the PCS/FEC macro and its own
+routing may use it on every layer. Port A's pins run along the notch's vertical edge and port B's along
+its horizontal edge, so the PCS/FEC macro's port A and port B pins face them directly. The four copies
+share clk_core, hclk, the AHB fabric and the test pins along their top edges.
+
+3 Views
+=======
+
+``make views`` writes the hand-off views from the final database into ``build/aardwolf_jam/views/``,
+and ``make signoff`` builds them too. They are listed below.
+
++-------------------------------+-----------------------------------------------------------------------+
+| File                          | Contents                                                              |
++===============================+=======================================================================+
+| aardwolf_jam.gds              | merged layout of the block; the 14 SRAM macros are empty cells        |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam.lef              | abstract: bounding box 164.268 x 164.16 um, 432 signal pins on M4     |
+|                               | and M5, VDD and VSS as pins on their M8 and M9 straps, obstructions   |
+|                               | over the L on every occupied layer and none in the notch              |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam.v                | gate-level netlist without fill, decap and tap cells                  |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam_physical.v       | gate-level netlist with every cell and the supply connections         |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | timing model for each mode (``fc64``, ``fc32``, ``shift``) at SS      |
+|                               | (0.63 V, 100 C) and FF                                                |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam_MODE.sdc         | constraints of each mode as the models were written                   |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam.spef             | extracted parasitics                                                  |
++-------------------------------+-----------------------------------------------------------------------+
+| aardwolf_jam_pins.csv         | pin order: slot, pin, side, layer and pin centre in um                |
++-------------------------------+-----------------------------------------------------------------------+
+
+The SRAM macros (fakeram_256x64, fakeram7_256x32, fakeregfile_32x46) are abstracts without layout in
+the ASAP7 platform. They are empty cells in the block's GDS, and the top must merge their layout from
+its own memory views.
+
+The LEF's size is the bounding box, because LEF has no L-shaped outline. The notch carries no pin and
+no obstruction on any layer.
+
+Each model was written in a session of its own, with one corner loaded, from constraints without a
+driving cell. The functional models hold ``scan_en`` and ``test_mode`` at 0 and the shift models at 1.
+Every arc carries the 5% derates, and the clock tree latencies in the models are nominal. The models
+were checked against the block's own timing within 2 ps on the receive, AHB and trigger arcs at SS and
+FF in fc64 and fc32 (``make check-views``). The shift models were not compared.
+
+The transmit data ports and the forwarded clocks share the tree from tx_ref. The block removes the
+derate on that common path and a model cannot, so in fc64 the models read up to about 14 ps (SS) less
+slack at the transmit ports than the block. At 32GFC the forwarded clocks pass the divider register,
+and the fc32 models give ``a_tx_clk`` and ``b_tx_clk`` no arc. The transmit interface in fc32 must
+therefore be taken from the block's sign-off (its 840 ps output budget against the forwarded clock at
+the pin) or from flat timing with the netlist and SPEF, not from the fc32 models.
+
+The ASAP7 extraction rules hold one corner, so the one SPEF serves the slow, typical and fast corners.
 
 4 Pins
 ======
@@ -57,8 +87,7 @@ link, and the PCS/FEC macro's pins must follow the block's pin order.
 4.1 Sides
 ---------
 
-The pins of each copy are placed by side as listed below. The pin order within each port group is
-given in the Aardwolf-JAM plan, section 10.4.
+The pins of each copy are placed by side as listed below.
 
 +------------------------------------------+----------------------------------------------------+
 | Pins                                     | Side                                               |
@@ -77,8 +106,18 @@ given in the Aardwolf-JAM plan, section 10.4.
 | supply                                   | M8 and M9 straps over the L                        |
 +------------------------------------------+----------------------------------------------------+
 
-4.2 Supply
-----------
+4.2 Order
+---------
+
+Each port group runs from the outer end of its notch edge toward the inner corner in the order of the
+Aardwolf-JAM plan, section 10.4: 34 receive data pins, the receive clock, 30 receive data pins, the two
+control pins and valid, then the transmit group in the same pattern with the forwarded clock at slot
+103. The order is written from each final DEF to ``aardwolf_jam_pins.csv``, and the floorplan check
+holds both port groups to the plan's table (``constraints/pin_order.csv``, generated from the plan by
+``make pin-order``). The PCS/FEC macro's pins must follow the same order.
+
+5 Power
+=======
 
 Static IR drop is at most 3% per rail from the bumps to any cell, and the drops of the two levels add.
 The budget is split as listed below.
@@ -91,15 +130,17 @@ The budget is split as listed below.
 | exerciser top grid   | 1.5%  | from the bumps to the block's M9 pins             |
 +----------------------+-------+---------------------------------------------------+
 
-The top's grid must join every M8 and M9 supply strap of each copy, since the block's figure assumes
-that every strap is fed. The specification's macro figures (3.0 mW per fakeram_256x64, 2.0 mW per
-fakeram7_256x32 and 1.5 mW per fakeregfile_32x46) give 28 mW per copy. The block's own drop was
-measured with the macros' Liberty power added to those figures, 90.5 mW of macro power in the workload
-run, so it holds with margin for the specification's figures. Those power figures rest on typical-only
-macro views and are estimates. Each copy's supply pins are M8 and M9 straps at a 5.4 um pitch.
+The block's supply pins are M8 and M9 straps at a 5.4 um pitch, 60 per supply. The top's grid must join
+every one of them, since the block's figure assumes that every strap is fed. The block measured
+0.87% (VDD) and 0.94% (VSS) in the release run, with the macros' Liberty power added to the specification's macro
+figures (3.0 mW per fakeram_256x64, 2.0 mW per fakeram7_256x32 and 1.5 mW per fakeregfile_32x46, 28 mW
+per copy), so it holds with margin for the specification's figures alone.
 
-5 Clocks and constraints
+6 Clocks and constraints
 ========================
+
+6.1 Clocks
+----------
 
 The top supplies the clocks listed below to each copy. All four copies share clk_core and hclk, and
 each has its own receive clocks and tx_ref from its link's PCS.
@@ -117,13 +158,64 @@ each has its own receive clocks and tx_ref from its link's PCS.
 +--------------------+----------------------------+--------------+--------------+----------------+
 
 In ``shift`` every clock port is driven at 250 MHz (4000 ps) with ``test_mode`` and ``scan_en`` at 1.
-In function ``test_mode`` is held at 0. The four clock groups (clk_core, hclk, each receive clock, and
-tx_ref with its generated clocks) are asynchronous to one another, and the block times its own
-crossings.
+In function ``test_mode`` and ``scan_en`` are held at 0. The four clock groups (clk_core, hclk, each
+receive clock, and tx_ref with its generated clocks) are asynchronous to one another, and the block
+times its own crossings.
 
 The block generates ``a_tx_clk`` and ``b_tx_clk`` from tx_ref through each port's divider and mux. The
 PCS captures the transmit data on the forwarded clock. The top constraints must declare these outputs
-as generated clocks of the block's tx_ref and time the PCS capture against them.
+as generated clocks of the block's tx_ref (divided by one in fc64 and shift, by two in fc32) and time
+the PCS capture against them.
+
+6.2 Latencies
+-------------
+
+Every clock tree of the block starts at its clock pin, and its insertion delay is inside the block's
+timing models. A top that balances its own trees against a copy, for the trigger outputs or the AHB
+for example, uses the latencies below as the copy's sink latency for each clock. They are the earliest
+and latest arrivals of the rising edge at the registers and macro clock pins, with the 5% derates,
+counted from the edge at the block's pin, on the release layout with its extracted parasitics
+(``make check-clocks``, and for the transmit clocks ``make tx-clock-report`` with one corner a
+session).
+
++--------------+---------------+------------------+------------------+
+| Clock        | Modes         | SS (ps)          | FF (ps)          |
++==============+===============+==================+==================+
+| clk_core     | every mode    | 228.9 to 256.5   | 126.2 to 149.8   |
++--------------+---------------+------------------+------------------+
+| hclk         | every mode    | 110.2 to 114.1   | 64.7 to 67.6     |
++--------------+---------------+------------------+------------------+
+| rx_clk_a     | every mode    | 94.1 to 98.2     | 53.6 to 56.2     |
++--------------+---------------+------------------+------------------+
+| rx_clk_b     | every mode    | 95.8 to 101.8    | 54.6 to 59.1     |
++--------------+---------------+------------------+------------------+
+| tx_ref       | every mode    | 206.9 to 208.3   | 119.9 to 121.0   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc64, shift   | 200.1 to 219.1   | 111.3 to 124.8   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc32          | 279.2 to 298.2   | 147.7 to 161.2   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc64, shift   | 198.2 to 224.7   | 112.7 to 129.9   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc32          | 272.8 to 299.3   | 148.4 to 165.6   |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc64, shift   | 143.2            | 78.8             |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc32          | 222.4            | 115.2            |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc64, shift   | 144.1            | 77.7             |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc32          | 218.7            | 113.4            |
++--------------+---------------+------------------+------------------+
+
+The forwarded clock is taken from the mux output ahead of the register tree, so it leaves its pin
+before the port's output registers are clocked. The transmit data follows the forwarded clock by that
+offset plus the registers' clock-to-output and the wire to the pin. The offsets, 34 to 66 ps
+ahead of the registers, are listed in the transmit clock report of the release run
+(``runs/13_transmit_clock_report.rst``).
+
+6.3 Interface budgets
+---------------------
 
 The interface budgets that the block was closed against are listed below. The top must meet the
 external side of each.
@@ -147,13 +239,42 @@ external side of each.
 Port drivers are taken as BUFx4_ASAP7_75t_R and port loads as 4 fF, or 10 fF on the AHB and trigger
 outputs. A stronger load at the top needs the block's figures checked again.
 
-6 Resets and test
+7 Resets and test
 =================
+
+7.1 Resets
+----------
 
 Each reset input (core_rst_n, hresetn, rx_rst_a_n, rx_rst_b_n, tx_rst_n) may be asserted alone and in
 any order, asynchronously. The block synchronizes each release in its own domain, so the top needs no
 sequencing. The effect of each reset alone is specified in the Aardwolf-JAM interface specification,
-section 11.
+section 11. The transmit ports leave reset on the 11th rising edge of tx_ref after tx_rst_n rises, and
+a rate change is made by the software sequence of section 12.2, never by a reset.
 
-The 16 scan chains of each copy are balanced and start and end at scan_in[15:0] and scan_out[15:0] on the
-top edge.
+7.2 Test mode and scan
+----------------------
+
+For shift the tester raises ``test_mode`` first, holds every reset input released, drives every clock
+port at 250 MHz in phase, and then raises ``scan_en``. ``test_mode`` bypasses the reset synchronizers,
+passes tx_ref through both transmit clock muxes and opens every clock gate. For capture ``scan_en``
+falls for one clock while ``test_mode`` stays at 1. On leaving test, ``scan_en`` falls first, then
+``test_mode``, and every reset input is asserted and released, because the state after shift is
+undefined in function.
+
+Each copy has 16 balanced chains of 889 or 890 flops, from scan_in[i] to scan_out[i] on the top edge.
+Each scan output is its chain's last flop ANDed with ``scan_en``, so it reads 0 in the functional modes
+and may be left open or shared. The four copies' chains may be joined end to end at the top or taken to
+separate tester channels. The chain table written with each layout (``scan_chains.txt``) gives each
+chain's length, clock domains, lockup latches and inversion, and the Aardwolf-JAM interface
+specification, section 17, describes the shift timing.
+
+8 Estimates
+===========
+
+The figures listed below rest on models that are not sign-off quality, and are estimates.
+
+- Timing of every path that starts or ends at an SRAM macro, because the platform's macro Liberty views
+  are typical only. Those paths carry a 10% derate.
+- Power, and with it the IR drop, because the macro power comes from the same typical views and is
+  added to the specification's macro figures.
+- Parasitics at the fast and typical corners, because the kit's extraction rules hold one corner.

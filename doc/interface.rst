@@ -975,8 +975,8 @@ chain passes from one clock domain to the next, and is transparent while the lau
 17.2 Chains
 -----------
 
-The chains of the first routed layout with gated scan outputs, on which the scan flush and the
-four-state check were run, are listed below. The domains of chains 14 and 15 are given in order from
+The chains of the release layout (run 12), on which the scan flush and the four-state check were
+run, are listed below. The domains of chains 14 and 15 are given in order from
 scan_in, each with its number of flops. The stitch cuts the chains by placement, so another layout
 keeps the number and length of the chains but may move the domain boundaries. The chain table that
 the stitch writes with each layout (``scan_chains.txt``) is the reference for test patterns.
@@ -984,16 +984,16 @@ the stitch writes with each layout (``scan_chains.txt``) is the reference for te
 +-------------+----------------------------------------+-------+---------+----------+------------------+
 | scan_out[i] | Clock domains from scan_in             | Flops | Lockups | Inverted | Functional modes |
 +=============+========================================+=======+=========+==========+==================+
-| 0 to 4      | clk_core                               | 890   | 0       | no       | 0                |
+| 0 to 6      | clk_core                               | 890   | 0       | no       | 0                |
 +-------------+----------------------------------------+-------+---------+----------+------------------+
-| 5 to 13     | clk_core                               | 889   | 0       | yes      | 0                |
+| 7 to 13     | clk_core                               | 889   | 0       | yes      | 0                |
 +-------------+----------------------------------------+-------+---------+----------+------------------+
-| 14          | tx_clk_b (103), rx_clk_b (604),        | 889   | 3       | yes      | 0                |
-|             | hclk (82), clk_core (100)              |       |         |          |                  |
+| 14          | tx_clk_b (105), rx_clk_b (604),        | 889   | 3       | yes      | 0                |
+|             | hclk (82), clk_core (98)               |       |         |          |                  |
 +-------------+----------------------------------------+-------+---------+----------+------------------+
-| 15          | tx_ref (16), tx_clk_a (186),           | 889   | 3       | yes      | 0                |
-|             | rx_clk_a (604), tx_clk_b (83)          |       |         |          |                  |
+| 15          | tx_ref (18), tx_clk_a (186),           | 889   | 3       | yes      | 0                |
+|             | rx_clk_a (604), tx_clk_b (81)          |       |         |          |                  |
 +-------------+----------------------------------------+-------+---------+----------+------------------+
 
-The chains hold 14,229 flops and 6 lockup latches. tx_clk_a and tx_clk_b are the transmit clocks behind
+The chains hold 14,231 flops and 6 lockup latches. tx_clk_a and tx_clk_b are the transmit clocks behind
 each port's clock mux, which carry tx_ref in ``shift``.

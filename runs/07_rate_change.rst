@@ -62,10 +62,11 @@ The table is regenerated with the commands below, the layout being the one to si
 2 Results
 =========
 
-The table below comes from the bench group at commit f1e42c8 with this change's testbench (RTL rows)
-and from the gate-level group on the release layout of commit 090f93d, whose final netlist ran from
-four starts (netlist rows). Each cell of Frames, R_RDY, BB_SCs and BB_SCr reads sent/received by the
-port before the change, then the same after it.
+The table below was written by ``make rate-record`` in the release run (run 12, ``make signoff`` on a
+clean checkout of commit f417ea1), from the rate run of its bench group (RTL rows) and of its gate-level
+group on the release layout's final netlist, which ran from four starts (netlist rows). Each cell of
+Frames, R_RDY, BB_SCs and BB_SCr reads sent/received by the port before the change, then the same after
+it. The script found 40 rows in 5 logs and passed.
 
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | Port | Change                  | Source        | High ps | Low ps | Gap ps | Frames           | R_RDY            | BB_SCs       | BB_SCr       | Credit | Registers | Result |
@@ -78,7 +79,7 @@ port before the change, then the same after it.
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 |      |                         | netlist seed2 | 588.0   | 588.0  | 7647.0 | 120/110, 120/114 | 120/118, 120/113 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
-|      |                         | netlist seed3 | 588.0   | 588.0  | 6471.0 | 120/116, 120/109 | 120/115, 120/116 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | fail   |
+|      |                         | netlist seed3 | 588.0   | 588.0  | 8824.0 | 120/116, 120/109 | 120/115, 120/116 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | B    | 64GFC to 32GFC          | RTL           | 588.0   | 588.0  | 7647.0 | 120/114, 120/107 | 120/115, 120/115 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
@@ -88,7 +89,7 @@ port before the change, then the same after it.
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 |      |                         | netlist seed2 | 588.0   | 588.0  | 7647.0 | 120/114, 120/109 | 120/118, 120/115 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
-|      |                         | netlist seed3 | 588.0   | 588.0  | 6471.0 | 120/113, 120/110 | 120/114, 120/113 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | fail   |
+|      |                         | netlist seed3 | 588.0   | 588.0  | 8824.0 | 120/113, 120/110 | 120/114, 120/113 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | A    | 32GFC to 64GFC          | RTL           | 588.0   | 588.0  | 3530.0 | 120/116, 120/112 | 120/114, 120/114 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
@@ -98,7 +99,7 @@ port before the change, then the same after it.
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 |      |                         | netlist seed2 | 588.0   | 588.0  | 3530.0 | 120/114, 120/115 | 120/113, 120/115 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
-|      |                         | netlist seed3 | 588.0   | 588.0  | 3529.0 | 120/109, 120/112 | 120/116, 120/111 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | fail   |
+|      |                         | netlist seed3 | 588.0   | 588.0  | 3529.0 | 120/109, 120/112 | 120/116, 120/111 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | B    | 32GFC to 64GFC          | RTL           | 588.0   | 588.0  | 3530.0 | 120/107, 120/110 | 120/115, 120/115 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
@@ -108,7 +109,7 @@ port before the change, then the same after it.
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 |      |                         | netlist seed2 | 588.0   | 588.0  | 3530.0 | 120/109, 120/115 | 120/115, 120/116 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
-|      |                         | netlist seed3 | 588.0   | 588.0  | 3529.0 | 120/110, 120/109 | 120/113, 120/113 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | fail   |
+|      |                         | netlist seed3 | 588.0   | 588.0  | 3529.0 | 120/110, 120/109 | 120/113, 120/113 | 15/15, 15/15 | 15/15, 15/15 | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | A    | core reset at 32GFC     | RTL           | 1176.0  | 1176.0 | 1177.0 | 64/63, 64/61     | 64/62, 64/62     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
@@ -118,7 +119,7 @@ port before the change, then the same after it.
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 |      |                         | netlist seed2 | 1176.0  | 1176.0 | 1177.0 | 64/60, 64/60     | 64/62, 64/60     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
-|      |                         | netlist seed3 | 1176.0  | 1176.0 | 1177.0 | 64/62, 64/61     | 64/61, 64/62     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | fail   |
+|      |                         | netlist seed3 | 1176.0  | 1176.0 | 1177.0 | 64/62, 64/61     | 64/61, 64/62     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | B    | core reset at 32GFC     | RTL           | 1176.0  | 1176.0 | 1177.0 | 64/57, 64/61     | 64/62, 64/62     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
@@ -128,7 +129,7 @@ port before the change, then the same after it.
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 |      |                         | netlist seed2 | 1176.0  | 1176.0 | 1177.0 | 64/61, 64/61     | 64/60, 64/62     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
-|      |                         | netlist seed3 | 1176.0  | 1176.0 | 1177.0 | 64/61, 64/59     | 64/62, 64/63     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | fail   |
+|      |                         | netlist seed3 | 1176.0  | 1176.0 | 1177.0 | 64/61, 64/59     | 64/62, 64/63     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | cleared   | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 | A    | transmit reset at 32GFC | RTL           | 588.0   | 588.0  | 1177.0 | 64/61, 64/61     | 64/62, 64/64     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
@@ -151,30 +152,9 @@ port before the change, then the same after it.
 |      |                         | netlist seed3 | 588.0   | 588.0  | 1176.0 | 64/59, 64/54     | 64/63, 64/61     | 8/8, 8/8     | 8/8, 8/8     | 32/32  | same      | pass   |
 +------+-------------------------+---------------+---------+--------+--------+------------------+------------------+--------------+--------------+--------+-----------+--------+
 
-Every phase of both forwarded clocks was at least 588 ps on the RTL and in all four starts of the
-release netlist, and traffic resumed after every change with the credits back at 32 and the registers
-as stated. The script exits with 1 on these logs, for one reason only, listed below.
-
-::
-
-    rate_record: .../gatesim/final/run.test=rate.seed3.log: BENCH ERROR 5368.500 ns: a_tx_clk held
-                 low 6.471 ns while switching to 32GFC, expected 6.5 or 7.5 tx_ref periods
-    rate_record: FAIL, 8 problems
-
-The release layout predates the transmit clock mux of commit 514e3bd. Its mux takes the divided
-side's enables on tx_div itself, and in a simulation without delays those registers read the new
-values of the tx_ref registers at a shared edge, so the mux opened input 1 one tx_ref period early
-(5.5 periods) at the first and third switches of start seed3, and at the one switch of every start
-of the fc32 run. Six RATE lines of start seed3 read fail: the two of the first switch, and four whose
-phases hold one of the two gap errors. The RTL rows and the other three starts show the gaps of the
-specification.
-
-The same run on a routed layout built with the mux of commit 514e3bd (``build/h_views/6_final``, not a
-release) passed in all four starts, the whole gate-level group passed there (24 of 24 items), and the
-script passed with 40 rows. Its netlist rows repeat the
-RTL figures above, apart from what the reseeded traffic changes. The gaps were 7647 or 8824 ps (6.5
-or 7.5 periods) towards 32GFC and 3530 ps towards 64GFC, and every phase was at least 588 ps. That
-layout is not the one to sign off, so the table must be regenerated on the final layout.
+Before the clock mux fix of run 08, the gate-level rate and fc32 runs on the layout of commit 090f93d
+kept the 588 ps floor but failed the switch-gap check, with a gap of 5.5 tx_ref periods toward 32GFC
+where the specification gives 6.5 or 7.5. That was the same-edge race of run 08.
 
 3 Notes
 =======

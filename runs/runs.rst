@@ -7,38 +7,49 @@ Runs
 ====
 
 Each run that decided something is listed below, with its record in this folder. Setup slack (WNS) is
-at the slow corner, hold at the worse of the slow and fast corners, both in ps over all modes. Overflow
-is that of global route, and DRC counts the router's violations after detailed routing. A dash means
-the stage was not reached or the figure was not measured.
+at the slow corner over the functional modes, and hold at the worse of the slow and fast corners over
+every mode, both in ps. TNS is the total negative setup slack in ns. Overflow is that of the last
+global route, which stops on any overflow, so every routed run had none. DRC counts the router's
+violations after detailed routing. Cell area is the standard cells and macros in um2, as synthesized
+unless marked, and die area the bounding box of the L. A synthesis run has only the synthesis
+estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
-| Run | Stage reached                 | RULES   | WNS     | TNS (ns)  | Hold     | Ovfl | DRC     |
-+=====+===============================+=========+=========+===========+==========+======+=========+
-| 01  | synthesis                     | 8       | -98.2   | -         | -        | -    | -       |
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
-| 01  | synthesis                     | 12      | -71.2   | -         | -        | -    | -       |
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
-| 02  | placement, trial global route | 8       | +10.1   | 0         | -        | 0    | -       |
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
-| 03  | route, final, GDS             | 12      | +82.1   | 0         | -132.2   | 0    | 1,165   |
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
-| 04  | route, ECO, final, GDS        | 12      | +93.9   | 0         | +13.4    | 0    | 0       |
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
-| 06  | whole sign-off, clean checkout| 12      | +95.4   | 0         | +13.3    | 0    | 0       |
-+-----+-------------------------------+---------+---------+-----------+----------+------+---------+
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| Run | Stage reached                 | RULES | WNS    | TNS   | Hold   | Ovfl | DRC   | Cell area   | Die     |
+|     |                               |       | (ps)   | (ns)  | (ps)   |      |       | (um2)       | (um2)   |
++=====+===============================+=======+========+=======+========+======+=======+=============+=========+
+| 01  | synthesis                     | 8     | -98.2  | n/a   | n/a    | n/a  | n/a   | 11,311.7    | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 01  | synthesis                     | 12    | -71.2  | n/a   | n/a    | n/a  | n/a   | 12,093.7    | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 02  | placement, trial global route | 8     | +10.1  | 0     | n/a    | 0    | n/a   | 12,819      | 27,060  |
+|     |                               |       |        |       |        |      |       | as placed   |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 03  | route, final, GDS             | 12    | +82.1  | 0     | -132.2 | 0    | 1,165 | not kept    | not     |
+|     |                               |       |        |       |        |      |       |             | kept    |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 04  | route, ECO, final, GDS        | 12    | +93.9  | 0     | +13.4  | 0    | 0     | 11,266.5    | 26,966  |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 05  | whole sign-off, grid fix      | 12    | +94.7  | 0     | +13.8  | 0    | 0     | 11,269.1    | 26,966  |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 06  | whole sign-off, clean         | 12    | +95.4  | 0     | +13.3  | 0    | 0     | 11,269.1    | 26,966  |
+|     | checkout                      |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 07  | simulation (rate change)      | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 08  | synthesis, race simulation    | 12    | -50.1  | n/a   | n/a    | n/a  | n/a   | 11,266.9    | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 09  | route, ECO, final, GDS        | 12    | +73.5  | 0     | +12.5  | 0    | 0     | 11,266.9    | 26,966  |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 10  | views of a working layout     | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 11  | mutants (simulation)          | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 12  | whole sign-off, clean         | 12    | +73.5  | 0     | +12.5  | 0    | 0     | 11,266.9    | 26,966  |
+|     | checkout, release             |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
-The cell area of each run is listed below, in um2 of standard cells and macros.
-
-+-----+-----------------------+--------------------------------+
-| Run | Area (um2)            | Source                         |
-+=====+=======================+================================+
-| 01  | 11,311.7 and 12,093.7 | synthesis at RULES 8 and 12    |
-+-----+-----------------------+--------------------------------+
-| 02  | 12,819 as placed      | 58.7% of the 21,840 um2 L core |
-+-----+-----------------------+--------------------------------+
-| 03  | -                     | not recorded                   |
-+-----+-----------------------+--------------------------------+
-| 04  | 11,266.5 synthesized  | synthesis report of the run    |
-+-----+-----------------------+--------------------------------+
-| 06  | 11,269.1 synthesized  | synthesis report of the run    |
-+-----+-----------------------+--------------------------------+
+Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10 and 11 judged
+simulations and views and have no layout figures of their own. The setup figures of runs 09 and 12
+exclude one lockup latch in shift that meets its check at exactly 0 ps by borrowing (run 09, section 5),
+which the sign-off command reports as a setup slack of 0 in that mode.
