@@ -533,6 +533,11 @@ from the first synthesis.
 The L is five sixths of its bounding box, so the box must be about 167 um square. A 155 um box would
 hold 53% only if the macros were left out of the count.
 
+The outline was set from the synthesized netlist at RTL freeze and is fixed since then at a die of
+164.268 x 164.16 um (26,966 um2 of bounding box, a notch of 54.756 x 82.08 um), which holds the
+synthesized cells and macros at 52.8% of the L core. A later netlist keeps this outline, the pins and
+the macro sites, and the specification bounds the bounding box at 27,000 um2.
+
 10.2 Regions
 ------------
 
