@@ -721,12 +721,13 @@ Addresses are 12-bit byte addresses, and every register is one 32-bit word. The 
 -----------------------
 
 The control and status registers are listed below. W1C bits are cleared by writing 1, and a bit that is
-set in the same cycle stays set.
+set in the same cycle as its clear stays set.
 
 +---------+--------+--------+--------------------------------------------------------------+
 | Address | Name   | Access | Bits                                                         |
 +=========+========+========+==============================================================+
-| 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision 0x01, [7:0] RULES (0x0C)     |
+| 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision (0x01 in release 1.0, 0x02   |
+|         |        |        | in release 1.1), [7:0] RULES (0x0C)                          |
 +---------+--------+--------+--------------------------------------------------------------+
 | 0x004   | CTRL   | RW     | [0] HOLD, [1] RATE (0 64GFC, 1 32GFC), [2] STAT_CLEAR        |
 |         |        |        | (write 1 to clear every statistics counter, reads 0)         |
@@ -745,14 +746,38 @@ set in the same cycle stays set.
 
 CTRL.HOLD resets to 0, and CTRL.RATE to the rate last sent to the clock generators (section 12.2). A
 write to CTRL sets HOLD and RATE as well as STAT_CLEAR, so software writes their current values with
-it. TX_OVERFLOW is set when a full transmit FIFO first drops a beat, and writing 1 clears it. The flag
-inside the transmit FIFO stays set until a core reset, so a second overflow before a core reset is not
-reported again. Unlisted bits read 0.
+it. Unlisted bits read 0.
+
+TX_OVERFLOW_A and TX_OVERFLOW_B report beats lost in the transmit FIFO of port A and port B. Every beat
+that arrives while the FIFO is full, other than a fill beat, is dropped and sets the bit, so an overflow
+after software has cleared the bit is reported again. Fill beats deleted for rate matching (section 5)
+never set it.
 
 A beat that a full transmit FIFO drops can leave a frame without its end. The write side therefore drops
 every following beat until one begins outside a frame, so the port never sends a frame that has lost a
 beat in its middle: the frame ends where the FIFO dropped it and the next one starts whole. The next
-ordered set sent then closes the cut frame at the far port.
+ordered set sent then closes the cut frame at the far port. Beats dropped in this cut while the FIFO has
+room do not set TX_OVERFLOW, and a beat of the cut that arrives while the FIFO is full sets it.
+
+Release 1.0 differs from release 1.1 in the ID revision and in when TX_OVERFLOW is set, as listed
+below. Software tells the two apart by ID[15:8].
+
++---------------------------+-----------------------------------+-----------------------------------+
+| Item                      | Release 1.0                       | Release 1.1                       |
++===========================+===================================+===================================+
+| ID[15:8] revision         | 0x01                              | 0x02                              |
++---------------------------+-----------------------------------+-----------------------------------+
+| TX_OVERFLOW set by        | the first beat that a full        | every beat that arrives while the |
+|                           | transmit FIFO drops after a core  | transmit FIFO is full and is      |
+|                           | reset                             | dropped                           |
++---------------------------+-----------------------------------+-----------------------------------+
+| Overflow after a clear    | not reported until the next core  | reported again                    |
+|                           | reset                             |                                   |
++---------------------------+-----------------------------------+-----------------------------------+
+
+In release 1.0 the overflow flag inside the transmit FIFO stays set until a core reset, and TX_OVERFLOW
+takes only its first rising edge. In both releases beats dropped in the cut while the FIFO has room and
+deleted fill beats never set the bit.
 
 14.3 Credit engine
 ------------------
