@@ -707,3 +707,73 @@ Short project scripts measure what the sign-off command does not. They are liste
 +-------------------------------+-------------------------------------------------------------+
 | pass-through latency          | cycles from receive FIFO read to transmit FIFO write        |
 +-------------------------------+-------------------------------------------------------------+
+
+14 Release 1.1 ECO
+==================
+
+14.1 Change
+-----------
+
+Release 1.1 changes two things in function. ERROR.TX_OVERFLOW_A and TX_OVERFLOW_B are set by every
+beat that a full transmit FIFO drops, so an overflow after a clear is reported again, and ID reads
+revision 0x02. The interface specification, section 14.2, gives both revisions. The change is made on
+the release 1.0 routed database, as it would be once the block is placed in the top, so placement,
+clock trees, pins and outline of 1.0 stay where they are.
+
+The RTL of 1.0 stays as released. The change is a patch to a copy of it (``eco/eco1_rtl.patch``, and
+``eco/eco1_tb.patch`` for the testbench). The overflow flag inside each transmit FIFO toggles with each
+dropped beat instead of staying set, and the registers set the ERROR bit on each change of its level.
+This keeps the register set of 1.0, so no flop joins or leaves a scan chain.
+
+14.2 Method
+-----------
+
+The patched RTL is synthesized with the 1.0 script. ``scripts/eco_patch.py`` then compares the 1.0
+routed netlist with the new one, with registers, macros and ports as cut points that pair by name.
+Random simulation of 16,384 patterns, in blocks of different bias so that wide decodes are met, gives
+each net a signature. An end point whose signature differs is changed. For each one the script first
+looks for one gate on the old function (AND or OR with any routed net that fits, else XOR or XNOR with
+an exact one), and otherwise copies the new cone down to nets whose signature the routed design
+already has. Signatures only choose the cells; the equivalence check of the ECO netlist against the new
+synthesis is the proof.
+
+The layout stage (``flow/eco_change.tcl``) takes the fillers out, adds the new cells beside the cells
+they connect to, rewires the changed register inputs, or the first buffer in front of one, and removes
+the cells that are left unread. It legalizes the new cells with every other cell locked, puts the
+fillers back under their own names where no new cell stands, fills the gaps, and routes again only
+the nets whose pins changed.
+
+14.3 Targets
+------------
+
+The patch of the new synthesis changes the six end points listed below.
+
++------------------------------------------+----------------------------------------+
+| End point                                | Patch                                  |
++==========================================+========================================+
+| u_lane_ab.u_tx_fifo.wr_overflow,         | new cone, 2 and 3 cells                |
+| u_lane_ba.u_tx_fifo.wr_overflow          |                                        |
++------------------------------------------+----------------------------------------+
+| u_regs.error_set[2], [3]                 | new cone, 2 cells each                 |
++------------------------------------------+----------------------------------------+
+| u_regs.own_stage1[8], [9] (ID read)      | one AND2 and one XNOR2 on the old read |
+|                                          | data and the ID address decode         |
++------------------------------------------+----------------------------------------+
+
+The ECO's sign-off targets follow from it. The patch adds 11 cells and leaves 4 cells of the old
+overflow logic unread. No cell of 1.0 may move or change size. The pins of 31 nets change, and the
+router may reroute one neighbour for each of them to make room, which bounds the rerouted nets at 62.
+
++----------------+--------+
+| Figure         | Target |
++================+========+
+| cells_added    | <= 11  |
++----------------+--------+
+| cells_removed  | <= 4   |
++----------------+--------+
+| cells_moved    | 0      |
++----------------+--------+
+| cells_resized  | 0      |
++----------------+--------+
+| nets_rerouted  | <= 62  |
++----------------+--------+
