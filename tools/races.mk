@@ -6,13 +6,13 @@ SHELL          := /bin/bash
 THREADS        ?= 8
 FLOW_HOME      ?= /opt/orfs/flow
 RACES_DIR      ?= build/races
-RACES_NETLIST  ?= build/synth/aardwolf_jam.v
+RACES_NETLIST  ?= $(SYNTH_NETLIST)
 RACES_BENCH    := tests/races/races_tb.sv
 RACES_DIVIDER  := tests/races/races_divider_flop.v
 RACES_OLD_MUX  := tests/cases/jam_clk_mux_divided.sv
 RACES_KIT      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RACES_MACROS   := $(sort $(wildcard rtl/models/*.sv))
-RACES_RTL      := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
+RACES_RTL       = $(RTL_FILES)
 RACES_CELLS    := $(sort $(wildcard $(RACES_KIT)/asap7sc7p5t_*_RVT_*.v))
 
 # Clock to output of every flop in the timed run and of the two divider flops, in ns.
@@ -53,7 +53,7 @@ endef
 .PHONY: races races-rtl races-netlist races-timed races-bad
 
 races-rtl:
-	@test -n "$(RACES_RTL)" || { echo "races: no RTL files from design.json"; exit 1; }
+	@test -n "$(RACES_RTL)" || { echo "races: no RTL files in RTL_FILES"; exit 1; }
 	@test -n "$(RACES_CELLS)" || { echo "races: no cell models in $(RACES_KIT)"; exit 1; }
 	$(call races_run,$(RACES_DIR)/rtl,$(RACES_SIM),$(RACES_RTL) $(RACES_MACROS) $(RACES_CELLS) $(RACES_BENCH))
 
@@ -87,6 +87,6 @@ races: races-rtl races-timed
 
 # The divided-clock mux, whose tx_div flops read tx_ref flops of the same edge, must be caught
 races-bad: races-timed
-	$(call races_run,$(RACES_DIR)/bad,$(RACES_SIM),$(filter-out rtl/jam_clk_mux.sv,$(RACES_RTL)) $(RACES_OLD_MUX) \
+	$(call races_run,$(RACES_DIR)/bad,$(RACES_SIM),$(filter-out %/jam_clk_mux.sv,$(RACES_RTL)) $(RACES_OLD_MUX) \
 	    $(RACES_MACROS) $(RACES_CELLS) $(RACES_BENCH))
 	$(call races_compare,$(RACES_DIR)/bad/races.trace,$(RACES_DIR)/timed/races.trace,1)

@@ -2,7 +2,9 @@
 # scan.mk  Scan chain flush in the simulator
 # ============================================================
 
-# The routed netlist once it exists, else the placed one
+# The routed netlist once it exists, else the placed one. The broken case
+# edits the database of CHECK_STAGE, the final one where no placement is kept.
+CHECK_STAGE        ?= $(if $(LAYOUT_BASE),6_final,3_place)
 SCAN_FLUSH_DIR      = $(LAYOUT_DIR)/scan_flush
 SCAN_FLUSH_NETLIST ?= $(if $(wildcard $(LAYOUT_DIR)/6_final.v),$(LAYOUT_DIR)/6_final.v,$(LAYOUT_DIR)/3_place.v)
 SCAN_CHAINS         = $(LAYOUT_DIR)/scan_chains.txt
@@ -10,7 +12,7 @@ SCAN_KIT_MODELS     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MACRO_MODELS   = $(sort $(wildcard rtl/models/*.sv))
 SCAN_SIM            = $(SIM) --threads $(THREADS) --timescale 1ns/1ps -notimingchecks --top scan_flush_tb
 
-$(SCAN_CHAINS): $(LAYOUT_DIR)/3_place.odb
+$(SCAN_CHAINS): $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 
 $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb tests/scan_flush/netlist.tcl
 	@echo "layout: 3_place.v"
@@ -35,12 +37,12 @@ scan-flush: $(SCAN_FLUSH_NETLIST) $(SCAN_CHAINS)
 	    || { echo "scan-flush: failed, see $(SCAN_FLUSH_DIR)/good/flush.log"; exit 1; }
 
 # Chain 3 cut, chain 11 one flop short and chain 7 ungated must fail, the other chains pass
-scan-flush-broken: $(LAYOUT_DIR)/3_place.odb $(SCAN_CHAINS)
+scan-flush-broken: $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_FLUSH_DIR)/broken
-	@CASE_DB=$(abspath $<) CASE_CHAINS=$(abspath $(SCAN_CHAINS)) CASE_NETLIST=$(abspath $(SCAN_FLUSH_DIR)/broken/3_place_broken.v) \
+	@CASE_DB=$(abspath $<) CASE_CHAINS=$(abspath $(SCAN_CHAINS)) CASE_NETLIST=$(abspath $(SCAN_FLUSH_DIR)/broken/$(CHECK_STAGE)_broken.v) \
 	    $(LAYOUT_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_FLUSH_DIR)/broken/case.log 2>&1 \
 	    || { tail -n 30 $(SCAN_FLUSH_DIR)/broken/case.log; exit 1; }
-	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/broken/3_place_broken.v,$(SCAN_FLUSH_DIR)/broken)
+	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/broken/$(CHECK_STAGE)_broken.v,$(SCAN_FLUSH_DIR)/broken)
 	@test "$$(cat $(SCAN_FLUSH_DIR)/broken/exit_code)" != 0 \
 	    || { echo "scan-flush-broken: the simulation passed broken chains"; exit 1; }
 	@for chain in 3 11; do \

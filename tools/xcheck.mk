@@ -2,16 +2,16 @@
 # xcheck.mk  Unknown output check after reset in the simulator
 # ============================================================
 
-SHELL         := /bin/bash
-THREADS       ?= 8
-FLOW_HOME     ?= /opt/orfs/flow
-XCHECK_DIR    := build/xcheck
-XCHECK_BENCH  := tests/xcheck/xcheck_tb.sv
-XCHECK_BAD    := tests/cases/xcheck_bad_outputs.sv
-XCHECK_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-XCHECK_MACROS := $(sort $(wildcard rtl/models/*.sv))
-XCHECK_RTL    := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
-NETLIST       ?= build/aardwolf_jam/6_final.v
+SHELL          := /bin/bash
+THREADS        ?= 8
+FLOW_HOME      ?= /opt/orfs/flow
+XCHECK_DIR     ?= build/xcheck
+XCHECK_BENCH   := tests/xcheck/xcheck_tb.sv
+XCHECK_BAD     := tests/cases/xcheck_bad_outputs.sv
+XCHECK_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+XCHECK_MACROS  := $(sort $(wildcard rtl/models/*.sv))
+XCHECK_RTL      = $(RTL_FILES)
+XCHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 
 # Only the three RVT cells the RTL instantiates need models, and the kit files supply them
 XCHECK_RTL_CELLS := $(sort $(wildcard $(XCHECK_KIT)/asap7sc7p5t_*_RVT_*.v))
@@ -38,13 +38,14 @@ endef
 .PHONY: xcheck xcheck-bad xcheck-netlist
 
 xcheck:
-	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL files from design.json"; exit 1; }
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL files in RTL_FILES"; exit 1; }
 	@test -n "$(XCHECK_RTL_CELLS)" || { echo "xcheck: no cell models in $(XCHECK_KIT)"; exit 1; }
 	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(XCHECK_SIM),$(XCHECK_RTL) $(XCHECK_MACROS) $(XCHECK_RTL_CELLS) $(XCHECK_BENCH))
 	$(call xcheck_verdict,$(XCHECK_DIR)/rtl,xcheck)
 
 # b_tx_valid undriven and ahb_hresp unknown must both be caught
 xcheck-bad:
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck-bad: no RTL files in RTL_FILES"; exit 1; }
 	@test -n "$(XCHECK_RTL_CELLS)" || { echo "xcheck-bad: no cell models in $(XCHECK_KIT)"; exit 1; }
 	$(call xcheck_run,$(XCHECK_DIR)/bad,$(XCHECK_SIM) +define+XCHECK_DUT=xcheck_bad_outputs,$(XCHECK_RTL) $(XCHECK_MACROS) $(XCHECK_RTL_CELLS) $(XCHECK_BAD) $(XCHECK_BENCH))
 	@test "$$(cat $(XCHECK_DIR)/bad/exit_code)" != 0 \
@@ -57,10 +58,10 @@ xcheck-bad:
 	@echo "xcheck-bad: b_tx_valid and ahb_hresp caught"
 
 xcheck-netlist:
-	@test -f $(NETLIST) || { echo "xcheck-netlist: no netlist $(NETLIST)"; exit 1; }
+	@test -f $(XCHECK_NETLIST) || { echo "xcheck-netlist: no netlist $(XCHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)/netlist
-	@for source in $(XCHECK_RTL); do test $$source -nt $(NETLIST) && echo "xcheck-netlist: $(NETLIST) is older than $$source"; done; true
+	@for source in $(XCHECK_RTL); do test $$source -nt $(XCHECK_NETLIST) && echo "xcheck-netlist: $(XCHECK_NETLIST) is older than $$source"; done; true
 	python3 tests/xcheck/xcheck_models.py --kit-models $(XCHECK_KIT) --macro-models $(XCHECK_MACROS) \
-	    --netlist $(NETLIST) --bench $(XCHECK_BENCH) --out $(XCHECK_DIR)/netlist/models
+	    --netlist $(XCHECK_NETLIST) --bench $(XCHECK_BENCH) --out $(XCHECK_DIR)/netlist/models
 	$(call xcheck_run,$(XCHECK_DIR)/netlist,$(XCHECK_NL_SIM),$$(cat $(XCHECK_DIR)/netlist/models/files.f))
 	$(call xcheck_verdict,$(XCHECK_DIR)/netlist,xcheck-netlist)
