@@ -60,6 +60,9 @@ if {$step eq "model"} {
 
     set model $view_dir/${design}_${mode}_$corner.lib
     write_timing_model -library_name ${design}_${mode}_$corner $model
+    if {$corner eq "ss"} {
+        write_sdc $view_dir/${design}_$mode.sdc
+    }
 
     # Delay arcs derated
     # The model writer applies the 5% derates to the setup and hold arcs
@@ -112,14 +115,128 @@ if {$step eq "model"} {
         }
         lappend result $line
     }
+    puts "views: $scaled delay tables derated"
+
+    # Forwarded clock arcs
+    # The model writer gives an output no arc when its clock leaves a
+    # register, as the divided 32GFC transmit clock does. Such an output is
+    # timed here on the block, from the reference input to the port at each
+    # input transition and load, and gets two rising_edge groups, the early
+    # one marked with an sdf_cond as the writer marks it. The values carry
+    # the derates already.
+    set transitions {0 20 40 80 160 320}
+    set loads       {0.5 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32}
+    set template    forwarded_clock_delay
+    set added {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [get_ports -quiet [get_full_name $source]]
+            if {$port eq "" || [get_property $port direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name $port]
+            set pattern [format {^\s*pin\("?%s"?\)\s*\{} [string map {[ \\[ ] \\]} $name]]
+            set first [lsearch -regexp $result $pattern]
+            if {$first < 0} {
+                error "views: no pin $name in $model"
+            }
+            set depth 0
+            set timed 0
+            for {set last $first} {$last < [llength $result]} {incr last} {
+                set line [lindex $result $last]
+                set timed [expr {$timed || [regexp {^\s*timing\(\)} $line]}]
+                incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+                if {$depth == 0} {
+                    break
+                }
+            }
+            if {$timed} {
+                continue
+            }
+
+            # Reference input: the clock port whose fanout reaches the
+            # register that the forwarded clock leaves
+            set starts [lmap pin [get_fanin -to $port -flat -startpoints_only] {get_full_name $pin}]
+            set reference ""
+            foreach root [all_clocks] {
+                set root_sources [get_property $root sources]
+                if {[get_property $root is_generated] || [llength $root_sources] != 1} {
+                    continue
+                }
+                set root_port [get_ports -quiet [get_full_name $root_sources]]
+                if {$root_port eq ""} {
+                    continue
+                }
+                foreach end [get_fanout -from $root_port -flat -endpoints_only] {
+                    if {[get_full_name $end] in $starts} {
+                        set reference $root_port
+                        set reference_period [get_property $root period]
+                    }
+                }
+            }
+            if {$reference eq ""} {
+                error "views: $name has no arc in $model and no register between it and a clock input"
+            }
+
+            # Arrival and transition at the port, less the clock edge (ps)
+            lassign [lmap edge [$clock waveform] {expr {$edge * 1e12}}] rise_edge fall_edge
+            set tables {}
+            foreach transition $transitions {
+                set_input_transition $transition $reference
+                set rows {}
+                foreach load $loads {
+                    set_load $load $port
+                    foreach bound {max min} {
+                        dict lappend rows $bound,cell_rise [expr {[get_property $port arrival_${bound}_rise] - $rise_edge}]
+                        dict lappend rows $bound,cell_fall [expr {[get_property $port arrival_${bound}_fall] - $fall_edge}]
+                        dict lappend rows $bound,rise_transition [get_property $port slew_${bound}_rise]
+                        dict lappend rows $bound,fall_transition [get_property $port slew_${bound}_fall]
+                    }
+                }
+                dict for {key row} $rows {
+                    foreach value $row {
+                        if {$value <= 0 || $value >= $reference_period} {
+                            error "views: $name $key of $value ps is no clock-to-output time"
+                        }
+                    }
+                    dict lappend tables $key "\"[join [lmap value $row {format %.2f $value}] ,]\""
+                }
+            }
+
+            set groups {}
+            foreach bound {min max} {
+                lappend groups "      timing() \{" \
+                    "        related_pin : \"[get_full_name $reference]\";" \
+                    "        timing_type : rising_edge;"
+                if {$bound eq "min"} {
+                    lappend groups "        sdf_cond : \"1'b1\";"
+                }
+                foreach table {cell_rise rise_transition cell_fall fall_transition} {
+                    lappend groups "        $table\($template\) \{" \
+                        " values([join [dict get $tables $bound,$table] ",\\\n "]);" \
+                        "        \}"
+                }
+                lappend groups "      \}"
+            }
+            set result [linsert $result $last {*}$groups]
+            lappend added "$name from [get_full_name $reference]"
+        }
+    }
+    if {[llength $added]} {
+        set cell [lsearch -regexp $result {^\s*cell\s*\(}]
+        set result [linsert $result $cell \
+            "  lu_table_template($template) \{" \
+            "    variable_1 : input_net_transition;" \
+            "    variable_2 : total_output_net_capacitance;" \
+            "    index_1(\"[join $transitions ,]\");" \
+            "    index_2(\"[join $loads ,]\");" \
+            "  \}"]
+    }
+    puts "views: forwarded clock arcs added: [expr {[llength $added] ? [join $added {, }] : {none}}]"
+
     set channel [open $model w]
     puts -nonewline $channel [join $result \n]
     close $channel
-    puts "views: $scaled delay tables derated"
-
-    if {$corner eq "ss"} {
-        write_sdc $view_dir/${design}_$mode.sdc
-    }
     exit
 }
 
@@ -261,8 +378,17 @@ slow, typical and fast corners alike.
 The constraints carry no driving cell. The models take the 5% derates on
 every arc. The transmit data and the forwarded clock share the tree from
 tx_ref, whose derate the block's own timing takes off again, so the
-models read lower slack at the transmit ports than the block. At 32GFC the forwarded clocks (a_tx_clk, b_tx_clk) pass the divider
-register and have no arc in the fc32 models, so the transmit ports must be
-timed against them from the block's own sign-off or flat with the SPEF.
-Clock tree latencies in the models are nominal."
+models read lower slack at the transmit ports than the block.
+
+At 32GFC the forwarded clocks (a_tx_clk, b_tx_clk) leave the divider
+register. Their fc32 arcs are rising_edge arcs from tx_ref, timed on the
+block. The transmit data arcs also start at tx_ref, on every edge, while
+the block launches only on the divided clock's own edges. A top that
+defines a forwarded clock as tx_ref divided by 2 at the block's pin must
+therefore move the setup launch back by one tx_ref period:
+
+  set_multicycle_path -setup 2 -start -from \[get_clocks tx_ref\] -to \[get_clocks a_tx_clk\]
+  set_multicycle_path -hold  1 -start -from \[get_clocks tx_ref\] -to \[get_clocks a_tx_clk\]
+
+and the same for b_tx_clk. Clock tree latencies in the models are nominal."
 close $channel

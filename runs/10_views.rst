@@ -129,11 +129,9 @@ listed below (block slack, then model minus block, ps).
 | trig hold        | 290.5, -0.0       | 162.9, -0.1       | 290.5, -0.0       | 162.9, -0.1       |
 +------------------+-------------------+-------------------+-------------------+-------------------+
 
-The fc32 transmit arcs are reported and not judged (``VIEW_UNMODELED``). At 32GFC the forwarded clock
-leaves the divider register, and the model writer gives ``a_tx_clk`` and ``b_tx_clk`` no arc at all in
-the fc32 models, while the data arcs count from tx_ref through the same divider. A top cannot time the
-transmit ports of an fc32 model against the forwarded clock, so that interface rests on the block's own
-sign-off or on flat timing with the SPEF.
+In this run the fc32 transmit arcs were reported and not judged. At 32GFC the forwarded clock leaves
+the divider register, and the model writer gave ``a_tx_clk`` and ``b_tx_clk`` no arc at all in the
+fc32 models, while the data arcs count from tx_ref through the same divider. Section 6 adds those arcs.
 
 The abstract read back against the final DEF gave the lines below.
 
@@ -172,11 +170,122 @@ The pin script puts each clock after 33 pins of its group, and the plan after 34
 receive clock, 103 for the forwarded clock). The release layout has the same order. The same check
 passed on a copy of the placed DEF with each clock swapped with its data[33] pin.
 
-6 Not compared
+6 Forwarded clock arcs at 32GFC
+===============================
+
+The views script now looks in each written model for outputs that are the source of a clock and have
+no timing group. For each it follows the clock back through its register to the clock input (tx_ref)
+and times the port on the block in the same session, early and late, at six transitions on tx_ref
+(0 to 320 ps) and nine loads (0.5 to 184.32 fF). Arrival less the clock edge and the transition at the
+port go into the model as two ``rising_edge`` groups from tx_ref, the early one marked with an
+``sdf_cond`` as the writer marks its own. These values come from the derated block timing, so they are
+added after the delay tables are scaled. Only the fc32 models needed them. The fc64 and shift models
+already hold combinational arcs to both forwarded clocks, and the script added none there.
+
+The fc32 data arcs start at tx_ref on every edge, while the block launches the transmit data only on
+the divided clock's own edges. The top in the check therefore sets a multicycle of 2 for setup and 1
+for hold, both with ``-start``, from tx_ref to each forwarded clock that it divides by 2. The README of
+the views gives the exerciser top the same two lines.
+
+The check now also times the block with the common-path pessimism removal switched off. On every arc
+the model must match that slack within 2 ps, and it may read lower than the block's own slack by the
+common-path allowance, never more than 2 ps higher. At 32GFC the common path of data and forwarded
+clock also runs through the divider register and the clock gate, and the block removes up to 28.1 ps
+there at SS, against 16.4 ps in fc64. The allowance (``VIEW_COMMON_PATH``) went from 20 to 30 ps. The
+``VIEW_UNMODELED`` list and its SKIP rows are gone.
+
+The run was ``make views check-views check-views-bad views-compare views-compare-bad
+LAYOUT_DIR=build/h_views2 THREADS=4``, with ``-o build/h_views2/5_eco.odb``, on a copy of the release
+1.0 database. In that folder ``flow/final.tcl`` wrote 6_final again from the copied 5_eco.odb, and its
+DEF, netlist and SPEF came out byte for byte the same as the release's. All 56 model arcs and the 8
+abstract lines passed. The transmit arcs are listed below (block slack, block slack without the
+removal, model slack, ps).
+
++------------------+-------------------------+-------------------------+-------------------------+-------------------------+
+| Arc              | fc64 SS                 | fc64 FF                 | fc32 SS                 | fc32 FF                 |
++==================+=========================+=========================+=========================+=========================+
+| a_tx setup       | 916.3, 900.2, 899.9     | 1050.0, 1041.7, 1041.5  | 2092.8, 2065.1, 2065.1  | 2226.5, 2213.3, 2213.4  |
++------------------+-------------------------+-------------------------+-------------------------+-------------------------+
+| a_tx hold        | 166.9, 150.8, 150.6     | 85.2, 76.8, 76.8        | 166.8, 139.0, 138.6     | 85.2, 72.0, 71.8        |
++------------------+-------------------------+-------------------------+-------------------------+-------------------------+
+| b_tx setup       | 861.7, 846.2, 845.9     | 1023.9, 1016.0, 1015.9  | 2038.2, 2011.4, 2011.3  | 2200.4, 2187.8, 2187.8  |
++------------------+-------------------------+-------------------------+-------------------------+-------------------------+
+| b_tx hold        | 182.2, 166.7, 166.6     | 94.4, 86.4, 86.4        | 182.2, 155.4, 155.1     | 94.3, 81.7, 81.5        |
++------------------+-------------------------+-------------------------+-------------------------+-------------------------+
+
+The same check was also run by hand on the release's fc32 SS model as written before this change,
+against the same block figures. The fc32 SS transmit arcs before and after the added arcs are listed
+below (model slack, then model minus block without the removal, ps).
+
++------------------+--------------------+------------------+
+| Arc              | Before             | After            |
++==================+====================+==================+
+| a_tx setup       | 1886.0, -179.1     | 2065.1, -0.0     |
++------------------+--------------------+------------------+
+| a_tx hold        | 350.3, +211.3      | 138.6, -0.4      |
++------------------+--------------------+------------------+
+| b_tx setup       | 1835.6, -175.8     | 2011.3, -0.0     |
++------------------+--------------------+------------------+
+| b_tx hold        | 363.0, +207.7      | 155.1, -0.3      |
++------------------+--------------------+------------------+
+
+The bad case now also holds the fast fc32 model with the forwarded clock groups taken out. The check
+failed on it as below (lines cut after the first difference), and on the same fc64 arcs and abstract
+faults as in section 4 (here trig setup +9.8 ps, ahb_out hold +6.2 ps, a_tx setup +4.2 ps).
+
+::
+
+    FAIL arc a_tx setup: fc32 ff: block 2226.5 ps, 2213.3 without removal, model 2118.9 ps, difference -107.6 ps
+    FAIL arc a_tx hold: fc32 ff: block 85.2 ps, 72.0 without removal, model 182.2 ps, difference +97.0 ps
+    FAIL arc b_tx setup: fc32 ff: block 2200.4 ps, 2187.8 without removal, model 2094.7 ps, difference -105.7 ps
+    FAIL arc b_tx hold: fc32 ff: block 94.3 ps, 81.7 without removal, model 190.1 ps, difference +95.7 ps
+
+7 Comparison with the release views
+===================================
+
+``make views-compare`` holds a layout folder's abstract and pin order file to those of a base release
+(``VIEW_BASE_DIR``, by default ``build/aardwolf_jam/views``). The macro header (SIZE, CLASS, FOREIGN and
+any ORIGIN, SYMMETRY or SITE), the pin names, each pin's direction, use and shapes (layer and rectangle,
+to 0.1 nm, the supply straps included) and the obstructions must be equal, and so must every row of
+the pin order file. The obstructions are compared too, although a change inside the block cannot move
+them. They cover the L on every occupied layer, so a difference means a layer was gained or lost, which
+the top's routing over the block must know of. A LEF statement outside the known set stops the
+comparison as a failure.
+
+On ``build/h_views2`` against the release views it gave the lines below.
+
+::
+
+    PASS lef-outline: SIZE 164.268 BY 164.16, 0 header lines differ
+    PASS lef-pins: 434 pins against 434, 0 missing , 0 extra
+    PASS lef-pin-shapes: 0 pins differ
+    PASS lef-obstructions: 40 rectangles on 20 layers against 40 on 20, 0 differ
+    PASS pin-order: 432 rows against 432, 0 differ
+
+The same ``make views check-views views-compare`` then ran on a copy of the release 1.1 ECO layout
+(``build/h_views2/eco1``, its final DEF, netlist and SPEF the same as those of
+``build/aardwolf_jam_eco1`` at the time). It passed with the same five comparison lines, all 56 model
+arcs and the 8 abstract lines. Its transmit arcs were within 0.1 ps of the table in section 6, and
+the largest transmit differences were -28.1 ps against the block and -0.3 ps without the removal.
+
+``make views-compare-bad`` copies the base views with ``a_rx_data[5]`` moved by 0.864 um and with
+``a_rx_data[0]`` and ``a_rx_data[1]`` swapped in the pin order file, and the comparison must fail on
+both. It failed as below.
+
+::
+
+    FAIL lef-pin-shapes: 1 pins differ {a_rx_data[5] shapes (M4 RECT 54.8520 4.8390 54.9360 4.8630 against M4 RECT 54.8520 5.7030 54.9360 5.7270)}
+    FAIL pin-order: 432 rows against 432, 2 differ {'1,a_rx_data[0],notch_vertical,M4,54.894,2.019' against
+        '1,a_rx_data[1],notch_vertical,M4,54.894,2.019'} {'2,a_rx_data[1],notch_vertical,M4,54.894,2.547' against
+        '2,a_rx_data[0],notch_vertical,M4,54.894,2.547'}
+
+8 Not compared
 ==============
 
 The shift models, the clock tree latencies in the models (left nominal for the top's tree builder),
-the pulse-width and period arcs, and the scan, test and reset ports were not compared. The model writer
-leaves out exceptions given with ``-through`` or ``-to``, which in these constraints are the bounds
-between asynchronous clocks. The netlists, the SPEF and the written SDC were not read back, the GDS is a
-copy of the one that the layout merged, and the abstract has no antenna data.
+the pulse-width and period arcs, and the scan, test and reset ports were not compared. The added
+forwarded clock tables were compared only through the transmit arcs, at the check's own point (no
+transition on tx_ref, 4 fF on every output). The model writer leaves out exceptions given with
+``-through`` or ``-to``, which in these constraints are the bounds between asynchronous clocks. The
+netlists, the SPEF and the written SDC were not read back, the GDS is a copy of the one that the layout
+merged, and the abstract has no antenna data.

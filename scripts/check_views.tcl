@@ -144,8 +144,13 @@ if {$role eq "block"} {
         foreach clock [concat $port_clocks $forwarded] {
             dict set periods $clock [get_property [get_clocks $clock] period]
         }
+        set slacks [arc_slacks]
+
+        # Same arcs without common-path pessimism removal, which a model
+        # cannot do inside itself
+        set ::sta_crpr_enabled 0
         set channel [open $::env(CHECK_TABLE) w]
-        puts $channel [list periods $periods slacks [arc_slacks]]
+        puts $channel [list periods $periods slacks $slacks plain [arc_slacks]]
         close $channel
     }
     puts "block slacks written to $::env(CHECK_TABLE)"
@@ -198,6 +203,11 @@ if {$role eq "model"} {
         foreach clock $port_clocks {
             create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
         }
+
+        # Divided forwarded clock
+        # The model's transmit arcs start at every tx_ref edge, while the
+        # block launches only on the divided clock's own edges, so the top
+        # moves the setup launch back by the ratio less one, and hold with it.
         foreach clock $forwarded {
             set master tx_ref
             set ratio [expr {round([dict get $periods $clock] / [dict get $periods $master])}]
@@ -207,6 +217,8 @@ if {$role eq "model"} {
             } else {
                 create_generated_clock -name $clock -source [get_ports $master] -divide_by $ratio \
                     [get_ports $clock]
+                set_multicycle_path -setup $ratio -start -from [get_clocks $master] -to [get_clocks $clock]
+                set_multicycle_path -hold [expr {$ratio - 1}] -start -from [get_clocks $master] -to [get_clocks $clock]
             }
         }
         set_propagated_clock [all_clocks]
@@ -214,26 +226,25 @@ if {$role eq "model"} {
         set slacks [arc_slacks]
     }
 
-    # Transmit arcs
-    # The data and the forwarded clock share the tree from tx_ref. The block
-    # takes the derate off their common path, the model cannot, so its slack
-    # may be lower there by up to the common-path allowance, never higher.
+    # Model against block
+    # Transmit data and forwarded clock share the tree from tx_ref. The block
+    # takes the derate off their common path, the model cannot, so the
+    # model must match the block's slack without that removal, and may read
+    # lower than the block's own slack by the common-path allowance, never
+    # higher. On the other arcs both block figures are the same.
     set common_path $::env(CHECK_COMMON_PATH)
     set label "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
-    set unmodeled [split $::env(CHECK_UNMODELED)]
     dict for {group checks} [dict get $reference slacks] {
-        set lowest [expr {$group in {a_tx b_tx} ? -$common_path : -$tolerance}]
         dict for {check block_slack} $checks {
+            set plain_slack [dict get $reference plain $group $check]
             set model_slack [dict get $slacks $group $check]
             set difference [expr {$model_slack - $block_slack}]
-            set detail [format "%s: block %.1f ps, model %.1f ps, difference %+.1f ps (allowed %+.1f to %+.1f)" \
-                $label $block_slack $model_slack $difference $lowest $tolerance]
-            set ok [expr {$difference >= $lowest && $difference <= $tolerance}]
-            if {!$ok && "$::env(CHECK_MODE):$group" in $unmodeled} {
-                puts "SKIP arc $group $check: $detail, listed as not carried by the model"
-                continue
-            }
-            verdict $ok "arc $group $check" $detail
+            set plain_difference [expr {$model_slack - $plain_slack}]
+            set detail [format "%s: block %.1f ps, %.1f without removal, model %.1f ps, difference %+.1f ps (allowed %+.1f to %+.1f), %+.1f without removal (allowed %+.1f to %+.1f)" \
+                $label $block_slack $plain_slack $model_slack $difference -$common_path $tolerance \
+                $plain_difference -$tolerance $tolerance]
+            verdict [expr {$difference >= -$common_path && $difference <= $tolerance && abs($plain_difference) <= $tolerance}] \
+                "arc $group $check" $detail
         }
     }
     finish

@@ -43,3 +43,38 @@ place_pin -pin_name {a_rx_data[5]} -layer M4 -pin_size {0.084 0.024} \
 write_abstract_lef -bloat_occupied_layers $case_dir/$design.lef
 
 file copy -force $::env(VIEW_DIR)/${design}_pins.csv $case_dir/${design}_pins.csv
+
+# Fast fc32 model with its forwarded clock pins left without arcs, as the
+# model writer leaves them
+set channel [open $::env(VIEW_DIR)/${design}_fc32_ff.lib]
+set lines [split [read $channel] \n]
+close $channel
+set result {}
+set pin ""
+set depth 0
+set skip 0
+set removed 0
+foreach line $lines {
+    if {[regexp {^\s*pin\("?(\w+)"?\)\s*\{} $line -> name]} {
+        set pin $name
+    }
+    if {$pin in {a_tx_clk b_tx_clk} && [regexp {^\s*timing\(\)\s*\{} $line]} {
+        set skip 1
+        set depth 0
+        incr removed
+    }
+    if {$skip} {
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth == 0} {
+            set skip 0
+        }
+        continue
+    }
+    lappend result $line
+}
+if {$removed == 0} {
+    error "views_bad: no forwarded clock arc in the fc32 model to remove"
+}
+set channel [open $case_dir/${design}_fc32_ff.lib w]
+puts -nonewline $channel [join $result \n]
+close $channel
