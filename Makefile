@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include tools/pnr.mk
+include eco/eco.mk
 include flow/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -26,9 +27,13 @@ include model/model.mk
 # placed design.
 SIGNOFF_SOURCES := lock,design,bench,mutants,coverage
 
-.PHONY: signoff-sources signoff-early signoff signoff-scripts
+.PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco
 signoff-sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff_sources
+
+# The ECO's sources on the patched copy: lock, design and testbench
+signoff-sources-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_sources_eco
 
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def
@@ -40,43 +45,59 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
               races races-bad rate-record rate-record-bad tx-clock-report tx-clock-report-bad \
               check-views check-views-bad
 
+# Release 1.0 first, then the release 1.1 ECO on its database.
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) eco-layout || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-scripts-eco || status=1; \
 	exit $$status
 
+# Own checks with a target prefix, eco- for the ECO layout (eco/eco.mk). The
+# ECO's views are also compared with those of release 1.0.
+define own_checks
+@failed=""; \
+for check in $(addprefix $(1),$(2)); do \
+    $(MAKE) $$check || failed="$$failed $$check"; \
+done; \
+if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+echo "own checks passed: $(addprefix $(1),$(2))"
+endef
+
 signoff-scripts:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(OWN_CHECKS)"
+	$(call own_checks,,$(OWN_CHECKS))
+
+signoff-scripts-eco:
+	$(call own_checks,eco-,$(OWN_CHECKS) views-compare views-compare-bad)
 
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail
-SIGNOFF_OUT := build/signoff/aardwolf_jam
+SIGNOFF_OUT     ?= build/signoff/aardwolf_jam
+RATE_RECORD_LOG ?= build/rate_record_bad.log
 
 .PHONY: rate-record rate-record-bad
 rate-record:
+	@mkdir -p $(LAYOUT_REPORTS)
 	python3 scripts/rate_record.py --rtl $(SIGNOFF_OUT) --netlist $(SIGNOFF_OUT) \
 	    --output $(LAYOUT_REPORTS)/rate_change.rst
 
 rate-record-bad:
-	@mkdir -p build
+	@mkdir -p $(dir $(RATE_RECORD_LOG))
 	@if python3 scripts/rate_record.py --rtl tests/cases/rate_record_bad --netlist tests/cases/rate_record_bad \
-	    > build/rate_record_bad.log 2>&1; then echo "rate-record passed its bad case"; exit 1; fi
-	@grep -c . build/rate_record_bad.log | xargs echo "rate-record-bad: failed as it must, lines:"
+	    > $(RATE_RECORD_LOG) 2>&1; then echo "rate-record passed its bad case"; exit 1; fi
+	@grep -c . $(RATE_RECORD_LOG) | xargs echo "rate-record-bad: failed as it must, lines:"
 
 # ============================================================
 # Continuous integration
 # ============================================================
-# Sources, then the flow through global placement with its checks, then
-# equivalence of the placed netlist and the early constraint check.
+# Sources of both releases, then the flow through global placement with its
+# checks, then equivalence of the placed netlist and the early constraint check.
 .PHONY: ci
 ci:
 	$(MAKE) signoff-sources
+	$(MAKE) signoff-sources-eco
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

@@ -74,6 +74,9 @@ FORCE:
 # Mode files source the shared constraints, so every SDC counts
 FLOW_SETUP := flow/setup.tcl $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_SDC_DIR)/*.sdc))
 
+# A layout folder with LAYOUT_BASE set holds a functional ECO on that
+# folder's final database, so none of the stages up to routing run there.
+ifeq ($(LAYOUT_BASE),)
 $(eval $(call stamp,2_1_floorplan,flow/floorplan.tcl $(FLOW_SETUP) $(SYNTH_NETLIST)))
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/2_1_floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
@@ -125,18 +128,25 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place_png.sha
 place: $(LAYOUT_DIR)/3_place.odb $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_REPORTS)/3_place_timing_$(mode).rpt) \
        $(LAYOUT_DIR)/place.png
 
+endif
+
 # ============================================================
 # Floorplan check
 # ============================================================
-# The check reads the placed DEF. The bad case breaks that design and must fail.
+# The check reads the placed DEF, or the final one in a layout folder that
+# keeps no placement, as an ECO folder (CHECK_STAGE=6_final). The bad case
+# breaks that design and must fail.
+CHECK_STAGE    ?= $(if $(LAYOUT_BASE),6_final,3_place)
 CHECK_FLOORPLAN = $(LAYOUT_ENV) $(CHECK_RUN) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: $(LAYOUT_DIR)/3_place.odb
-	@CHECK_DEF=$(abspath $(LAYOUT_DIR)/3_place.def) $(CHECK_FLOORPLAN)
+check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LAYOUT_LOGS)
+	@CHECK_DEF=$(abspath $(LAYOUT_DIR)/$(CHECK_STAGE).def) $(CHECK_FLOORPLAN)
 
-check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
-	@$(LAYOUT_ENV) CASE_DB=$(abspath $(LAYOUT_DIR)/3_place.odb) CASE_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) \
+check-floorplan-bad: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(LAYOUT_LOGS)
+	@$(LAYOUT_ENV) CASE_DB=$(abspath $(LAYOUT_DIR)/$(CHECK_STAGE).odb) CASE_DEF=$(abspath $(LAYOUT_DIR)/check_bad.def) \
 	    $(LAYOUT_RUN) tests/cases/floorplan_bad.tcl > $(LAYOUT_LOGS)/check_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/check_bad.log; exit 1; }
 	@# The layout is also held to a die one site column wider than its own
@@ -174,6 +184,7 @@ $(eval $(call hold_stage,$(3),$(if $(previous),$(previous),$(2)),$(FLOW_MODE),$(
 $(eval previous :=)
 endef
 
+ifeq ($(LAYOUT_BASE),)
 $(eval $(call stamp,4_1_cts,flow/clock.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
 $(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha
 	$(call run_stage,flow/clock.tcl,4_1_cts)
@@ -219,6 +230,25 @@ $(eval $(call eco_stage,5_eco,$(if $(eco_previous),$(eco_previous),5_route),$(la
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/5_eco.odb
+
+else
+
+# ============================================================
+# Functional ECO
+# ============================================================
+# The base's routed database takes on the patch, which scripts/eco_patch.py
+# derives from the base's netlist and the new synthesis. Every cell of the
+# base stays where it is.
+$(eval $(call stamp,5_eco,flow/eco_change.tcl $(FLOW_SETUP) $(LAYOUT_BASE)/6_final.odb $(ECO_PATCH)))
+$(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_eco.sha
+	$(call run_stage,flow/eco_change.tcl,5_eco,ECO_BASE=$(abspath $(LAYOUT_BASE)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	    ECO_SDC=$(abspath $(LAYOUT_SDC)))
+	@grep '^eco change' $(LAYOUT_LOGS)/5_eco.log | grep -v 'removed ' 
+	@cp $(LAYOUT_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
+
+.PHONY: eco
+eco: $(LAYOUT_DIR)/5_eco.odb
+endif
 
 # ============================================================
 # Final database, GDS and pictures
@@ -275,6 +305,7 @@ SLVT_SHARE   = $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/slvt_share.tcl
 
 .PHONY: check-clocks check-clocks-bad check-slvt check-slvt-bad
 check-clocks: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	@status=0; for mode in $(CHECK_MODES); do \
 	    REPORT_MODE=$$mode REPORT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) \
 	    REPORT_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc REPORT_FILE=$(abspath $(LAYOUT_REPORTS))/clock_$$mode.rpt \
@@ -284,6 +315,7 @@ check-clocks: $(LAYOUT_DIR)/6_final.odb
 	done; exit $$status
 
 check-clocks-bad: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/clock_bad.odb) \
 	    $(LAYOUT_RUN) tests/cases/clock_tree_bad.tcl > $(LAYOUT_LOGS)/clock_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/clock_bad.log; exit 1; }
@@ -295,10 +327,12 @@ check-clocks-bad: $(LAYOUT_DIR)/6_final.odb
 	    || { echo "check-clocks missed the late register"; tail -n 20 $(LAYOUT_LOGS)/clock_bad_result.log; exit 1; }
 
 check-slvt: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS)
 	@REPORT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) $(SLVT_SHARE) > $(LAYOUT_LOGS)/slvt.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/slvt.log || tail -n 20 $(LAYOUT_LOGS)/slvt.log; exit $$status
 
 check-slvt-bad: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS)
 	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/slvt_bad.odb) \
 	    $(LAYOUT_RUN) tests/cases/slvt_bad.tcl > $(LAYOUT_LOGS)/slvt_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/slvt_bad.log; exit 1; }
@@ -321,6 +355,7 @@ TX_CLOCK_REPORT   = $(LAYOUT_ENV) env -u JAM_SCAN_EN_FREE $(LAYOUT_RUN) scripts/
 
 .PHONY: tx-clock-report tx-clock-report-bad
 tx-clock-report: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	@status=0; for mode in $(TX_CLOCK_MODES); do for corner in $(TX_CLOCK_CORNERS); do \
 	    part=$(abspath $(LAYOUT_REPORTS))/tx_clock_$${mode}_$${corner}.txt; log=$(LAYOUT_LOGS)/tx_clock_$${mode}_$${corner}.log; \
 	    rm -f $$part; \
@@ -335,6 +370,7 @@ tx-clock-report: $(LAYOUT_DIR)/6_final.odb
 	exit $$status
 
 tx-clock-report-bad: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/tx_clock_bad.odb) \
 	    $(LAYOUT_RUN) tests/cases/tx_clock_bad.tcl > $(LAYOUT_LOGS)/tx_clock_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/tx_clock_bad.log; exit 1; }
@@ -415,14 +451,12 @@ pin-order:
 # The abstract and the pin order file are read back against the final DEF.
 CHECK_VIEW_MODES  ?= fc64 fc32
 VIEW_CHECK_DIR    := $(LAYOUT_DIR)/views_check
-# Slack may differ by this much (ps) between model and block, and the model
-# may read lower by the common-path allowance on the transmit arcs
+# Slack may differ by this much (ps) between model and block timed without
+# common-path pessimism removal. Against the block's own slack the model may
+# read lower by the common-path allowance, which the transmit arcs need: at
+# 32GFC their common path also runs through the divider register.
 VIEW_TOLERANCE    ?= 2.0
-VIEW_COMMON_PATH  ?= 20.0
-# At 32GFC the forwarded clock passes the divider register, which the
-# model writer carries as no arc, so those models cannot time the transmit
-# ports against it. They are reported, not judged.
-VIEW_UNMODELED    ?= fc32:a_tx fc32:b_tx
+VIEW_COMMON_PATH  ?= 30.0
 
 # Shell steps of the check, which leave status at 1 on any miss
 # Arguments: views folder, modes, corners, log name
@@ -438,9 +472,9 @@ for mode in $(2); do for corner in $(3); do \
              || tail -n 20 $(LAYOUT_LOGS)/$(4)_block_$${mode}_$$corner.log; status=1; continue; }; \
     $(LAYOUT_ENV) CHECK_ROLE=model CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_TABLE=$$table \
         CHECK_LIB=$(abspath $(1))/$(DESIGN_TOP)_$${mode}_$$corner.lib CHECK_WORK=$(abspath $(VIEW_CHECK_DIR)) \
-        CHECK_TOLERANCE=$(VIEW_TOLERANCE) CHECK_COMMON_PATH=$(VIEW_COMMON_PATH) CHECK_UNMODELED="$(VIEW_UNMODELED)" \
+        CHECK_TOLERANCE=$(VIEW_TOLERANCE) CHECK_COMMON_PATH=$(VIEW_COMMON_PATH) \
         $(LAYOUT_RUN) scripts/check_views.tcl > $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log 2>&1 || status=1; \
-    grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log \
+    grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log \
         || { tail -n 20 $(LAYOUT_LOGS)/$(4)_model_$${mode}_$$corner.log; status=1; }; \
 done; done; \
 $(LAYOUT_ENV) CHECK_ROLE=abstract CHECK_DEF=$(abspath $(LAYOUT_DIR)/6_final.def) \
@@ -456,9 +490,9 @@ check-views: views
 	exit $$status
 
 # Bad views: the fast fc64 model as the model writer leaves it, with the
-# driving cell and without the derates on its delay arcs, and an abstract
-# with a pin moved and its obstructions left over the notch. The check
-# must fail on each.
+# driving cell and without the derates on its delay arcs, the fast fc32
+# model without its forwarded clock arcs, and an abstract with a pin moved
+# and its obstructions left over the notch. The check must fail on each.
 VIEW_BAD_DIR := $(LAYOUT_DIR)/views_bad
 
 check-views-bad: views
@@ -467,9 +501,37 @@ check-views-bad: views
 	    CASE_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc CASE_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) \
 	    $(LAYOUT_RUN) tests/cases/views_bad.tcl > $(LAYOUT_LOGS)/views_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/views_bad.log; exit 1; }
-	@status=0; { $(call check_views,$(VIEW_BAD_DIR),fc64,ff,views_bad); } > $(LAYOUT_LOGS)/views_bad_result.log 2>&1; \
+	@status=0; { $(call check_views,$(VIEW_BAD_DIR),fc64 fc32,ff,views_bad); } > $(LAYOUT_LOGS)/views_bad_result.log 2>&1; \
 	    if [ $$status -eq 0 ]; then echo "check-views passed bad views"; exit 1; fi
 	@grep '^FAIL' $(LAYOUT_LOGS)/views_bad_result.log
-	@for item in "arc trig setup" "arc ahb_out hold" "lef-pin-shapes" "lef-notch"; do \
-	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/views_bad_result.log \
+	@for item in "arc trig setup: fc64" "arc ahb_out hold: fc64" "arc a_tx setup: fc32" "arc b_tx hold: fc32" \
+	    "lef-pin-shapes:" "lef-notch:"; do \
+	    grep -q "^FAIL $$item" $(LAYOUT_LOGS)/views_bad_result.log \
 	        || { echo "check-views missed the bad $$item"; exit 1; }; done
+
+# Against a release: outline, pins with their layers and shapes, and
+# obstructions of the abstract, and the pin order file, must equal those of
+# the base views, so that a top built on them takes the block unchanged.
+# The bad case moves a pin in a copy of the base abstract and swaps two
+# pins in its pin order file, and the comparison must fail on both.
+VIEW_BASE_DIR    ?= build/$(DESIGN_TOP)/views
+VIEW_COMPARE_BAD := $(LAYOUT_DIR)/views_compare_bad
+
+.PHONY: views-compare views-compare-bad
+views-compare: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	@mkdir -p $(LAYOUT_LOGS)
+	@tclsh scripts/compare_views.tcl $(VIEW_BASE_DIR) $(VIEW_DIR) $(DESIGN_TOP) > $(LAYOUT_LOGS)/views_compare.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(LAYOUT_LOGS)/views_compare.log || tail -n 20 $(LAYOUT_LOGS)/views_compare.log; \
+	    exit $$status
+
+views-compare-bad:
+	@mkdir -p $(LAYOUT_LOGS)
+	@tclsh tests/cases/views_compare_bad.tcl $(VIEW_BASE_DIR) $(VIEW_COMPARE_BAD) $(DESIGN_TOP) \
+	    > $(LAYOUT_LOGS)/views_compare_bad.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/views_compare_bad.log; exit 1; }
+	@if tclsh scripts/compare_views.tcl $(VIEW_BASE_DIR) $(VIEW_COMPARE_BAD) $(DESIGN_TOP) \
+	    > $(LAYOUT_LOGS)/views_compare_bad_result.log 2>&1; then \
+	    echo "views-compare passed a moved pin and a swapped pin order"; exit 1; fi
+	@grep '^FAIL' $(LAYOUT_LOGS)/views_compare_bad_result.log
+	@for item in lef-pin-shapes pin-order; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/views_compare_bad_result.log \
+	        || { echo "views-compare missed the bad $$item"; exit 1; }; done

@@ -43,8 +43,12 @@ $cell setLocation [expr {[$die dx] / 6}] [expr {[$die dy] / 4}]
 place_pin -pin_name {a_rx_data[5]} -layer M5 \
     -location [list [expr {double([$die dx]) / $dbu / 2 + 3.0}] [expr {double([$die dy]) / $dbu - 0.042}]]
 
-# Signal wire on M8 across the notch
+# Signal wire on M8 across the notch. On a routed design it takes the
+# place of the net's own route.
 set net [[[first_instance SDFH*] findITerm D] getNet]
+if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
