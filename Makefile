@@ -45,13 +45,18 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
               races races-bad rate-record rate-record-bad tx-clock-report tx-clock-report-bad \
               check-views check-views-bad
 
-# Release 1.0 first, then the release 1.1 ECO on its database.
+# Release 1.0 first, then the release 1.1 ECO on its database. Release 1.0's
+# own checks run beside the ECO's layout and sign-off, which only read the
+# 1.0 folder, and their log is shown when they end.
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) eco-layout || status=1; \
+	{ $(MAKE) signoff-scripts > build/signoff_scripts.log 2>&1; echo $$? > build/signoff_scripts.status; } & \
+	$(MAKE) eco-patch || status=1; \
+	$(MAKE) gds $(ECO_LAYOUT_VARS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; cat build/signoff_scripts.log; \
+	test "$$(cat build/signoff_scripts.status)" = 0 || status=1; \
 	$(MAKE) signoff-scripts-eco || status=1; \
 	exit $$status
 
