@@ -16,3 +16,20 @@ aardwolf_jam,setup_slack_ns,0
 aardwolf_jam,synth_cells,44004
 aardwolf_jam,timed_endpoints,89152
 aardwolf_jam,wire_length_um,355898
+aardwolf_jam_eco1,bench_cycles,13838
+aardwolf_jam_eco1,bench_latency_max_ns,60.44
+aardwolf_jam_eco1,bench_min_tx_clk_phase_ps,588
+aardwolf_jam_eco1,bench_throughput_pct,100
+aardwolf_jam_eco1,cell_area_um2,9054.65
+aardwolf_jam_eco1,core_area_um2,26261.5
+aardwolf_jam_eco1,die_area_um2,26966.2
+aardwolf_jam_eco1,excepted_endpoints,796
+aardwolf_jam_eco1,exceptions,13
+aardwolf_jam_eco1,hold_slack_ns,0.012528
+aardwolf_jam_eco1,max_delays_ns,0.88889
+aardwolf_jam_eco1,period_ns,0.88889
+aardwolf_jam_eco1,power_mw,111.311
+aardwolf_jam_eco1,setup_slack_ns,0
+aardwolf_jam_eco1,synth_cells,44028
+aardwolf_jam_eco1,timed_endpoints,89152
+aardwolf_jam_eco1,wire_length_um,356399
