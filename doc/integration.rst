@@ -69,15 +69,25 @@ no obstruction on any layer.
 Each model was written in a session of its own, with one corner loaded, from constraints without a
 driving cell. The functional models hold ``scan_en`` and ``test_mode`` at 0 and the shift models at 1.
 Every arc carries the 5% derates, and the clock tree latencies in the models are nominal. The models
-were checked against the block's own timing within 2 ps on the receive, AHB and trigger arcs at SS and
-FF in fc64 and fc32 (``make check-views``). The shift models were not compared.
+were checked against the block's own timing within 2 ps on every arc at SS and FF in fc64 and fc32, the
+transmit arcs against the block's timing without common-path pessimism removal (``make check-views``,
+run 10, section 6). The shift models were not compared.
 
 The transmit data ports and the forwarded clocks share the tree from tx_ref. The block removes the
-derate on that common path and a model cannot, so in fc64 the models read up to about 14 ps (SS) less
-slack at the transmit ports than the block. At 32GFC the forwarded clocks pass the divider register,
-and the fc32 models give ``a_tx_clk`` and ``b_tx_clk`` no arc. The transmit interface in fc32 must
-therefore be taken from the block's sign-off (its 840 ps output budget against the forwarded clock at
-the pin) or from flat timing with the netlist and SPEF, not from the fc32 models.
+derate on that common path and a model cannot, so the models read up to 16.4 ps (fc64) and 28.1 ps
+(fc32) less slack at SS at the transmit ports than the block. At 32GFC the forwarded clocks leave the
+divider register. Their fc32 arcs are rising_edge arcs from tx_ref, timed on the block, and the
+transmit data arcs also start at tx_ref, on every edge, while the block launches only on the divided
+clock's own edges. A top that declares a_tx_clk and b_tx_clk as tx_ref divided by 2 must therefore move
+the setup launch back by one tx_ref period, as below, and the same for b_tx_clk.
+
+::
+
+    set_multicycle_path -setup 2 -start -from [get_clocks tx_ref] -to [get_clocks a_tx_clk]
+    set_multicycle_path -hold  1 -start -from [get_clocks tx_ref] -to [get_clocks a_tx_clk]
+
+The release 1.0 views as first handed off had no fc32 arc to the forwarded clocks. The views built
+now, of either release, have them.
 
 The ASAP7 extraction rules hold one corner, so the one SPEF serves the slow, typical and fast corners.
 
@@ -165,7 +175,8 @@ times its own crossings.
 The block generates ``a_tx_clk`` and ``b_tx_clk`` from tx_ref through each port's divider and mux. The
 PCS captures the transmit data on the forwarded clock. The top constraints must declare these outputs
 as generated clocks of the block's tx_ref (divided by one in fc64 and shift, by two in fc32) and time
-the PCS capture against them.
+the PCS capture against them. In fc32 the top also sets the multicycle of section 3 from tx_ref to each
+forwarded clock, where it times the block from its models.
 
 6.2 Latencies
 -------------
@@ -278,3 +289,42 @@ The figures listed below rest on models that are not sign-off quality, and are e
 - Power, and with it the IR drop, because the macro power comes from the same typical views and is
   added to the specification's macro figures.
 - Parasitics at the fast and typical corners, because the kit's extraction rules hold one corner.
+
+9 Taking release 1.1
+====================
+
+Release 1.1 differs from release 1.0 in function only in ERROR.TX_OVERFLOW_A and _B, which every
+dropped beat sets, and in the ID revision, 0x02 (Aardwolf-JAM interface specification, section 14.2).
+Software tells the two apart by ID[15:8]. The change was made as an ECO on the release 1.0 routed
+database. No cell of 1.0 moved or changed size, so the clock trees, the pins, the outline and the scan
+chains are those of 1.0. ``make views`` in the ECO's folder (``make eco-views``) writes the 1.1 views
+into ``build/aardwolf_jam_eco1/views/``, beside those of 1.0.
+
+The views of release 1.1 and what the top does with each are listed below.
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| View                          | Against release 1.0               | Top                               |
++===============================+===================================+===================================+
+| aardwolf_jam.lef,             | equal (``make eco-views-compare``)| keeps the floorplan, pin          |
+| aardwolf_jam_pins.csv         |                                   | placement and routing to the pins |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds              | 11 cells added, 4 removed, wires  | replaces the GDS, then runs its   |
+|                               | of the changed nets               | DRC and LVS again                 |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.v,               | changed cells and nets            | replaces both netlists            |
+| aardwolf_jam_physical.v       |                                   |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.spef             | changed nets                      | replaces it for flat timing       |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | written again from the 1.1 block, | replaces the models and times the |
+|                               | whose boundary slack is within    | top again, with the fc32          |
+|                               | 0.2 ps of 1.0's, with the fc32    | multicycle of section 3           |
+|                               | forwarded clock arcs of section 3 |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | equal                             | nothing                           |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+The change touches only clk_core registers inside the block. The block's boundary slack, timed by
+``make check-views`` on both layouts, moved by 0.12 ps at most (b_tx setup, from a rerouted neighbour
+net), and the clock latencies of section 6.2 and the power and IR drop figures are those of release
+1.0 (run 15).

@@ -79,6 +79,13 @@ eco-layout: eco-patch
 	$(MAKE) gds
 	$(MAKE) gds $(ECO_LAYOUT_VARS)
 
+# Tables of the ECO's run record, from both sign-off runs of make signoff
+.PHONY: eco-record
+eco-record:
+	python3 scripts/eco_record.py --base build/signoff/$(DESIGN_TOP)/report.json \
+	    --eco build/signoff/$(DESIGN_TOP)_$(ECO_NAME)/report.json --patch $(ECO_DIR)/patch/patch.json \
+	    --stage-log $(ECO_LAYOUT_DIR)/logs/5_eco.log --output runs/15_$(ECO_NAME)_tables.rst
+
 # ============================================================
 # Own checks on the ECO layout
 # ============================================================

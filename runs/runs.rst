@@ -48,8 +48,19 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 | 12  | whole sign-off, clean         | 12    | +73.5  | 0     | +12.5  | 0    | 0     | 11,266.9    | 26,966  |
 |     | checkout, release             |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 13  | transmit clock report         | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 14  | release 1.1 bench             | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
+|     | (simulation)                  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 15  | release 1.1 ECO on the 1.0    | 12    | +73.5  | 0     | +12.5  | 0    | 0     | 11,270.5    | 26,966  |
+|     | database, whole sign-off of   |       |        |       |        |      |       |             |         |
+|     | both releases, release bars   |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
-Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10 and 11 judged
-simulations and views and have no layout figures of their own. The setup figures of runs 09 and 12
+Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13 and 14
+judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
+that of the ECO's incremental global route, which stored no congestion marker, and its cell area is that
+of the patched RTL's synthesis. The setup figures of runs 09, 12 and 15
 exclude one lockup latch in shift that meets its check at exactly 0 ps by borrowing (run 09, section 5),
 which the sign-off command reports as a setup slack of 0 in that mode.
