@@ -11,7 +11,7 @@ and reads ID revision 0x02 (interface specification, section 14.2). The change w
 release 1.0 routed database, as the Aardwolf-JAM plan, section 14, describes. The figures below come
 from ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit b2ffa8d beside the
 specification folder, which rebuilt release 1.0 from its RTL, signed it off under the release bars,
-and then built and signed off the ECO on that database under the same bars. The run took RUNTIME.
+and then built and signed off the ECO on that database under the same bars. The run took 1 h 44 min with THREADS = 8 on 15 cores.
 
 1 Patch
 =======
