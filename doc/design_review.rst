@@ -23,8 +23,9 @@ cycle.
 =======
 
 The cases are listed below with their severity, the fix, the run that covers them and the commit of
-that run's last pass. Bench runs, checks and sign-off items last passed in the release run (run 12), and
-the two models in ``make model`` at the commit given.
+that run's last pass. Bench runs, checks and sign-off items last passed in the release run of release
+1.1 (run 15), for release 1.0 and, with the patched testbench, for release 1.1, and the two models in
+``make model`` at the commit given.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ the two models in ``make model`` at the commit given.
        consecutive cycles.
      - fc32 run (minimum frames back to back, SOF in either word, every action), latency in workload
        and fc32
-     - f417ea1
+     - b2ffa8d
    * - R2
      - At BB_SC_N = 1 both frames of one interval are dropped. The receiving port concludes none lost and
        the sender loses two credits for good.
@@ -52,7 +53,7 @@ the two models in ``make model`` at the commit given.
      - Drops and withholds are refused at 2^BB_SC_N - 1 losses per interval, at the login BB_Credit, at
        BB_SC_N = 0 and before the first BB_SCs or BB_SCr. Intervals restart at each forwarded BB_SC.
      - message model, engine model, recovery run (each refusal case)
-     - f417ea1 (models 2e6e8f4)
+     - b2ffa8d (models 2e6e8f4)
    * - R3
      - rx_rst_a_n alone clears the write pointer of a receive FIFO whose read pointer is 34, and the core
        reads 27 stale beats. The transmit FIFO fails the same way.
@@ -60,7 +61,7 @@ the two models in ``make model`` at the commit given.
      - Each FIFO is reset as one unit, either side clearing both pointers, with no movement until both
        sides are released.
      - reset_rx, reset_tx, reset_core (no stale or repeated beat)
-     - f417ea1
+     - b2ffa8d
    * - R4
      - core_rst_n clears the core copy of the mailbox toggle, and the held write executes again at
        release. An access answered ERROR in reset also executes afterwards.
@@ -68,7 +69,7 @@ the two models in ``make model`` at the commit given.
      - Four-phase mailbox whose core half is reset only by hresetn. During core reset it answers with an
        error flag and performs nothing.
      - reset_core, reset_ahb (no replay, ERROR in reset, access right after release)
-     - f417ea1
+     - b2ffa8d
    * - R5
      - The rate change held tx_rst_n, which stopped the divider, so the mux never switched. A lone
        core_rst_n reset CTRL.RATE and changed the line rate under traffic.
@@ -76,42 +77,42 @@ the two models in ``make model`` at the commit given.
      - The rate bit lives in each clock generator on tx_ref, reached by request and acknowledge and
        reset only by tx_rst_n. The divider always runs and a rate change holds traffic, not resets.
      - rate run (both directions), reset_core at 32GFC, reset_tx (back to 64GFC)
-     - f417ea1
+     - b2ffa8d
    * - R6
      - Macro pins are M4 on the left edge and M4 is horizontal. Facing them north needs R90, which the
        placer refuses and which leaves the pins without access.
      - high
      - Macros are placed R0, MY, MX or R180 only, upright, pin edge toward the logic.
      - floorplan check (macro orientation), global route
-     - f417ea1
+     - b2ffa8d
    * - R7
      - The left arm is a fifth of the L but held a third of the content. Lane BA's two stacked macros need
        84 um of height, more than the arm's H/2.
      - high
      - The left arm holds port B, and lane BA's matcher and exchange macros move to the upper block.
      - floorplan check (utilization, density per region), global route
-     - f417ea1
+     - b2ffa8d
    * - R8
      - The block took the whole 3% IR budget, but the exerciser grid above it adds its own drop.
      - medium
      - 1.5% for the block's grid from its M9 pins, 1.5% for the exerciser top. M5 straps cross each
        macro's M4 supply strip.
      - sign-off ir at 1.5%
-     - f417ea1
+     - b2ffa8d
    * - R9
      - Rule registers in a register file at the top edge put 1,536 nets (2,304 at 12 rules) across 100
        to 120 um, each needing transport registers.
      - medium
      - Every unit holds its own registers on a 32-bit register bus, so only the bus crosses the L.
      - first synthesis cell count, placed timing between regions
-     - f417ea1
+     - b2ffa8d
    * - R10
      - 64GFC over 10 km with full frames keeps about 313 frames awaiting R_RDY. A 256-record ledger
        silently skipped actions from the 257th frame on.
      - medium
      - Sixteen records per word give 4096 per direction, with head and tail words in flops.
      - ledger run (more than 256 outstanding, a withhold among them)
-     - f417ea1
+     - b2ffa8d
    * - C1
      - HOLD stopped the receive write sides between frames while R_RDYs for forwarded frames were still
        owed. Those R_RDYs were lost and the senders came out of the rate change short of credit.
@@ -120,7 +121,7 @@ the two models in ``make model`` at the commit given.
        outstanding. Frames starting under HOLD are discarded and counted, and software stops frames at
        the ports first.
      - rate run
-     - f417ea1
+     - b2ffa8d
    * - C2
      - A withhold passed the limit check when its frame was forwarded, but its R_RDY came back in a later
        BB_SCr interval that already held 2^BB_SC_N - 1 deletions.
@@ -130,7 +131,7 @@ the two models in ``make model`` at the commit given.
        because before the first BB_SCr, or after a port reset that met open losses, the engine cannot
        tell what recovery will restore.
      - recovery run, message model, engine model
-     - f417ea1 (models 2e6e8f4)
+     - b2ffa8d (models 2e6e8f4)
    * - C3
      - CRC regeneration gave a frame that arrived damaged and was then corrupted a fresh, valid CRC, so
        the far port accepted it.
@@ -138,7 +139,7 @@ the two models in ``make model`` at the commit given.
      - No regeneration. A corrupted frame's CRC is XORed with the CRC difference of the change, so its
        CRC state is kept.
      - workload run
-     - f417ea1
+     - b2ffa8d
    * - C4
      - With sixteen records per word, a push that fills the tail word and a pop that empties the head
        word in one cycle need a read and a write of the single-port ledger macro together.
@@ -146,7 +147,7 @@ the two models in ``make model`` at the commit given.
      - Prefetched next head word, buffered full tail word, reads first, buffered write in the next free
        cycle, bypass when head reaches tail.
      - ledger run, engine model
-     - f417ea1 (models 2e6e8f4)
+     - b2ffa8d (models 2e6e8f4)
    * - C5
      - Frames and R_RDYs lost during a lone receive or transmit reset were never counted, so later drops
        could take an interval past what recovery restores.
@@ -157,7 +158,7 @@ the two models in ``make model`` at the commit given.
        reset sets TAINT, and drops, withholds and deletions then stay refused until a link reset or a
        BB_SC_N write.
      - reset_tx, reset_rx, message model, engine model
-     - f417ea1 (models 2e6e8f4)
+     - b2ffa8d (models 2e6e8f4)
    * - C6
      - After LR or LRR the ports restart their credit, but stale ledger records survived. A stale
        WITHHOLD then deleted an R_RDY that no recovery would restore.
@@ -165,4 +166,4 @@ the two models in ``make model`` at the commit given.
      - LR or LRR clears both ledgers, the loss and interval counts, and the SEEN and TAINT flags. It
        wins over every other engine event of its cycle.
      - recovery run, message model, engine model
-     - f417ea1 (models 2e6e8f4)
+     - b2ffa8d (models 2e6e8f4)
