@@ -54,7 +54,9 @@ if {[info exists ::env(RTL_INC)]} {
     foreach folder $::env(RTL_INC) { lappend include_args -include $folder }
 }
 read_rtl -top $top {*}$include_args $rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# A grade's mode files lie one folder below the shared constraints, which
+# they source
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc_file]]] $sdc_file
 
 # Clock gate cells of jam_icg stay, also those held open
 set clock_gates [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R} *.u_cell]

@@ -28,7 +28,8 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
 synth: $(SYNTH_NETLIST)
 
 # Reruns when the content of its inputs changes, not their dates
-SYNTH_INPUTS   := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS   := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) \
+                  $(filter-out $(wildcard constraints/*.sdc),$(SYNTH_SDC))
 
 $(SYNTH_DIR)/synth.sha: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(SYNTH_DIR)
