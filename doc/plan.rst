@@ -777,3 +777,160 @@ router may reroute one neighbour for each of them to make room, which bounds the
 +----------------+--------+
 | nets_rerouted  | <= 62  |
 +----------------+--------+
+
+15 Release 1.2, 1.25 GHz grade
+==============================
+
+Release 1.2 is a new layout of the release 1.1 design with clk_core at 1.25 GHz (800 ps) in ``fc64``
+and ``fc32``. The RTL is release 1.1's, unchanged and with no change made for speed, so the pipeline,
+latency and registers of sections 5 to 9 stand. The outline, pins and pin order are those of release
+1.0, so the grade takes the block's place in the exerciser top as it is.
+
+15.1 Figures
+------------
+
+The figures that the specification sets for the grade apart from those of the 1.125 GHz releases are
+listed below. Every other figure is that of release 1.0, the other clocks, port delays, skew and
+insertion limits, SLVT limit, routing layers and IR-drop share included.
+
++--------------------------------------+----------------------+----------------------+
+| Figure                               | Release 1.0 and 1.1  | Release 1.2          |
++======================================+======================+======================+
+| clk_core period, fc64 and fc32       | 888.89 ps            | 800 ps               |
++--------------------------------------+----------------------+----------------------+
+| clk_core setup uncertainty (3%,      | 26.7 ps              | 24.0 ps              |
+| rounded up to 0.1 ps)                |                      |                      |
++--------------------------------------+----------------------+----------------------+
+| hold uncertainty, every clock        | 8 ps                 | 8 ps                 |
++--------------------------------------+----------------------+----------------------+
+| scan port delay in fc64 and fc32 (a  | 222.23 ps            | 200 ps               |
+| quarter of the core period)          |                      |                      |
++--------------------------------------+----------------------+----------------------+
+| power per fakeram_256x64             | 3.0 mW               | 3.34 mW              |
++--------------------------------------+----------------------+----------------------+
+| power per fakeram7_256x32            | 2.0 mW               | 2.23 mW              |
++--------------------------------------+----------------------+----------------------+
+| power per fakeregfile_32x46          | 1.5 mW               | 1.67 mW              |
++--------------------------------------+----------------------+----------------------+
+| die area (bounding box of the L)     | at most 27,000 um2   | at most 27,000 um2   |
++--------------------------------------+----------------------+----------------------+
+
+The macro powers scale with the core clock by 1.25/1.125 and are rounded up to 0.01 mW (3.333, 2.222
+and 1.667 mW, derived). A clk_core cycle leaves 800 - 24 = 776 ps for clock-to-output, logic, wire
+and setup, a macro read leaves 776 - 240 = 536 ps for its wire and capturing register, and a trigger
+output leaves 800 - 480 - 24 = 296 ps (derived).
+
+15.2 Timing budget
+------------------
+
+The budget starts from release 1.0's routed layout, whose sign-off run puts the worst clk_core setup
+slack at +73.5 ps at SS in fc64 (``u_regs.g_count[5].value[31]``). The endpoint slacks of that run
+were sorted into the path classes of ``scripts/path_classes.tcl``, which classes each setup endpoint
+by the names at the ends of its worst path and by its capture clock. Endpoints count every timed data
+pin, scan inputs included.
+
+At 800 ps a clk_core path loses 88.89 ps of period and gains 2.7 ps of uncertainty (26.7 to 24.0 ps),
+so its slack falls by 86.19 ps. The trigger outputs keep their 480 ps output delay and fall by the
+same. Paths within hclk do not change. The crossings between hclk and clk_core are bounded by the core
+period and fall by 88.89 ps, which makes the mailbox's response into the AHB read data (+498.0 ps in
+release 1.0) the worst hclk path of the grade. Every class within 100 ps of its limit in release 1.0,
+and the interface classes, are listed below with slack in ps. fc32 gives the same figures.
+
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Class                  | Endpoints | Release   | Within   | At 800   | Measure                    |
+|                        |           | 1.0 (ps)  | 100 ps   | ps (ps)  |                            |
++========================+===========+===========+==========+==========+============================+
+| Statistics counters    | 1,190     | +73.5     | 38       | -12.7    | SLVT and LVT on the        |
+|                        |           |           |          |          | counters' carry chains     |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Ledgers, counters and  | 692       | +83.4     | 11       | -2.8     | SLVT and LVT               |
+| pointers               |           |           |          |          |                            |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Credit engine          | 457       | +83.4     | 20       | -2.8     | placement of section 10,   |
+|                        |           |           |          |          | SLVT and LVT               |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Rule matcher           | 10,682    | +84.4     | 9        | -1.8     | SLVT and LVT               |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Core reset release     | 844       | +87.3     | 7        | +1.1     | buffering of the reset     |
+|                        |           |           |          |          | net, setup margin          |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Transmit edit          | 6,252     | +100.9    | 0        | +14.7    | setup margin               |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| AHB mailbox, core side | 1,100     | +124.0    | 0        | +37.8    | none                       |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Trigger outputs        | 32        | +190.7    | 0        | +104.5   | none                       |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| AHB slave, hclk        | 205       | +451.5    | 0        | +409.2   | none                       |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+
+Four classes fall below zero, by 12.7 ps at most (1.6% of the period), and the core reset release
+keeps 1.1 ps. Each is closed in layout by threshold voltage, sizing and buffering, and none needs an
+RTL change. The only other endpoint within 100 ps in release 1.0 lies in port A's receive front end on
+rx_clk_a (+93.2 ps), whose clock does not change.
+
+The layout tool, timing release 1.0's routed layout with the flow's parasitics (``make path-classes``),
+reads each class 1.7 to 9.6 ps below sign-off. With sign-off's own parasitics the clk_core classes
+agree within 1.5 ps, so the difference lies in the extraction. Two differences remain with either parasitics and were
+not traced: the trigger outputs read +153.6 ps against +190.7 ps, and one ledger counter path (into
+``u_ledger_ba.count[12]``) reads +64.8 ps against +103.9 ps. With the grade's constraints the layout
+tool reads release 1.0's layout at -21.4 ps worst clk_core (that ledger path) and -14.4 ps for the
+statistics counters, which agrees with re-timing its own figures. Repair in the flow therefore works a
+little harder on the ledger counters than sign-off needs.
+
+15.3 Measures
+-------------
+
+The layout scripts will carry out the measures below, in flow order.
+
+1. Synthesis at the grade's period. This step is done. At 800 ps it leaves a worst clk_core slack of
+   -71.8 ps with ideal clocks and no wires, against -50.1 ps for release 1.0 at 888.89 ps, with
+   44,248 cells, the 14 macros included, and 11,280 um2 of cell area (grade synthesis,
+   ``make grade-synth``). The period is 88.89 ps shorter but synthesis loses only 21.7 ps. Release
+   1.0 gained 123.6 ps from synthesis to sign-off, and the same gain would bring the grade to about
+   +52 ps.
+2. Threshold voltages. Release 1.0's routed layout holds 2.7% SLVT (1,349) and 6.1% LVT (3,002) of
+   49,337 cells (SLVT share check on its final database). Repair in the grade may take LVT and SLVT
+   cells, and the planned SLVT share is at most 15%, which leaves 13 points of the 28% limit for the
+   repairs after routing. The SLVT share check holds the limit.
+3. Placement and setup repair. The macros and the credit engine are placed as in release 1.0 (section
+   10), with the credit engine between the ledgers and the exchange trackers. Setup is repaired after
+   the tree with a margin, so that hold repair and routing start from positive slack.
+4. Clock trees. The tree builder works to a skew target of 50 ps, inside the 80 ps skew limit, and
+   useful skew is taken only within that limit. Insertion stays within 350 ps, and within 420 ps for
+   the transmit trees.
+5. Hold. Hold is repaired at SS and FF in every mode with the 15 ps margin of release 1.0. The count
+   of hold buffers will be compared with release 1.0's 4,110 (the instances that hold repair added
+   to its final database).
+
+15.4 Judging at placement
+-------------------------
+
+A placement goes on to the clock tree only if its setup timing at SS, with scan flops, clock gates,
+the 5% OCV derates and the uncertainty in place and ideal clocks, is within about 5% of 0.8 ns, so no
+worse than -40 ps. Global route must end without overflow before detailed routing starts. Release
+1.0's placement read +43.2 ps worst clk_core at 888.89 ps in fc64 (its placed timing report) and its
+routed layout +73.5 ps, so the stages after placement gained 30.3 ps. That placement re-timed at 800
+ps would read about -43.0 ps, just past the threshold. ``make grade-path-classes
+PATH_CLASS_STAGE=3_place`` gives the class figures of the grade's placement.
+
+15.5 Shift lockup latches
+-------------------------
+
+In release 1.0 port A's divider flop (``u_txclk_a.tx_div``) launches into the lockup latch
+``scan_lockup_15_0`` at the head of chain 15. The divider is clocked from the tx_ref root buffer and
+the latch about 110 ps further down the tree, so hold repair put nine buffers (247 ps) on the path. In
+shift the latch then borrows 271.3 ps at SS (194.5 ps at FF) to meet its setup check at exactly 0 ps
+(Aardwolf-JAM README, Open items; Run 09: transmit clock insertion delay, section 5).
+
+In the grade, once the trees are built, each lockup latch is put on the very net that clocks the flop
+launching into it (``flow/lockup_clock.tcl``). Launch and latch clocks then arrive together, so no
+hold buffers stand on that path.
+
+That alone does not stop the borrowing behind a divider. The divider's output carries the generated
+clock tx_div_a, which in shift is tx_ref inverted, so the timer launches the path from that clock's
+source at the tx_ref fall, which is when the latch opens. A latch behind a divider therefore borrows
+whatever the clock arrivals are. The grade's scan stitching keeps both dividers off the end of a
+domain segment, as it already keeps synchronizer first stages (``SCAN_SEGMENT_INSIDE`` in the grade's
+settings). A tx_ref flop then launches into the latch, and the divider feeds the next tx_ref flop,
+which captures on the following rising edge. The shift setup figure of the grade's sign-off will show
+a positive slack with no time borrowed.
