@@ -14,6 +14,7 @@ all: place
 include tools/tools.mk
 include tools/pnr.mk
 include eco/eco.mk
+include grade/grade.mk
 include flow/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -27,7 +28,7 @@ include model/model.mk
 # placed design.
 SIGNOFF_SOURCES := lock,design,bench,mutants,coverage
 
-.PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco
+.PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco signoff-scripts-grade
 signoff-sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff_sources
 
@@ -45,19 +46,35 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
               races races-bad rate-record rate-record-bad tx-clock-report tx-clock-report-bad \
               check-views check-views-bad
 
-# Release 1.0 first, then the release 1.1 ECO on its database. Release 1.0's
-# own checks run beside the ECO's layout and sign-off, which only read the
-# 1.0 folder, and their log is shown when they end.
-signoff: gds
-	@status=0; \
+# Release 1.0 first, then the release 1.1 ECO on its database, then the
+# 1.25 GHz grade. The grade's layout runs beside release 1.0's layout and
+# sign-off, release 1.0's own checks beside the ECO's layout and sign-off,
+# and the ECO's own checks beside the grade's sign-off. Sign-off runs go
+# one at a time. Each background log is shown when it ends.
+define background
+{ $(MAKE) $(1) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } &
+endef
+
+define joined
+cat build/$(1).log; test "$$(cat build/$(1).status)" = 0 || status=1;
+endef
+
+signoff:
+	@mkdir -p build; rm -f build/grade_layout.status build/signoff_scripts.status build/signoff_scripts_eco.status; \
+	status=0; \
+	$(MAKE) eco-sources || exit 1; \
+	$(call background,grade-gds,grade_layout) \
+	$(MAKE) gds || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	{ $(MAKE) signoff-scripts > build/signoff_scripts.log 2>&1; echo $$? > build/signoff_scripts.status; } & \
+	$(call background,signoff-scripts,signoff_scripts) \
 	$(MAKE) eco-patch || status=1; \
 	$(MAKE) gds $(ECO_LAYOUT_VARS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; cat build/signoff_scripts.log; \
-	test "$$(cat build/signoff_scripts.status)" = 0 || status=1; \
-	$(MAKE) signoff-scripts-eco || status=1; \
+	wait; $(call joined,grade_layout) $(call joined,signoff_scripts) \
+	$(call background,signoff-scripts-eco,signoff_scripts_eco) \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,signoff_scripts_eco) \
+	$(MAKE) grade-signoff-scripts-grade || status=1; \
 	exit $$status
 
 # Own checks with a target prefix, eco- for the ECO layout (eco/eco.mk). The
@@ -76,6 +93,10 @@ signoff-scripts:
 
 signoff-scripts-eco:
 	$(call own_checks,eco-,$(OWN_CHECKS) views-compare views-compare-bad)
+
+# On the grade's layout, run through make grade-signoff-scripts-grade
+signoff-scripts-grade:
+	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad)
 
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail
@@ -97,12 +118,13 @@ rate-record-bad:
 # ============================================================
 # Continuous integration
 # ============================================================
-# Sources of both releases, then the flow through global placement with its
+# Sources of both releases and of the grade, then the flow through global placement with its
 # checks, then equivalence of the placed netlist and the early constraint check.
 .PHONY: ci
 ci:
 	$(MAKE) signoff-sources
 	$(MAKE) signoff-sources-eco
+	$(MAKE) signoff-sources-grade
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

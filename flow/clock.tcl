@@ -134,6 +134,12 @@ while {$removed} {
 }
 puts "clock: dividers on [$trunk getName], $moved clock cells on their outputs, $idle_buffers idle buffers removed"
 
+# Lockup latches, where a layout asks for it: each on its launching flop's
+# clock net
+if {[info exists ::env(LOCKUP_CLOCK_TCL)] && $::env(LOCKUP_CLOCK_TCL) ne ""} {
+    source $::env(LOCKUP_CLOCK_TCL)
+}
+
 # Leaf nets below a root net
 # Walks down through buffers only, so that no leaf lies behind a clock gate
 # or an inversion. Returns the nets that drive register clock pins.

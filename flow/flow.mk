@@ -38,7 +38,8 @@ LAYOUT_ENV = \
     PLACE_SITE=$(PLACE_SITE) \
     SCAN_UNSCANNED="$(SCAN_UNSCANNED)" \
     SCAN_STITCH_TCL="$(SCAN_STITCH_TCL)" \
-    $(if $(SCAN_STITCH_TCL),JAM_SCAN_EN_FREE=1)
+    $(if $(SCAN_STITCH_TCL),JAM_SCAN_EN_FREE=1) \
+    $(foreach setting,$(LAYOUT_GRADE_SETTINGS),$(if $($(setting)),$(setting)="$($(setting))"))
 
 # ============================================================
 # Content stamps
@@ -47,11 +48,14 @@ LAYOUT_ENV = \
 # dates. Each stamp holds a hash of them and is rewritten only when it differs.
 LAYOUT_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ASAP7_USE_VT PLACE_SITE \
                   SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC HOLD_MODES
+# Settings that only a grade gives; an empty one leaves the stamps of
+# release 1.0 as they were
+LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE SETUP_MARGIN_PS
 
 define stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
 	@mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
-	@{ sha256sum $(2); echo '$(foreach setting,$(LAYOUT_SETTINGS),$(setting)=$($(setting)))'; } \
+	@{ sha256sum $(2); echo '$(foreach setting,$(LAYOUT_SETTINGS),$(setting)=$($(setting)))$(foreach setting,$(LAYOUT_GRADE_SETTINGS),$(if $($(setting)), $(setting)=$($(setting))))'; } \
 	    | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -72,7 +76,8 @@ FORCE:
 # Floorplan
 # ============================================================
 # Mode files source the shared constraints, so every SDC counts
-FLOW_SETUP := flow/setup.tcl $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_SDC_DIR)/*.sdc))
+# A grade's mode files, one folder down, source the shared constraints too.
+FLOW_SETUP := flow/setup.tcl $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_SDC_DIR)/*.sdc) constraints/aardwolf_jam.sdc)
 
 # A layout folder with LAYOUT_BASE set holds a functional ECO on that
 # folder's final database, so none of the stages up to routing run there.
@@ -185,7 +190,7 @@ $(eval previous :=)
 endef
 
 ifeq ($(LAYOUT_BASE),)
-$(eval $(call stamp,4_1_cts,flow/clock.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
+$(eval $(call stamp,4_1_cts,flow/clock.tcl $(LOCKUP_CLOCK_TCL) $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
 $(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha
 	$(call run_stage,flow/clock.tcl,4_1_cts)
 
@@ -397,11 +402,13 @@ tx-clock-report-bad: $(LAYOUT_DIR)/6_final.odb
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_MODES   ?= fc64 fc32 shift
 VIEW_CORNERS ?= ss ff
-VIEW_SDC_DIR := $(VIEW_DIR)/undriven
+VIEW_SDC_ROOT := $(VIEW_DIR)/undriven
+VIEW_SDC_DIR  := $(VIEW_SDC_ROOT)$(patsubst constraints%,%,$(LAYOUT_SDC_DIR))
+VIEW_SDC_ALL  := $(patsubst constraints/%,$(VIEW_SDC_ROOT)/%,$(filter %.sdc,$(FLOW_SETUP)))
 VIEW_ENV      = $(LAYOUT_ENV) VIEW_DIR=$(abspath $(VIEW_DIR))
 VIEW_MODELS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 
-$(VIEW_SDC_DIR)/%.sdc: $(LAYOUT_SDC_DIR)/%.sdc
+$(VIEW_SDC_ROOT)/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
@@ -414,12 +421,12 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(LAYOUT_DIR)/views_layout.sha
 
 # Timing model: mode, corner
 define view_model
-$(eval $(call stamp,views_$(1)_$(2),flow/views.tcl $(LAYOUT_DIR)/6_final.odb $(patsubst $(LAYOUT_SDC_DIR)/%,$(VIEW_SDC_DIR)/%,$(FLOW_SETUP))))
+$(eval $(call stamp,views_$(1)_$(2),flow/views.tcl $(LAYOUT_DIR)/6_final.odb $(patsubst constraints/%,$(VIEW_SDC_ROOT)/%,$(FLOW_SETUP))))
 $(VIEW_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib: $(LAYOUT_DIR)/views_$(1)_$(2).sha
 	@echo "layout: views $(1) $(2)"
 	@mkdir -p $(VIEW_DIR)
 	@$(VIEW_ENV) env -u JAM_SCAN_EN_FREE VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
-	    VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/$(1).sdc) SPEF_FILE=$(abspath $(LAYOUT_DIR)/6_final.spef) \
+	    VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/$(1).sdc) VIEW_SDC_FILES="$(abspath $(VIEW_SDC_ALL))" SPEF_FILE=$(abspath $(LAYOUT_DIR)/6_final.spef) \
 	    $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$(1)_$(2).log 2>&1 \
 	    || { rm -f $$@; tail -n 30 $(LAYOUT_LOGS)/views_$(1)_$(2).log; exit 1; }
 endef
@@ -535,3 +542,50 @@ views-compare-bad:
 	@for item in lef-pin-shapes pin-order; do \
 	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/views_compare_bad_result.log \
 	        || { echo "views-compare missed the bad $$item"; exit 1; }; done
+
+# ============================================================
+# Setup paths by class
+# ============================================================
+# Slack of each path class of the timing budget (Aardwolf-JAM plan,
+# section 15.2), one session for each mode. The final stage is timed with
+# its extracted parasitics and propagated clocks, earlier stages with wires
+# estimated from placement, and stages before the tree with ideal clocks.
+# The database is not built here; a missing one fails the report. The bad
+# cases, a class list naming a unit that the design lacks and a missing
+# SPEF, must fail.
+PATH_CLASS_STAGE  ?= 6_final
+PATH_CLASS_MODES  ?= fc64 fc32
+PATH_CLASS_CORNER ?= ss
+PATH_CLASS_OUT    ?= $(LAYOUT_REPORTS)
+PATH_CLASS_SPEF    = $(if $(filter 6_final,$(PATH_CLASS_STAGE)),$(abspath $(LAYOUT_DIR)/$(PATH_CLASS_STAGE).spef))
+PATH_CLASS_TREE    = $(if $(filter 2_% 3_%,$(PATH_CLASS_STAGE)),0,1)
+PATH_CLASS_REPORT  = $(LAYOUT_ENV) env -u JAM_SCAN_EN_FREE PATH_CLASS_DB=$(abspath $(LAYOUT_DIR)/$(PATH_CLASS_STAGE).odb) \
+                     PATH_CLASS_CORNER=$(PATH_CLASS_CORNER) PATH_CLASS_TREE=$(PATH_CLASS_TREE) \
+                     $(LAYOUT_RUN) scripts/path_classes.tcl
+
+.PHONY: path-classes path-classes-bad
+path-classes:
+	@mkdir -p $(PATH_CLASS_OUT)
+	@status=0; for mode in $(PATH_CLASS_MODES); do \
+	    log=$(PATH_CLASS_OUT)/path_classes_$(PATH_CLASS_STAGE)_$$mode.log; \
+	    PATH_CLASS_MODE=$$mode PATH_CLASS_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc PATH_CLASS_SPEF=$(PATH_CLASS_SPEF) \
+	    PATH_CLASS_FILE=$(abspath $(PATH_CLASS_OUT))/path_classes_$(PATH_CLASS_STAGE)_$$mode.rst \
+	        $(PATH_CLASS_REPORT) > $$log 2>&1 || status=1; \
+	    grep -E '^(class|clock|no path|PASS|FAIL) ' $$log || { tail -n 20 $$log; status=1; }; \
+	done; exit $$status
+
+path-classes-bad:
+	@mkdir -p $(PATH_CLASS_OUT)
+	@if PATH_CLASS_MODE=fc64 PATH_CLASS_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc PATH_CLASS_SPEF=$(PATH_CLASS_SPEF) \
+	    PATH_CLASS_LIST=$(abspath tests/cases/path_classes_bad.tcl) PATH_CLASS_FILE=$(abspath $(PATH_CLASS_OUT))/path_classes_bad.rst \
+	    $(PATH_CLASS_REPORT) > $(PATH_CLASS_OUT)/path_classes_bad.log 2>&1; then \
+	    echo "path-classes passed a class that takes no path"; exit 1; fi
+	@grep -E '^no path taken by class Credit engine ' $(PATH_CLASS_OUT)/path_classes_bad.log \
+	    || { echo "path-classes missed the renamed unit"; tail -n 20 $(PATH_CLASS_OUT)/path_classes_bad.log; exit 1; }
+	@if PATH_CLASS_MODE=fc64 PATH_CLASS_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc \
+	    PATH_CLASS_SPEF=$(abspath $(PATH_CLASS_OUT))/path_classes_missing.spef \
+	    PATH_CLASS_FILE=$(abspath $(PATH_CLASS_OUT))/path_classes_bad.rst \
+	    $(PATH_CLASS_REPORT) > $(PATH_CLASS_OUT)/path_classes_bad_spef.log 2>&1; then \
+	    echo "path-classes passed without its parasitics"; exit 1; fi
+	@grep -E '^FAIL path classes: .*path_classes_missing.spef is missing' $(PATH_CLASS_OUT)/path_classes_bad_spef.log \
+	    || { echo "path-classes missed the missing parasitics"; tail -n 20 $(PATH_CLASS_OUT)/path_classes_bad_spef.log; exit 1; }

@@ -78,6 +78,13 @@ proc scan_domain {net} {
     }
 }
 
+# Flops that may not end a domain segment: synchronizer first stages, and
+# the flops that a layout names in SCAN_SEGMENT_INSIDE
+set inside_patterns {*/u_sync*/stage1*}
+if {[info exists ::env(SCAN_SEGMENT_INSIDE)]} {
+    lappend inside_patterns {*}$::env(SCAN_SEGMENT_INSIDE)
+}
+
 set flops {}
 set domain_sizes {}
 foreach inst [$scan_block getInsts] {
@@ -86,8 +93,13 @@ foreach inst [$scan_block getInsts] {
     }
     set domain [scan_domain [[$inst findITerm CLK] getNet]]
     lassign [scan_center $inst] x y
-    set first_stage [string match */u_sync*/stage1* [scan_path $inst]]
-    dict lappend flops $domain [list $inst $x $y $first_stage]
+    set inside 0
+    foreach pattern $inside_patterns {
+        if {[string match $pattern [scan_path $inst]]} {
+            set inside 1
+        }
+    }
+    dict lappend flops $domain [list $inst $x $y $inside]
     dict incr domain_sizes $domain
 }
 puts "scan: domains $domain_sizes"
@@ -190,7 +202,7 @@ set chains $oriented
 
 # No chain or domain segment ends on a synchronizer's first stage, since its
 # output may only feed the second stage. The nearest other flop of the segment
-# moves to the end.
+# moves to the end. A layout may keep other flops off segment ends too.
 proc scan_segment_ends {elements} {
     set ends {}
     for {set index 0} {$index < [llength $elements]} {incr index} {
@@ -216,7 +228,7 @@ foreach elements $chains {
                 }
             }
             if {$spare < 0} {
-                error "scan: segment ending at [scan_path [lindex $elements $end 0]] holds only first stages"
+                error "scan: segment ending at [scan_path [lindex $elements $end 0]] holds only flops kept inside"
             }
             set moved [lindex $elements $spare]
             set elements [linsert [lreplace $elements $spare $spare] $end $moved]
@@ -227,7 +239,7 @@ foreach elements $chains {
     lappend fixed $elements
 }
 set chains $fixed
-puts "scan: $moved_count segment ends moved off a first synchronizer stage"
+puts "scan: $moved_count segment ends moved off a flop kept inside"
 
 # ============================================================
 # Stitching

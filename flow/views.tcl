@@ -44,7 +44,12 @@ if {$step eq "model"} {
     # Constraints without the driving cell
     # The model would count the driver into every arc, about 25 ps, and the
     # top would then read hold too well.
-    foreach sdc [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
+    # Every constraint file that the mode's file reads, the shared one too
+    set sdc_files $::env(VIEW_SDC_FILES)
+    if {![llength $sdc_files]} {
+        error "views: no constraint files given"
+    }
+    foreach sdc $sdc_files {
         set channel [open $sdc]
         set found [regexp -line {^\s*set_driving_cell} [read $channel]]
         close $channel
@@ -71,7 +76,7 @@ if {$step eq "model"} {
     # groups with an sdf_cond) by the early factor and the others by the late.
     # The clock tree latencies stay nominal for the top's tree builder.
     set derates {}
-    foreach sdc [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
+    foreach sdc $sdc_files {
         set channel [open $sdc]
         foreach {line bound factor kind} [regexp -all -inline -line \
                 {^\s*set_timing_derate\s+-(early|late)\s+(\S+)\s+-(cell_delay|net_delay)\s*$} [read $channel]] {
