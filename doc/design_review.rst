@@ -167,3 +167,107 @@ that run's last pass. Bench runs, checks and sign-off items last passed in the r
        wins over every other engine event of its cycle.
      - recovery run, message model, engine model
      - b2ffa8d (models 2e6e8f4)
+
+3 Release 1.2, 1.25 GHz grade
+=============================
+
+The cases below come from a reading of the plan's section 15 (release 1.2, clk_core at 800 ps) against
+the specification, the locked limits of both grades, the release 1.0 sign-off of run 15 and the grade's
+synthesis and layout stages as far as they had run. Their fixes are not yet in the plan, so none has a
+last pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 29 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last pass
+   * - G1
+     - Section 15.5 moves only the latch's clock pin onto its launching flop's net. The latch stays
+       where the stitching put it, 66 to 100 um from that flop (scan_lockup_15_2 at (35.5, 83.2) um,
+       its launching flop u_lane_ab.u_rx_front.in_data[5] at (56.2, 4.3) um). In the grade's clock
+       tree stage the clock reaches scan_lockup_15_2 at 137.9 ps, the latest rx_clk_a sink, where the
+       same report of release 1.0 ends at 99.7 ps. rx_clk_a, rx_clk_b and hclk read 90.0, 79.0 and
+       75.5 ps of skew, each with a latch as its latest sink. After routing, the D nets of
+       scan_lockup_14_2 and scan_lockup_15_2 carry repair buffers (rebuffer4720, load_slew4587). The
+       latch clock arrives later than the launching flop's, not with it, and the clock tree check
+       counts edge-triggered registers only, so it never sees this.
+     - medium
+     - Each lockup latch is placed beside its launching flop and legalized before its clock pin joins
+       that flop's leaf net. Section 15.5 states the rule to be met: the latch clock arrives no later
+       than the launching flop's at SS and FF, and no cell stands on the D net.
+     - lockup report on the grade at SS and FF (fails where a latch's clock net is not its launching
+       flop's, a cell stands between them, or a latch borrows), sign-off slack in shift
+     - open
+   * - G2
+     - Section 15.4 passes a placement at -40 ps, but puts the gain from placement to sign-off at
+       30.3 ps, so a passed placement is forecast to end at -9.7 ps. The gate reads the worst fc64 slack
+       alone. Section 15.3 forecasts about +52 ps from synthesis and section 15.2 -12.7 ps from the
+       classes, and the gate follows from neither. Hold buffers are only compared with release 1.0's
+       4,110, so no count fails (the grade's stages have inserted 3,892 so far).
+     - medium
+     - Gate at -20 ps, which the 30.3 ps gain lifts to +10 ps, in fc64 and fc32, with the class table
+       of the placement. Bound hold repair to at most 4,110 hold buffers. Setup after a hold repair
+       on global routes is not gated, since the global route estimate read release 1.0 about 60 ps
+       below its extracted layout.
+     - the grade's placed timing stage, which fails below -20 ps (PLACE_SETUP_GATE_PS), grade path
+       classes at PATH_CLASS_STAGE=3_place, hold buffer count in the grade's run record
+     - open
+   * - G3
+     - Section 15.1 keeps release 1.0's skew figures, but sign-off's clock check holds every register
+       on a port path within 5% of its clock's period of the mean arrival, which for clk_core falls from
+       44.4 to 40.0 ps. clk_core has 46 such registers in fc64 (trigger registers, scan chain ends).
+       Section 15.3 allows a 50 ps tree target and useful skew up to the 80 ps limit, so a trigger
+       register moved by 45 ps meets the plan and fails sign-off. Release 1.0 read 6.4 ps.
+     - medium
+     - Add the 40 ps window for clk_core port registers to section 15.1. Keep those registers out of
+       useful skew, and state the 80 ps limit as the spread of the whole domain, useful offsets
+       included, at SS and FF in both rate modes.
+     - sign-off clocks on the grade (port_skew for clk_core at most 40 ps), clock tree check on the
+       grade
+     - open
+   * - G4
+     - Section 15.2 re-times clk_core paths and the hclk and clk_core crossings only. The constraints
+       bound every crossing by the shorter period of its clocks, which is clk_core's for all twelve
+       clock pairs (FIFO pointers and reset handshakes of both directions, the rate handshake), and
+       bound the five reset inputs and six lockup latches by the core period, so all of them lose
+       88.89 ps. Scan ports lose 66.7 ps (200 ps input delay). The layout stages time scan enable, and
+       its path to u_lane_ab.u_rx_front.hold_beat[19] is the grade's worst setup path (+81.3 ps,
+       SLVT inverters) although sign-off never times it. The AHB row joins two paths: +451.5 ps is
+       ahb_hready into u_ahb.state[1], which does not change, and +409.2 ps the mailbox response.
+     - low
+     - Add rows for crossings and asynchronous inputs under the 800 ps bound and for scan enable in
+       the layout stages, each with its release 1.0 worst and re-timed slack (for example scan_in[15]
+       into u_txclk_a.u_sync_request.stage1, +272.6 ps, about +206 ps at 800 ps). Split the AHB row.
+       Count the scan enable tree in the SLVT plan.
+     - sign-off timing on the grade (constrained, slack)
+     - open
+   * - G5
+     - Section 15 says that sections 5 to 9 stand, so their derived figures read as the grade's, but
+       they are at 888.89 ps. The 16 cycles are 12.8 ns, not 14.2 ns, and the 20-cycle limit is
+       16.0 ns. At 64GFC the PCS fills 850/1250 = 68.0% of core cycles, not 75.6%, at 32GFC 34.0%,
+       and a 32GFC beat arrives every 2.94 core cycles, not 2.65. The SOF hold costs up to 4.33 ns
+       and 7.86 ns.
+     - low
+     - Add the grade's derived figures to section 15 as a table marked derived, and name the bench
+       runs at 0.8 ns that measure them.
+     - sign-off bench on the grade (clk_core applied at 0.8 ns, goal bench_throughput_pct at least
+       100), pass-through latency on the grade
+     - open
+   * - G6
+     - Section 15 never says when the grade is complete. The specification asks, for the grade's own
+       layout, sign-off in all three modes, the rate-change simulation, the report of each transmit
+       clock's insertion and skew in both rate modes, and the hand-off views. Release 1.0's timing
+       model is at 888.89 ps and cannot stand for the grade, and the lockup report that section 15.5
+       relies on is not among the project's checks.
+     - medium
+     - Add a section 15.6 that lists the completion: SIGNOFF PASS of the grade's configuration, the
+       checks of section 13 and the lockup report on the grade's layout, the transmit clock report in
+       both rate modes, and views built from the grade's layout whose pins match release 1.0's.
+     - make signoff (the grade's sign-off run and its own checks with views-compare), lockup report
+       added to the grade's checks
+     - open

@@ -814,6 +814,9 @@ insertion limits, SLVT limit, routing layers and IR-drop share included.
 +--------------------------------------+----------------------+----------------------+
 | die area (bounding box of the L)     | at most 27,000 um2   | at most 27,000 um2   |
 +--------------------------------------+----------------------+----------------------+
+| clk_core port registers from the     | 44.4 ps              | 40.0 ps              |
+| mean arrival (5% of the period)      |                      |                      |
++--------------------------------------+----------------------+----------------------+
 
 The macro powers scale with the core clock by 1.25/1.125 and are rounded up to 0.01 mW (3.333, 2.222
 and 1.667 mW, derived). A clk_core cycle leaves 800 - 24 = 776 ps for clock-to-output, logic, wire
@@ -831,10 +834,14 @@ pin, scan inputs included.
 
 At 800 ps a clk_core path loses 88.89 ps of period and gains 2.7 ps of uncertainty (26.7 to 24.0 ps),
 so its slack falls by 86.19 ps. The trigger outputs keep their 480 ps output delay and fall by the
-same. Paths within hclk do not change. The crossings between hclk and clk_core are bounded by the core
-period and fall by 88.89 ps, which makes the mailbox's response into the AHB read data (+498.0 ps in
-release 1.0) the worst hclk path of the grade. Every class within 100 ps of its limit in release 1.0,
-and the interface classes, are listed below with slack in ps. fc32 gives the same figures.
+same. Paths within hclk do not change. Every max-delay bound of the constraints is the shorter period
+of the two clocks, which is clk_core's for every crossing (FIFO pointers and reset handshakes in both
+directions, the rate handshake, the mailbox), for the five reset inputs and for the six lockup
+latches, so each of them falls by 88.89 ps. The mailbox's response into the AHB read data (+498.0 ps
+in release 1.0) becomes the worst hclk path of the grade. The scan ports' 200 ps input delay costs
+them 22.2 ps more. Scan enable is timed in the layout stages, where it is left free, but not at
+sign-off, which holds it at 0. Every class within 100 ps of its limit in release 1.0, and the
+interface classes, are listed below with slack in ps. fc32 gives the same figures.
 
 +------------------------+-----------+-----------+----------+----------+----------------------------+
 | Class                  | Endpoints | Release   | Within   | At 800   | Measure                    |
@@ -860,7 +867,14 @@ and the interface classes, are listed below with slack in ps. fc32 gives the sam
 +------------------------+-----------+-----------+----------+----------+----------------------------+
 | Trigger outputs        | 32        | +190.7    | 0        | +104.5   | none                       |
 +------------------------+-----------+-----------+----------+----------+----------------------------+
-| AHB slave, hclk        | 205       | +451.5    | 0        | +409.2   | none                       |
+| AHB slave within hclk  | 205       | +451.5    | 0        | +451.5   | none                       |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Mailbox response into  |           | +498.0    | 0        | +409.2   | none                       |
+| the AHB read data      |           |           |          |          |                            |
++------------------------+-----------+-----------+----------+----------+----------------------------+
+| Crossings, 800 ps      |           | +272.6    | 0        | +205.9   | none                       |
+| bound (scan_in[15]     |           |           |          |          |                            |
+| into a synchronizer)   |           |           |          |          |                            |
 +------------------------+-----------+-----------+----------+----------+----------------------------+
 
 Four classes fall below zero, by 12.7 ps at most (1.6% of the period), and the core reset release
@@ -895,23 +909,30 @@ The layout scripts will carry out the measures below, in flow order.
 3. Placement and setup repair. The macros and the credit engine are placed as in release 1.0 (section
    10), with the credit engine between the ledgers and the exchange trackers. Setup is repaired after
    the tree with a margin, so that hold repair and routing start from positive slack.
-4. Clock trees. The tree builder works to a skew target of 50 ps, inside the 80 ps skew limit, and
-   useful skew is taken only within that limit. Insertion stays within 350 ps, and within 420 ps for
-   the transmit trees.
-5. Hold. Hold is repaired at SS and FF in every mode with the 15 ps margin of release 1.0. The count
-   of hold buffers will be compared with release 1.0's 4,110 (the instances that hold repair added
-   to its final database).
+4. Clock trees. The tree builder works to a skew target of 50 ps, inside the 80 ps skew limit, which
+   holds for the spread of a whole domain, lockup latches included, at SS and FF in both rate modes.
+   No useful skew is planned, and none may move the clk_core registers on port paths out of their
+   40 ps window. Insertion stays within 350 ps, and within 420 ps for the transmit trees.
+5. Hold. Hold is repaired at SS and FF in every mode with the 15 ps margin of release 1.0. The grade
+   may take no more hold buffers than release 1.0's 4,110 (the instances that hold repair added to
+   its final database), and its run record counts them.
 
 15.4 Judging at placement
 -------------------------
 
-A placement goes on to the clock tree only if its setup timing at SS, with scan flops, clock gates,
-the 5% OCV derates and the uncertainty in place and ideal clocks, is within about 5% of 0.8 ns, so no
-worse than -40 ps. Global route must end without overflow before detailed routing starts. Release
-1.0's placement read +43.2 ps worst clk_core at 888.89 ps in fc64 (its placed timing report) and its
-routed layout +73.5 ps, so the stages after placement gained 30.3 ps. That placement re-timed at 800
-ps would read about -43.0 ps, just past the threshold. ``make grade-path-classes
-PATH_CLASS_STAGE=3_place`` gives the class figures of the grade's placement.
+A placement goes on to the clock tree only if its setup timing at SS in fc64 and fc32, with scan
+flops, clock gates, the 5% OCV derates and the uncertainty in place and ideal clocks, is no worse than
+-20 ps, which is within the 5% of 0.8 ns that the specification allows for judging a placement. The
+grade's placed timing stage fails below that gate. Release 1.0's placement read +43.2 ps worst
+clk_core at 888.89 ps in fc64 (its placed timing report) and its routed layout +73.5 ps, so the stages
+after placement gained 30.3 ps, and a placement at the gate would end near +10 ps. Release 1.0's
+placement re-timed at 800 ps would read about -43.0 ps and fail it. Global route must end without
+overflow before detailed routing starts. ``make grade-path-classes PATH_CLASS_STAGE=3_place`` gives
+the class figures of the grade's placement.
+
+Setup after a hold repair on global routes is not gated. The global route estimate read release 1.0
+about 60 ps worse than its extracted layout (+14.1 ps against +73.5 ps), so a bar there would judge
+the estimate rather than the layout.
 
 15.5 Shift lockup latches
 -------------------------
@@ -923,8 +944,11 @@ shift the latch then borrows 271.3 ps at SS (194.5 ps at FF) to meet its setup c
 (Aardwolf-JAM README, Open items; Run 09: transmit clock insertion delay, section 5).
 
 In the grade, once the trees are built, each lockup latch is put on the very net that clocks the flop
-launching into it (``flow/lockup_clock.tcl``). Launch and latch clocks then arrive together, so no
-hold buffers stand on that path.
+launching into it and is placed beside that flop, before the clock stage legalizes its cells
+(``flow/lockup_clock.tcl``). Launch and latch clocks then arrive together, no long wire lies on the
+latch's clock or data pin, and no hold buffers stand on that path. The lockup report holds each latch
+to that: its clock net is its launching flop's, no cell stands between them, and no latch borrows, at
+SS and FF.
 
 That alone does not stop the borrowing behind a divider. The divider's output carries the generated
 clock tx_div_a, which in shift is tx_ref inverted, so the timer launches the path from that clock's
@@ -934,3 +958,36 @@ domain segment, as it already keeps synchronizer first stages (``SCAN_SEGMENT_IN
 settings). A tx_ref flop then launches into the latch, and the divider feeds the next tx_ref flop,
 which captures on the following rising edge. The shift setup figure of the grade's sign-off will show
 a positive slack with no time borrowed.
+
+15.6 Derived figures at 800 ps
+------------------------------
+
+The figures of sections 5 and 9 that follow from the core period read as below at 800 ps (derived).
+The sign-off bench runs every test with clk_core at 0.8 ns, so its throughput goal and its latency
+assertion of 20 core cycles measure them.
+
++--------------------------------------------+-------------------+-------------------+
+| Figure                                     | At 888.89 ps      | At 800 ps         |
++============================================+===================+===================+
+| Pass-through latency, 16 core cycles       | 14.2 ns           | 12.8 ns           |
++--------------------------------------------+-------------------+-------------------+
+| Latency limit, 20 core cycles              | 17.8 ns           | 16.0 ns           |
++--------------------------------------------+-------------------+-------------------+
+| Core cycles carrying a beat, 64GFC         | 75.6%             | 68.0%             |
++--------------------------------------------+-------------------+-------------------+
+| Core cycles carrying a beat, 32GFC         | 37.8%             | 34.0%             |
++--------------------------------------------+-------------------+-------------------+
+| Core cycles per beat, 32GFC                | 2.65              | 2.94              |
++--------------------------------------------+-------------------+-------------------+
+| SOF hold, 64GFC and 32GFC                  | 4.4 and 7.9 ns    | 4.33 and 7.86 ns  |
++--------------------------------------------+-------------------+-------------------+
+
+15.7 Completion
+---------------
+
+The grade is complete when ``make signoff`` gives SIGNOFF PASS for its configuration
+(``signoff/aardwolf_jam_1250.toml``), every check of section 13 passes on its layout with its bad
+case failing, the lockup report passes at SS and FF, the transmit clock report passes in both rate
+modes, and the views written from its layout pass their check, with an abstract and pin order equal
+to release 1.0's.
+
