@@ -94,9 +94,10 @@ signoff-scripts:
 signoff-scripts-eco:
 	$(call own_checks,eco-,$(OWN_CHECKS) views-compare views-compare-bad)
 
-# On the grade's layout, run through make grade-signoff-scripts-grade
+# On the grade's layout, run through make grade-signoff-scripts-grade, with
+# the lockup latch report, whose bad case is release 1.0's borrowing latch
 signoff-scripts-grade:
-	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad)
+	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad)
 
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail

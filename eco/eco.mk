@@ -18,11 +18,13 @@ ECO_SOURCE_FILES = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/pending
 # ============================================================
 # Patched copy
 # ============================================================
-# Rebuilt when the content of the released files or of a patch changes
+# Rebuilt when the content of the released files or of a patch changes. The
+# stamp's scratch file is named by process, since the grade's and the ECO's
+# makes may read the stamp at once.
 $(ECO_DIR)/sources.sha: $(ECO_SOURCE_FILES) FORCE
 	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_SOURCE_FILES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCE_FILES) | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_SRC)/patched: $(ECO_DIR)/sources.sha
 	@rm -rf $(ECO_SRC)

@@ -50,7 +50,7 @@ LAYOUT_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ASAP7_USE_
                   SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC HOLD_MODES
 # Settings that only a grade gives; an empty one leaves the stamps of
 # release 1.0 as they were
-LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE SETUP_MARGIN_PS
+LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE PLACE_SETUP_GATE_PS
 
 define stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
@@ -191,7 +191,9 @@ endef
 
 ifeq ($(LAYOUT_BASE),)
 $(eval $(call stamp,4_1_cts,flow/clock.tcl $(LOCKUP_CLOCK_TCL) $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
-$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha
+# Where a layout sets a placement gate, the tree waits for the placed timing
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha \
+    $(if $(PLACE_SETUP_GATE_PS),$(foreach mode,$(LAYOUT_MODES),$(LAYOUT_REPORTS)/3_place_timing_$(mode).rpt))
 	$(call run_stage,flow/clock.tcl,4_1_cts)
 
 $(eval $(call hold_chain,4_2_cts,4_1_cts,4_cts,placement))
@@ -589,3 +591,66 @@ path-classes-bad:
 	    echo "path-classes passed without its parasitics"; exit 1; fi
 	@grep -E '^FAIL path classes: .*path_classes_missing.spef is missing' $(PATH_CLASS_OUT)/path_classes_bad_spef.log \
 	    || { echo "path-classes missed the missing parasitics"; tail -n 20 $(PATH_CLASS_OUT)/path_classes_bad_spef.log; exit 1; }
+
+# ============================================================
+# Lockup latch report
+# ============================================================
+# Each lockup latch in shift, one session for each corner: its launching
+# flop and the buffers between them, both clock nets and arrivals, and the
+# latch's setup slack, borrowing and hold slack. A stage before extraction
+# is timed on its global routes. The database is not built here; a missing
+# one fails the report. The bad cases read release 1.0's routed layout,
+# whose latch at the head of chain 15's second domain borrows: as it is,
+# without its parasitics, and with a path line that the report cannot
+# read. Each must fail, and their outputs stay in the folder of the layout
+# being checked.
+LOCKUP_STAGE   ?= 6_final
+LOCKUP_CORNERS ?= ss ff
+LOCKUP_OUT     ?= $(LAYOUT_REPORTS)
+LOCKUP_BAD_DIR ?= build/aardwolf_jam
+LOCKUP_BAD_SDC ?= constraints/shift.sdc
+LOCKUP_TAG      = $(if $(filter 6_final,$(LOCKUP_STAGE)),,$(LOCKUP_STAGE)_)
+LOCKUP_SPEF     = $(if $(filter 6_final,$(LOCKUP_STAGE)),$(LAYOUT_DIR)/6_final.spef)
+LOCKUP_REPORT   = $(LAYOUT_ENV) env -u JAM_SCAN_EN_FREE $(LAYOUT_RUN) scripts/lockup_report.tcl
+
+.PHONY: lockup-report lockup-report-bad
+lockup-report:
+	@mkdir -p $(LOCKUP_OUT)
+	@status=0; for corner in $(LOCKUP_CORNERS); do \
+	    log=$(LOCKUP_OUT)/lockup_$(LOCKUP_TAG)$$corner.log; \
+	    LOCKUP_CORNER=$$corner LOCKUP_DB=$(LAYOUT_DIR)/$(LOCKUP_STAGE).odb LOCKUP_SPEF=$(LOCKUP_SPEF) \
+	    LOCKUP_SDC=$(LAYOUT_SDC_DIR)/shift.sdc LOCKUP_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+	    LOCKUP_FILE=$(LOCKUP_OUT)/lockup_$(LOCKUP_TAG)$$corner.rst \
+	        $(LOCKUP_REPORT) > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
+	done; exit $$status
+
+lockup-report-bad:
+	@case $$(readlink -m $(LOCKUP_OUT))/ in $$(readlink -m $(LOCKUP_BAD_DIR))/*) \
+	    echo "lockup-report-bad writes no output into $(LOCKUP_BAD_DIR): give LAYOUT_DIR or LOCKUP_OUT"; exit 1;; esac
+	@mkdir -p $(LOCKUP_OUT)
+	@if LOCKUP_CORNER=ss LOCKUP_DB=$(LOCKUP_BAD_DIR)/6_final.odb LOCKUP_SPEF=$(LOCKUP_BAD_DIR)/6_final.spef \
+	    LOCKUP_SDC=$(LOCKUP_BAD_SDC) LOCKUP_CHAINS=$(LOCKUP_BAD_DIR)/scan_chains.txt \
+	    LOCKUP_FILE=$(LOCKUP_OUT)/lockup_bad_ss.rst \
+	    $(LOCKUP_REPORT) > $(LOCKUP_OUT)/lockup_bad_ss.log 2>&1; then \
+	    echo "lockup-report passed a borrowing lockup latch"; exit 1; fi
+	@grep -E '^FAIL lockup scan_lockup_15_0 ss: borrows [0-9.]+ ps' $(LOCKUP_OUT)/lockup_bad_ss.log \
+	    || { echo "lockup-report missed the borrowing latch"; tail -n 20 $(LOCKUP_OUT)/lockup_bad_ss.log; exit 1; }
+	@grep -E "^The head of chain 15's second domain is scan_lockup_15_0," $(LOCKUP_OUT)/lockup_bad_ss.log \
+	    || { echo "lockup-report missed the head of chain 15's second domain"; exit 1; }
+	@if LOCKUP_CORNER=ss LOCKUP_DB=$(LOCKUP_BAD_DIR)/6_final.odb LOCKUP_SPEF=$(LOCKUP_OUT)/lockup_missing.spef \
+	    LOCKUP_SDC=$(LOCKUP_BAD_SDC) LOCKUP_CHAINS=$(LOCKUP_BAD_DIR)/scan_chains.txt \
+	    LOCKUP_FILE=$(LOCKUP_OUT)/lockup_bad_spef.rst \
+	    $(LOCKUP_REPORT) > $(LOCKUP_OUT)/lockup_bad_spef.log 2>&1; then \
+	    echo "lockup-report passed without parasitics"; exit 1; fi
+	@grep -E '^FAIL lockup report: .*lockup_missing.spef is missing' $(LOCKUP_OUT)/lockup_bad_spef.log \
+	    || { echo "lockup-report missed the missing parasitics"; tail -n 20 $(LOCKUP_OUT)/lockup_bad_spef.log; exit 1; }
+	@if LOCKUP_CORNER=ss LOCKUP_DB=$(LOCKUP_BAD_DIR)/6_final.odb LOCKUP_SPEF=$(LOCKUP_BAD_DIR)/6_final.spef \
+	    LOCKUP_SDC=$(LOCKUP_BAD_SDC) LOCKUP_CHAINS=$(LOCKUP_BAD_DIR)/scan_chains.txt \
+	    LOCKUP_FILE=$(LOCKUP_OUT)/lockup_bad_line.rst \
+	    $(subst scripts/lockup_report.tcl,tests/cases/lockup_bad.tcl,$(LOCKUP_REPORT)) \
+	    > $(LOCKUP_OUT)/lockup_bad_line.log 2>&1; then \
+	    echo "lockup-report passed a path line it cannot read"; exit 1; fi
+	@grep -E '^FAIL lockup report: unparsed line in the setup check of scan_lockup_14_0: common path' \
+	    $(LOCKUP_OUT)/lockup_bad_line.log \
+	    || { echo "lockup-report missed the unreadable line"; tail -n 20 $(LOCKUP_OUT)/lockup_bad_line.log; exit 1; }

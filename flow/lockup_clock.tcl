@@ -10,7 +10,9 @@
 # 110 ps further down the tx_ref tree than the divider launching into it,
 # which then took nine hold buffers and made the latch borrow in shift
 # (Aardwolf-JAM plan, section 15.5). Each latch is therefore put on the
-# very net that clocks its launching flop.
+# very net that clocks its launching flop, and moved beside that flop, so
+# that neither its clock pin nor its data pin needs a long wire. The clock
+# stage legalizes it with the other cells that it places.
 
 set lockup_block [ord::get_db_block]
 set lockup_moved 0
@@ -59,8 +61,16 @@ foreach inst [$lockup_block getInsts] {
         $latch_clock connect $launch_clock
         incr lockup_moved
     }
-    puts "lockup: [$inst getName] on [$launch_clock getName], the clock of [$launch getName]\
-        (was [expr {$old eq "NULL" ? "none" : [$old getName]}])"
+
+    # Beside the launching flop
+    lassign [$launch getLocation] launch_x launch_y
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {$launch_x + [[$launch getMaster] getWidth]}] $launch_y
+    $inst setPlacementStatus PLACED
+    set dbu [$lockup_block getDbUnitsPerMicron]
+    puts [format "lockup: %s on %s, the clock of %s (was %s), moved %.1f um to it" [$inst getName] \
+        [$launch_clock getName] [$launch getName] [expr {$old eq "NULL" ? "none" : [$old getName]}] \
+        [expr {double(abs($launch_x - $old_x) + abs($launch_y - $old_y)) / $dbu}]]
 }
 if {!$lockup_count} {
     error "lockup: no lockup latch in the design"

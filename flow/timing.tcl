@@ -60,3 +60,16 @@ close $report
 
 report_checks -path_delay max -corner ss -group_path_count 3 -fields {cap slew fanout} \
     -digits 1 >> $::env(REPORTS_DIR)/${stage}_timing_$mode.rpt
+
+# Placement gate, where a layout sets one: the core clock's worst setup
+# slack at SS may not fall below it
+if {[info exists ::env(PLACE_SETUP_GATE_PS)] && $::env(PLACE_SETUP_GATE_PS) ne ""} {
+    if {![dict exists $worst clk_core]} {
+        error "timing: no clk_core path to judge against the gate"
+    }
+    set core_slack [dict get $worst clk_core]
+    if {$core_slack < $::env(PLACE_SETUP_GATE_PS)} {
+        error [format "timing %s: clk_core %.1f ps is below the gate of %s ps" $mode $core_slack $::env(PLACE_SETUP_GATE_PS)]
+    }
+    puts [format "timing %s: clk_core %.1f ps meets the gate of %s ps" $mode $core_slack $::env(PLACE_SETUP_GATE_PS)]
+}

@@ -23,11 +23,13 @@ GRADE_LOCKUP_CLOCK_TCL ?= flow/lockup_clock.tcl
 #   every mode: the lockup latch behind it is timed from the divided clock's
 #   inverted edge, when the latch opens, so it would borrow
 GRADE_SCAN_SEGMENT_INSIDE ?= u_txclk_*/tx_div*
+# - placed timing at SS no worse than -20 ps on clk_core in fc64 and fc32
+GRADE_PLACE_SETUP_GATE_PS ?= -20
 
 GRADE_LAYOUT_VARS = LAYOUT_DIR=$(GRADE_LAYOUT_DIR) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
                     SYNTH_SDC=$(GRADE_SDC_DIR)/fc64.sdc LAYOUT_SDC_DIR=$(GRADE_SDC_DIR) \
                     RTL_FILES="$(ECO_RTL_FILES)" LOCKUP_CLOCK_TCL=$(GRADE_LOCKUP_CLOCK_TCL) \
-                    SCAN_SEGMENT_INSIDE="$(GRADE_SCAN_SEGMENT_INSIDE)"
+                    SCAN_SEGMENT_INSIDE="$(GRADE_SCAN_SEGMENT_INSIDE)" PLACE_SETUP_GATE_PS=$(GRADE_PLACE_SETUP_GATE_PS)
 
 # The own checks' settings: the grade's sign-off output, configuration and
 # build folders of the RTL checks apart from those of the releases. The
