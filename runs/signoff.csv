@@ -16,6 +16,23 @@ aardwolf_jam,setup_slack_ns,0
 aardwolf_jam,synth_cells,44004
 aardwolf_jam,timed_endpoints,89152
 aardwolf_jam,wire_length_um,355898
+aardwolf_jam_1250,bench_cycles,15375
+aardwolf_jam_1250,bench_latency_max_ns,58.64
+aardwolf_jam_1250,bench_min_tx_clk_phase_ps,588
+aardwolf_jam_1250,bench_throughput_pct,100
+aardwolf_jam_1250,cell_area_um2,9013.78
+aardwolf_jam_1250,core_area_um2,26261.5
+aardwolf_jam_1250,die_area_um2,26966.2
+aardwolf_jam_1250,excepted_endpoints,796
+aardwolf_jam_1250,exceptions,13
+aardwolf_jam_1250,hold_slack_ns,0.013973
+aardwolf_jam_1250,max_delays_ns,0.8
+aardwolf_jam_1250,period_ns,0.8
+aardwolf_jam_1250,power_mw,120.983
+aardwolf_jam_1250,setup_slack_ns,0.087245
+aardwolf_jam_1250,synth_cells,44234
+aardwolf_jam_1250,timed_endpoints,89152
+aardwolf_jam_1250,wire_length_um,344722
 aardwolf_jam_eco1,bench_cycles,13838
 aardwolf_jam_eco1,bench_latency_max_ns,60.44
 aardwolf_jam_eco1,bench_min_tx_clk_phase_ps,588
