@@ -1,5 +1,5 @@
 .. ============================================================
-.. 16_review_bench.rst  Same-cycle W1C check and cut overflow
+.. 16_review_bench.rst  Same-cycle W1C check, cut overflow, SOF class check
 .. ============================================================
 
 ======================================================
@@ -119,7 +119,7 @@ A scratch copy of ``jam_tx_fifo`` that printed every dropped beat, with its alig
 state, ran the three overflow runs at both clock periods. The drops are counted below.
 
 +-------------------------------------+------------------+------------------+
-| Run                                 | 0.889 ns: drops, | 0.8 ns: drops,   |
+| Run                        | 0.889 ns: drops, | 0.8 ns: drops,                                 |
 |                                     | inside a cut     | inside a cut     |
 +=====================================+==================+==================+
 | test=reset_core,then=overflow_eco   | 12, 0            | 12, 0            |
@@ -205,9 +205,9 @@ The results are listed below. Every run of the bench passed in both, the grade's
 +------------------------------+---------------------+---------------------+
 | coverage, branches           | not run             | 97.8% (485 of 496)  |
 +------------------------------+---------------------+---------------------+
-| mutants, all modules         | not run             | 27 of 30 (bar 26)   |
+| mutants, all modules       | not run   | 27 of 30 (bar 26)                              |
 +------------------------------+---------------------+---------------------+
-| mutants, control logic       | not run             | 20 of 20 (bar 14)   |
+| mutants, control logic     | not run   | 20 of 20 (bar 14)                              |
 +------------------------------+---------------------+---------------------+
 
 The overflow_w1c run took 3.7 s in Verilator at 0.889 ns and 4.6 s at 0.8 ns, against 2.6 s in
@@ -242,3 +242,50 @@ read a cycle later would keep the check passing on a correct design but would st
 same-cycle case, and the count printed at the end of the run would then overstate it. A beat of a cut
 that meets a full FIFO was not produced (section 2). The mutants of release 1.1's configuration were
 not run again.
+
+7 SOF class check
+=================
+
+The grade's sign-off record run left one mutant alive that release 1.1's had caught: the class check
+of the receive front end's SOF decoder stuck at 1 (mutant 7), so that an SOF code of a class that
+the interface specification, section 3, does not list starts a frame. The specification says that
+outside a frame every ordered set that it does not list is forwarded, and that a data word is a stray
+word. The release 1.1 testbench change now ends the fc32 run with a sweep of the three class 4 SOF
+codes of FC-FS (0xBCB51919, 0xBCB55959, 0xBCB53939), each sent from each port in word 0 and in word 1
+of a beat and followed by a whole frame body and an EOF. Each must leave the far port once, in the
+same word, with IDLE in place of every body word, and STRAY_WORDS must rise by the body's beats while
+FRAMES stays. The sweep also runs alone at 64GFC as +test=sof_class.
+
+``tests/cases/rx_front_class_ok_stuck.patch`` is the hand-made form of mutant 7. It was applied to a
+scratch copy of ``build/eco1/src`` and both were run in the simulator with the kit's RVT cell models,
+at both periods:
+
++----------------------------+-----------+------------------------------------------------+
+| Run                        | Period    | Result                                         |
++============================+===========+================================================+
+| sof_class, release 1.1 RTL | 0.889 ns  | 12 unlisted SOFs sent, 0 failed, BENCH PASS    |
++----------------------------+-----------+------------------------------------------------+
+| sof_class, release 1.1 RTL | 0.8 ns    | 12 unlisted SOFs sent, 0 failed, BENCH PASS    |
++----------------------------+-----------+------------------------------------------------+
+| fc32, release 1.1 RTL      | 0.889 ns  | 0 failed, BENCH PASS, latency at most 95.86 ns |
++----------------------------+-----------+------------------------------------------------+
+| fc32, release 1.1 RTL      | 0.8 ns    | 0 failed, BENCH PASS, latency at most 94.03 ns |
++----------------------------+-----------+------------------------------------------------+
+| sof_class, mutant          | 0.889 ns  | 80 errors, BENCH FAIL                          |
++----------------------------+-----------+------------------------------------------------+
+| sof_class, mutant          | 0.8 ns    | 80 errors, BENCH FAIL                          |
++----------------------------+-----------+------------------------------------------------+
+| fc32, mutant               | 0.8 ns    | 61 failed class checks, 80 errors, BENCH FAIL  |
++----------------------------+-----------+------------------------------------------------+
+
+The first errors of the mutant's fc32 run:
+
+::
+
+    BENCH ERROR 8978.295 ns: SOF class: bcb51919 in word 0 from port A with a 7-word body: port B sent 7 data words, expected IDLE in their place
+    BENCH ERROR 9012.500 ns: SOF class: bcb51919 in word 0 from port A with a 7-word body: STRAY_WORDS rose by 0, expected 4
+    BENCH ERROR 9012.500 ns: SOF class: bcb51919 in word 0 from port A with a 7-word body: FRAMES rose by 1, expected no frame
+
+The sign-off's bench group of release 1.1 (lock, design and bench in Verilator) passed with the
+change: 19 of 19 items, throughput 100%, latency at most 60.44 ns. Whether the sign-off's own
+mutant 7 now fails is shown by the release run's mutants group, not by this run.
