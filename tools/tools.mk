@@ -2,7 +2,9 @@
 # tools.mk  Tool commands and their build rules
 # ============================================================
 
-# Tool commands
+# Tool commands. The flow's platform files are read from FLOW_HOME, which
+# the machine sets; a bare environment gets the same folder.
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS        ?= 8
 SYNTH          := gatesyn
 PNR            := laypnr -threads $(THREADS)
