@@ -119,7 +119,7 @@ A scratch copy of ``jam_tx_fifo`` that printed every dropped beat, with its alig
 state, ran the three overflow runs at both clock periods. The drops are counted below.
 
 +-------------------------------------+------------------+------------------+
-| Run                        | 0.889 ns: drops, | 0.8 ns: drops,                                 |
+| Run                                 | 0.889 ns: drops, | 0.8 ns: drops,   |
 |                                     | inside a cut     | inside a cut     |
 +=====================================+==================+==================+
 | test=reset_core,then=overflow_eco   | 12, 0            | 12, 0            |
@@ -205,9 +205,9 @@ The results are listed below. Every run of the bench passed in both, the grade's
 +------------------------------+---------------------+---------------------+
 | coverage, branches           | not run             | 97.8% (485 of 496)  |
 +------------------------------+---------------------+---------------------+
-| mutants, all modules       | not run   | 27 of 30 (bar 26)                              |
+| mutants, all modules         | not run             | 27 of 30 (bar 26)   |
 +------------------------------+---------------------+---------------------+
-| mutants, control logic     | not run   | 20 of 20 (bar 14)                              |
+| mutants, control logic       | not run             | 20 of 20 (bar 14)   |
 +------------------------------+---------------------+---------------------+
 
 The overflow_w1c run took 3.7 s in Verilator at 0.889 ns and 4.6 s at 0.8 ns, against 2.6 s in
@@ -215,7 +215,7 @@ run 14. The grade's mutant group took 715 s. Its survivors are 18 and 29, the tw
 stuck class check in the SOF decoder of ``jam_rx_front`` (``class_ok`` stuck at 1). The release 1.1
 sign-off caught mutant 7 in its fc32 run. Its fc32 run, repeated from the grade's mutant build, failed
 with 27 errors at period_ns = 0.88889 and passed at 0.8, so the period lets it survive and the bench
-change does not. No test was added for it here.
+change does not. Section 7 adds a check that catches it.
 
 5 Gate-level build
 ==================
