@@ -173,8 +173,8 @@ that run's last pass. Bench runs, checks and sign-off items last passed in the r
 
 The cases below come from a reading of the plan's section 15 (release 1.2, clk_core at 800 ps) against
 the specification, the locked limits of both grades, the release 1.0 sign-off of run 15 and the grade's
-synthesis and layout stages as far as they had run. Their fixes are not yet in the plan, so none has a
-last pass.
+synthesis and layout stages as far as they had run. Their fixes were taken into the plan's section 15,
+and the last pass of each is the release run of commit 34eec93 (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ last pass.
        than the launching flop's at SS and FF, and no cell stands on the D net.
      - lockup report on the grade at SS and FF (fails where a latch's clock net is not its launching
        flop's, a cell stands between them, or a latch borrows), sign-off slack in shift
-     - open
+     - run 18: lockup report pass at SS and FF, no borrow, shift setup +1,576.5 ps
    * - G2
      - Section 15.4 passes a placement at -40 ps, but puts the gain from placement to sign-off at
        30.3 ps, so a passed placement is forecast to end at -9.7 ps. The gate reads the worst fc64 slack
@@ -216,7 +216,7 @@ last pass.
        below its extracted layout.
      - the grade's placed timing stage, which fails below -20 ps (PLACE_SETUP_GATE_PS), grade path
        classes at PATH_CLASS_STAGE=3_place, hold buffer count in the grade's run record
-     - open
+     - run 18: placement +29.8 ps against the -20 ps gate, 3,718 hold buffers
    * - G3
      - Section 15.1 keeps release 1.0's skew figures, but sign-off's clock check holds every register
        on a port path within 5% of its clock's period of the mean arrival, which for clk_core falls from
@@ -229,7 +229,7 @@ last pass.
        included, at SS and FF in both rate modes.
      - sign-off clocks on the grade (port_skew for clk_core at most 40 ps), clock tree check on the
        grade
-     - open
+     - run 18: clk_core port registers within 6.8 ps of their mean (40 ps allowed)
    * - G4
      - Section 15.2 re-times clk_core paths and the hclk and clk_core crossings only. The constraints
        bound every crossing by the shorter period of its clocks, which is clk_core's for all twelve
@@ -245,7 +245,7 @@ last pass.
        into u_txclk_a.u_sync_request.stage1, +272.6 ps, about +206 ps at 800 ps). Split the AHB row.
        Count the scan enable tree in the SLVT plan.
      - sign-off timing on the grade (constrained, slack)
-     - open
+     - run 18: sign-off constrained and slack pass at 800 ps
    * - G5
      - Section 15 says that sections 5 to 9 stand, so their derived figures read as the grade's, but
        they are at 888.89 ps. The 16 cycles are 12.8 ns, not 14.2 ns, and the 20-cycle limit is
@@ -257,7 +257,7 @@ last pass.
        runs at 0.8 ns that measure them.
      - sign-off bench on the grade (clk_core applied at 0.8 ns, goal bench_throughput_pct at least
        100), pass-through latency on the grade
-     - open
+     - run 18: bench at 0.8 ns, throughput 100%, latency assertion met
    * - G6
      - Section 15 never says when the grade is complete. The specification asks, for the grade's own
        layout, sign-off in all three modes, the rate-change simulation, the report of each transmit
@@ -270,4 +270,4 @@ last pass.
        both rate modes, and views built from the grade's layout whose pins match release 1.0's.
      - make signoff (the grade's sign-off run and its own checks with views-compare), lockup report
        added to the grade's checks
-     - open
+     - run 18: SIGNOFF PASS and 23 own check targets passed

@@ -328,3 +328,80 @@ The change touches only clk_core registers inside the block. The block's boundar
 ``make check-views`` on both layouts, moved by 0.12 ps at most (b_tx setup, from a rerouted neighbour
 net), and the clock latencies of section 6.2 and the power and IR drop figures are those of release
 1.0 (run 15).
+
+10 Taking release 1.2
+=====================
+
+Release 1.2 is the 1.25 GHz grade of release 1.1: the same function and registers (ID revision 0x02),
+with clk_core at 800 ps in fc64 and fc32 and every other clock, port budget and limit unchanged. It is
+a new layout in release 1.0's outline, pins and pin order, so the top keeps its floorplan, pin
+placement and routing to the pins. ``make grade-views`` (or ``make signoff``) writes its views into
+``build/aardwolf_jam_1250/views/``, beside those of the releases. The top changes the items below to
+take it.
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| Item                          | Against release 1.1               | Top                               |
++===============================+===================================+===================================+
+| clk_core period               | 800 ps in fc64 and fc32 (888.89)  | sets 800 ps, setup uncertainty    |
+|                               |                                   | 24 ps; the scan port budget in    |
+|                               |                                   | fc64 and fc32 is 200 ps           |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.lef,             | equal (``make grade-views-        | nothing                           |
+| aardwolf_jam_pins.csv         | compare``)                        |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds, both        | new layout: every cell, clock     | replaces them, then runs its DRC, |
+| netlists, aardwolf_jam.spef   | tree and wire                     | LVS and flat timing again         |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | written from the grade's block,   | replaces the models, with the     |
+|                               | clk_core arcs at 800 ps, fc32     | fc32 multicycle of section 3      |
+|                               | forwarded clock arcs as section 3 |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | clk_core period, uncertainty and  | replaces them                     |
+|                               | scan port budget                  |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Clock latencies               | table below                       | balances its trees to them        |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power and IR drop             | 121.0 mW in the 64GFC workload    | takes the grade's figures into    |
+|                               | (111.3 mW); IR drop 0.94% VDD,    | its grid budget; the block keeps  |
+|                               | 1.01% VSS (0.87%, 0.94%)          | within its 1.5% share             |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+The grade's clock latencies are listed below, measured as those of section 6.2, on the grade's layout
+with its extracted parasitics (``make grade-check-clocks`` and ``make grade-tx-clock-report``, run 18).
+
++--------------+---------------+------------------+------------------+
+| Clock        | Modes         | SS (ps)          | FF (ps)          |
++==============+===============+==================+==================+
+| clk_core     | every mode    | 237.2 to 261.1   | 133.6 to 152.5   |
++--------------+---------------+------------------+------------------+
+| hclk         | every mode    | 112.9 to 116.3   | 67.2 to 69.6     |
++--------------+---------------+------------------+------------------+
+| rx_clk_a     | every mode    | 94.5 to 100.1    | 54.3 to 58.2     |
++--------------+---------------+------------------+------------------+
+| rx_clk_b     | every mode    | 101.9 to 108.8   | 57.9 to 63.1     |
++--------------+---------------+------------------+------------------+
+| tx_ref       | every mode    | 197.7 to 199.2   | 112.9 to 114.0   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc64, shift   | 192.5 to 208.2   | 108.1 to 117.9   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc32          | 269.6 to 285.3   | 144.3 to 154.2   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc64, shift   | 188.8 to 213.5   | 106.1 to 126.0   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc32          | 282.2 to 306.9   | 152.4 to 172.3   |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc64, shift   | 138.1            | 75.8             |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc32          | 215.3            | 112.1            |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc64, shift   | 127.3            | 67.8             |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc32          | 220.7            | 114.2            |
++--------------+---------------+------------------+------------------+
+
+The scan chains keep their ports, count and lengths (16 chains of 889 and 890 flops), but their order
+inside the block is the grade's own, so the top takes the grade's ``scan_chains.txt`` for its test
+patterns. Reset, test and scan sequencing (section 7) do not change. The macro power of the
+specification scales with the core clock (3.34 mW per fakeram_256x64, 2.23 mW per fakeram7_256x32
+and 1.67 mW per fakeregfile_32x46), and the power and IR figures rest on the macros' typical-only
+views, as in section 8.

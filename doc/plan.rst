@@ -894,7 +894,7 @@ little harder on the ledger counters than sign-off needs.
 15.3 Measures
 -------------
 
-The layout scripts will carry out the measures below, in flow order.
+The layout scripts carry out the measures below, in flow order.
 
 1. Synthesis at the grade's period. This step is done. At 800 ps it leaves a worst clk_core slack of
    -71.8 ps with ideal clocks and no wires, against -50.1 ps for release 1.0 at 888.89 ps, with
@@ -902,8 +902,8 @@ The layout scripts will carry out the measures below, in flow order.
    ``make grade-synth``). The period is 88.89 ps shorter but synthesis loses only 21.7 ps. Release
    1.0 gained 123.6 ps from synthesis to sign-off, and the same gain would bring the grade to about
    +52 ps.
-2. Threshold voltages. Release 1.0's routed layout holds 2.7% SLVT (1,349) and 6.1% LVT (3,002) of
-   49,337 cells (SLVT share check on its final database). Repair in the grade may take LVT and SLVT
+2. Threshold voltages. Release 1.0's routed layout holds 1.9% SLVT (1,005) and 5.4% LVT (2,870) of
+   52,730 cells (SLVT share check on its final database in the release 1.1 run). Repair in the grade may take LVT and SLVT
    cells, and the planned SLVT share is at most 15%, which leaves 13 points of the 28% limit for the
    repairs after routing. The SLVT share check holds the limit.
 3. Placement and setup repair. The macros and the credit engine are placed as in release 1.0 (section
@@ -990,4 +990,7 @@ The grade is complete when ``make signoff`` gives SIGNOFF PASS for its configura
 case failing, the lockup report passes at SS and FF, the transmit clock report passes in both rate
 modes, and the views written from its layout pass their check, with an abstract and pin order equal
 to release 1.0's.
+
+The release run of commit 34eec93 met each of these (Run 18: release run of releases 1.0 and 1.1 and
+the 1.25 GHz grade).
 

@@ -57,10 +57,23 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | database, whole sign-off of   |       |        |       |        |      |       |             |         |
 |     | both releases, release bars   |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 16  | release 1.1 bench review      | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
+|     | (simulation)                  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 17  | grade at 800 ps: synthesis to | 12    | +84.8  | 0     | +13.8  | 0    | 0     | 11,280      | 26,966  |
+|     | routed layout, three builds   |       | (flow) |       | (flow) |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 18  | grade at 800 ps, whole        | 12    | +87.2  | 0     | +14.0  | 0    | 0     | 11,280      | 26,966  |
+|     | sign-off with both releases,  |       |        |       |        |      |       |             |         |
+|     | clean checkout, release bars  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
-Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13 and 14
+Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
 that of the ECO's incremental global route, which stored no congestion marker, and its cell area is that
 of the patched RTL's synthesis. The setup figures of runs 09, 12 and 15
 exclude one lockup latch in shift that meets its check at exactly 0 ps by borrowing (run 09, section 5),
-which the sign-off command reports as a setup slack of 0 in that mode.
+which the sign-off command reports as a setup slack of 0 in that mode. Runs 17 and 18 are the 1.25 GHz grade
+at a clk_core period of 800 ps, with the cell area of its synthesis at that period; run 17's figures
+are the flow's own on its third build, and run 18 rebuilt that layout with the same figures and also
+rebuilt releases 1.0 and 1.1 with run 15's.
