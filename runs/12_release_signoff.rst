@@ -15,12 +15,13 @@ case failing as it must.
 1 Sign-off summary
 ==================
 
-The summary lines of the sign-off command were as follows.
+The summary lines of the sign-off command were as follows, with the lock line's folder name left
+out: the lock folder was not beside the checkout, so the lock check compared nothing.
 
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [lock folder], so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4        PASS  crossings    13 of 13      PASS  exceptions   3 of 3
