@@ -727,7 +727,7 @@ set in the same cycle as its clear stays set.
 | Address | Name   | Access | Bits                                                         |
 +=========+========+========+==============================================================+
 | 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision (0x01 in release 1.0, 0x02   |
-|         |        |        | in release 1.1), [7:0] RULES (0x0C)                          |
+|         |        |        | in releases 1.1 to 1.3), [7:0] RULES (0x0C)                  |
 +---------+--------+--------+--------------------------------------------------------------+
 | 0x004   | CTRL   | RW     | [0] HOLD, [1] RATE (0 64GFC, 1 32GFC), [2] STAT_CLEAR        |
 |         |        |        | (write 1 to clear every statistics counter, reads 0)         |
@@ -959,6 +959,38 @@ at 1.
 scan_en at 1 is for shifting the chains alone. The netlist then holds no function, so none is
 specified for the RTL either.
 
+16.1 Macro clock gates
+----------------------
+
+Release 1.3 gates the clock of every macro; releases 1.0 to 1.2 clock the macros on every edge. In
+release 1.3 each macro clock pin takes a rising edge only in a cycle of its clock in which the macro
+is accessed, as listed below, or while a test input is at 1.
+
++----------------------------------+-------------+----------------------------------------------+
+| Macro clock pin                  | Clock       | Rising edge passed in a cycle with           |
++==================================+=============+==============================================+
+| exchange tracker SRAM (4)        | clk_core    | a read or a write of that SRAM (chip enable) |
++----------------------------------+-------------+----------------------------------------------+
+| ledger SRAM (2)                  | clk_core    | a read or a write of that SRAM (chip enable) |
++----------------------------------+-------------+----------------------------------------------+
+| receive FIFO register file,      | rx_clk_a,   | a write                                      |
+| write side (4)                   | rx_clk_b    |                                              |
++----------------------------------+-------------+----------------------------------------------+
+| receive FIFO register file,      | clk_core    | a read                                       |
+| read side (4)                    |             |                                              |
++----------------------------------+-------------+----------------------------------------------+
+| transmit FIFO register file,     | clk_core    | a write                                      |
+| write side (4)                   |             |                                              |
++----------------------------------+-------------+----------------------------------------------+
+| transmit FIFO register file,     | tx_clk_a,   | a read                                       |
+| read side (4)                    | tx_clk_b    |                                              |
++----------------------------------+-------------+----------------------------------------------+
+
+With test_mode or scan_en at 1 every macro clock gate is open, in shift as in test mode, and the
+macros take every edge of their clocks. Their enables still decide which cycles read or write, so the
+memory content follows the accesses as in function. The gates change no port, register or cycle at
+the ports: release 1.3 reads ID revision 0x02, as releases 1.1 and 1.2 do.
+
 17 Scan
 =======
 
@@ -966,7 +998,8 @@ specified for the RTL either.
 ----------
 
 The block has full scan. Every register is a scan flop except the reset synchronizers and the control
-flops of the two transmit clock generators, which ``test_mode`` bypasses. The scan flops form 16 chains,
+flops of the two transmit clock muxes, which ``test_mode`` bypasses. The clock generators' rate
+registers are scan flops; ``test_mode`` holds both transmit clocks to tx_ref whatever they hold. The scan flops form 16 chains,
 each from scan_in[i] to scan_out[i]. The pins ``test_mode`` and ``scan_en`` select the mode as listed
 below.
 

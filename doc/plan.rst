@@ -180,9 +180,11 @@ Three consequences set the placement of the port registers.
 
 The block has full scan and clock gating throughout. In ``shift`` the 16 chains are balanced and follow
 the clock domains, and a chain that crosses domains gets a lockup latch. Reset synchronizers and the
-clock generators' rate registers are bypassed in test mode and are not scanned. Every other register is
-a scan flop, and no chain ends on the first stage of a synchronizer. Each scan output is its chain's
-last flop ANDed with ``scan_en``, so it reads 0 outside shift, from power-up and through every reset.
+transmit clock muxes' control flops are bypassed in test mode and are not scanned. The clock
+generators' rate registers are scan flops: test mode holds each transmit clock to tx_ref whatever they
+hold (section 16.4). Every other register is a scan flop, and no chain ends on the first stage of a
+synchronizer. Each scan output is its chain's last flop ANDed with ``scan_en``, so it reads 0 outside
+shift, from power-up and through every reset.
 
 5 Units and pipeline
 ====================
@@ -994,3 +996,227 @@ to release 1.0's.
 The release run of commit 34eec93 met each of these (Run 18: release run of releases 1.0 and 1.1 and
 the 1.25 GHz grade).
 
+
+16 Release 1.3, low-power revision of the 1.25 GHz grade
+=========================================================
+
+Release 1.3 is release 1.2 with lower power: the same function, clock, outline, pins and pin order, so
+that the exerciser top takes it as a drop-in with a lower power budget. The specification adds one
+figure, a goal of at most 105.0 mW for the sustained 64GFC workload at 0.8 ns, the specified macro
+power included (13% below release 1.2's 120.98 mW). Every other figure is that of release 1.2
+(section 15.1). The RTL is release 1.1's with one patch of its own, the macro clock gates of section
+16.3; no port, register or cycle at the ports changes, and ID stays 0x02.
+
+16.1 Where the power goes
+-------------------------
+
+Release 1.2's sign-off power of the workload (Run 18: release run of releases 1.0 and 1.1 and the
+1.25 GHz grade, at TT, extracted parasitics, the gate-level activity of the workload), by group:
+
++------------------------------+----------+
+| Group                        | mW       |
++==============================+==========+
+| macros                       | 98.46    |
++------------------------------+----------+
+| sequential cells             | 13.76    |
++------------------------------+----------+
+| clock network                | 6.42     |
++------------------------------+----------+
+| combinational cells          | 2.35     |
++------------------------------+----------+
+| total                        | 120.98   |
++------------------------------+----------+
+| of which leakage             | 1.85     |
++------------------------------+----------+
+
+The macro figure is the macros' Liberty power, 67.28 mW, plus the specification's macro power added
+on top of each instance, 31.18 mW (4 x 3.34 + 2 x 2.23 + 8 x 1.67). Only the Liberty part can change.
+The macros' Liberty charges 1.345 pJ for each clock edge, rising and falling, whether or not the macro
+is enabled, which is 3.36 mW for a pin on clk_core at 1.25 GHz and 2.29 mW on a 850 MHz receive or
+transmit clock. Each macro's Liberty power in run 18's instance power, and the access duty of each
+clock pin, measured as the share of its clock's cycles in which the macro's enable is up in the
+workload's gate-level activity of the same run:
+
++--------------------------------------+-------+-----------+----------+----------+---------------+
+| Macro (instances)                    | Clock | Internal  | Leakage  | Enable   | Access duty   |
+|                                      | pins  | mW each   | mW each  |          |               |
++======================================+=======+===========+==========+==========+===============+
+| exchange tracker SRAM, lane AB low,  | 1     | 3.364     | 0.129    | ce       | 7.15%         |
+| lane BA high (2)                     |       |           |          |          |               |
++--------------------------------------+-------+-----------+----------+----------+---------------+
+| exchange tracker SRAM, lane AB high, | 1     | 3.364     | 0.129    | ce       | 1.13%         |
+| lane BA low (2)                      |       |           |          |          |               |
++--------------------------------------+-------+-----------+----------+----------+---------------+
+| ledger SRAM (2)                      | 1     | 3.362     | 0.129    | ce       | 0%            |
++--------------------------------------+-------+-----------+----------+----------+---------------+
+| receive FIFO register file (4)       | 2     | 5.656     | 0.129    | wen, ren | write 99.76%  |
+|                                      |       |           |          |          | of rx_clk,    |
+|                                      |       |           |          |          | read 78.0% of |
+|                                      |       |           |          |          | clk_core      |
++--------------------------------------+-------+-----------+----------+----------+---------------+
+| transmit FIFO register file (4)      | 2     | 5.656     | 0.129    | wen, ren | write 67.6%   |
+|                                      |       |           |          |          | of clk_core,  |
+|                                      |       |           |          |          | read 99.65%   |
+|                                      |       |           |          |          | of tx_clk     |
++--------------------------------------+-------+-----------+----------+----------+---------------+
+
+Nearly all of the macros' internal power is clock-edge power: an exchange tracker SRAM that is enabled
+in 1% of its cycles takes the same 3.36 mW as one enabled in 7%. The exchange trackers and the ledgers
+are accessed a few cycles a frame, and the ledgers not at all in the workload, which sends no frame
+that a drop rule deletes. At 64GFC a receive FIFO is written in nearly every rx_clk cycle and read in
+68% of the clk_core cycles (the share of core cycles carrying a beat, section 15.6) plus 10 points of
+repeated reads of a held SOF beat (section 16.3, measure 2). The transmit FIFOs are written at the
+beat rate and read in nearly every transmit clock cycle.
+
+16.2 Goal and forecast
+----------------------
+
+Each measure's forecast saving is worked from the figures above (derived), and their sum against the
+goal:
+
++----------------------------------------------------+--------------+-----------------------------+
+| Measure                                            | Forecast, mW | Basis                       |
++====================================================+==============+=============================+
+| 1. Macro clock gates: exchange tracker SRAMs       | -12.90       | 3.364 x (1 - duty), four    |
++----------------------------------------------------+--------------+-----------------------------+
+| 1. Macro clock gates: ledger SRAMs                 | -6.72        | 3.362 x 2, duty 0           |
++----------------------------------------------------+--------------+-----------------------------+
+| 1. Macro clock gates: receive FIFO read side       | -2.96        | 3.36 x 0.220 x 4            |
++----------------------------------------------------+--------------+-----------------------------+
+| 1. Macro clock gates: transmit FIFO write side     | -4.35        | 3.36 x 0.324 x 4            |
++----------------------------------------------------+--------------+-----------------------------+
+| 1. Macro clock gates: receive write, transmit read | -0.05        | 2.29 x 0.003 x 8            |
++----------------------------------------------------+--------------+-----------------------------+
+| 1. The 22 gates in place of the 22 macro clock     | about 0      | a clock gate at a clock pin |
+| buffers                                            |              | in place of a buffer        |
++----------------------------------------------------+--------------+-----------------------------+
+| 2. Accesses that need no macro cycle               | 0 taken      | section 16.3                |
++----------------------------------------------------+--------------+-----------------------------+
+| 3. Register clock gating                           | -1 to -2     | section 16.3                |
++----------------------------------------------------+--------------+-----------------------------+
+| 4. Repair margin and power recovery                | -0.5 to -1   | section 16.3                |
++----------------------------------------------------+--------------+-----------------------------+
+| Release 1.2                                        | 120.98       | Run 18                      |
++----------------------------------------------------+--------------+-----------------------------+
+| Forecast, measure 1 alone                          | 94.0         | 120.98 - 26.98              |
++----------------------------------------------------+--------------+-----------------------------+
+| Goal                                               | at most 105  | the specification           |
++----------------------------------------------------+--------------+-----------------------------+
+
+Measure 1 alone should meet the goal with some 11 mW to spare, so the others are taken where they
+cost no risk to timing or function, and each is recorded against its forecast.
+
+16.3 Measures
+-------------
+
+1. Macro clock gates. Each macro clock pin gets a clock gate (the kit's integrated clock gate, through
+   the clock gate wrapper) in the macro's wrapper, enabled by the macro's own enable: ce for the SRAMs
+   of the exchange trackers and the ledgers, wen on the write side and ren on the read side of every
+   FIFO register file (receive: rx_clk write, clk_core read; transmit: clk_core write, transmit clock
+   read). The macros keep their enables. The gates' test enable is the design's test enable (scan_en
+   or test_mode), as for every other clock gate, so in test mode and in shift the macros take every
+   edge (Aardwolf-JAM interface specification, section 16.1).
+
+   Placement and tree: each gate stands beside its macro's clock pin and takes the place of the buffer
+   that releases 1.0 to 1.2 put there (section 12): the flow takes the gate's clock pin off its net
+   before the tree is built and hangs it after, on the net that feeds the nearest register leaf
+   buffer, so the gate sits at the depth of a leaf buffer and the macro's clock arrives with the
+   registers' (``flow/clock.tcl``). The gate is the kit's ICGx4 in LVT, as strong as the buffers it
+   replaces, for the macro pin's 25 fF.
+
+   Timing at 0.8 ns: the gate's delay takes the buffer's place, so a macro read keeps the 536 ps of
+   section 15.1 to within the difference between the two cells' delays; the clock report and the
+   sign-off's slack check measure it. The gate's enable is the macro's enable, from registers on the
+   same clock, and must meet the gate's setup check before the rising edge at the gate's clock pin,
+   which lies one leaf buffer ahead of the registers: about a buffer's delay (20 to 30 ps at SS) less
+   than the same enable had to the macro's own enable pin. The exchange tracker's enable, chosen last
+   from a copy of its frame read (section 6.2), is the tightest. Its hold check is at the same edge as
+   the macro's.
+2. Accesses that need no macro cycle. The measured duties show no idle access of the SRAMs: the
+   exchange trackers are enabled only for a lookup, a capture, a write or the sweep after reset, and
+   the ledgers only for a push that spills or a pop that refills. The transmit FIFOs are written only
+   with a beat. The receive FIFO's read side reads a held SOF beat again every other cycle until
+   enough beats are stored, because its tag is known only once it sits in the stage register; that
+   is about 10 points of the 78% read duty, some 1.4 mW at the four register files. Removing it needs
+   the stage to hold the beat through a second register bank and changes the release timing of an SOF
+   by a cycle at the ports, which the revision may not do, so it is not taken.
+3. Register clock gating. 6,421 of the 14,279 flip-flops (45%) are behind a clock gate in the
+   revision's synthesis (release 1.1's RTL, which gates the matchers' rule registers, the statistics
+   counters, the ledger words and the FIFO stages). By unit, from the synthesis netlist:
+
+   +----------------------+-----------+----------------+--------------------------------+
+   | Unit (both lanes)    | Flops     | Behind a gate  | Ungated, with an enable        |
+   +======================+===========+================+================================+
+   | matchers             | 5,398     | 4,800 (88.9%)  | 10                             |
+   +----------------------+-----------+----------------+--------------------------------+
+   | transmit editors     | 3,282     | 0              | 70                             |
+   +----------------------+-----------+----------------+--------------------------------+
+   | registers (u_regs)   | 985       | 928 (94.2%)    | 2                              |
+   +----------------------+-----------+----------------+--------------------------------+
+   | exchange trackers    | 1,286     | 0              | 674                            |
+   +----------------------+-----------+----------------+--------------------------------+
+   | receive front ends   | 1,122     | 0              | 190                            |
+   +----------------------+-----------+----------------+--------------------------------+
+   | receive FIFOs        | 538       | 178 (33.1%)    | 68                             |
+   +----------------------+-----------+----------------+--------------------------------+
+   | transmit FIFOs       | 454       | 134 (29.5%)    | 72                             |
+   +----------------------+-----------+----------------+--------------------------------+
+   | ledgers              | 384       | 256 (66.7%)    | 18                             |
+   +----------------------+-----------+----------------+--------------------------------+
+   | credit engine        | 322       | 51 (15.8%)     | 6                              |
+   +----------------------+-----------+----------------+--------------------------------+
+   | AHB slave            | 167       | 74 (44.3%)     | 83                             |
+   +----------------------+-----------+----------------+--------------------------------+
+   | clock generators     | 76        | 0              | 24                             |
+   +----------------------+-----------+----------------+--------------------------------+
+
+   "Ungated, with an enable" counts the flip-flops that synthesis built with a hold multiplexer. The
+   transmit editors are a pipeline loaded every cycle, with no enable to gate. The largest group is
+   the exchange trackers' 674 enable flip-flops, which load only on a lookup or a capture. Synthesis
+   keeps every register by name (the register policy that the sign-off's register pairing needs), and
+   under that policy it infers no clock gate, so a gate for a group means an RTL change. At the
+   sequential group's 13.76 mW for 14,279 flip-flops (about 1 uW each, nearly all of it clock), gating
+   the 1,217 enable flip-flops saves at most about 1.2 mW, and the clock tree behind them some 0.5 mW
+   more. The exchange trackers' groups are the ones worth a gate.
+4. Implementation. Routed setup repair in the flow's mode worked to a 90 ps margin in release 1.2
+   (run 17), although the constraints already hold the specification's uncertainty and the 5% OCV
+   derates. The revision repairs to 10 ps, for the difference between the router's extraction and the
+   sign-off's. Power recovery (downsizing and swapping SLVT and LVT cells back to RVT on paths with
+   slack) follows on the routed database where setup allows, reported with the SLVT share. Leakage is
+   1.85 mW, so this is worth at most 1 mW. Hold buffers are counted by class (scan shift paths,
+   crossings and asynchronous inputs, macro inputs, functional paths) and by cause, from the routed
+   database (``make lp-hold-report``); those caused by clock skew or scan chain order are taken away at
+   their cause, not by a smaller hold margin.
+
+16.4 Rate registers in the scan chains
+--------------------------------------
+
+Section 4.4 says that the clock generators' rate registers are bypassed in test mode and not scanned.
+In every layout the chains hold them: in each generator ``rate``, ``half_rate``, ``rate_set`` and
+``rate_ack`` and the registers of its rate handshake are scan flops, and only the clock mux's control
+flops (``u_txclk_*/u_mux``) and the reset synchronizers are left out (the scan swap's exclusion list).
+Scanning them is safe, and the revision keeps them on the chains: in test mode each clock mux passes
+tx_ref through its first gate, whose test enable is test_mode, and holds its second gate shut, whose
+enable is ANDed with the inverse of test_mode. No value of ``rate`` or of the mux's control flops then
+reaches a transmit clock, so both transmit clocks are tx_ref whatever the rate registers hold while
+they shift. The scan flush on the revision's layout shifts patterns through every chain, chain 15
+with ``u_txclk_a/rate`` and ``u_txclk_a/half_rate`` among its tx_ref flops and port A's and port B's
+transmit clock flops behind them; the flush passing shows that the transmit clocks held steady. Section
+4.4 is corrected to read so. Releases 1.0 to 1.2 stay as released.
+
+16.5 Judging at placement
+-------------------------
+
+As for the grade (section 15.4): setup at SS in fc64 and fc32, with scan flops, clock gates, derates and
+uncertainty in place and ideal clocks, no worse than -20 ps, and no global-route overflow before
+detailed routing. The macro clock gates are placed in the clock stage, so the placement gate does not
+see their enable paths; the clock stage's repair and the routed figures do.
+
+16.6 Completion
+---------------
+
+The revision is complete when ``make signoff`` gives SIGNOFF PASS for its configuration
+(``signoff/aardwolf_jam_lp.toml``) with the power goal met, every check of section 13 and the lockup
+report pass on its layout with their bad cases failing, the gate mutant check passes with its bad case
+failing, and its views pass their check with an abstract and pin order equal to release 1.0's. The
+clock report counts the macro clock pins behind the gates as sinks of their domains and says so.
