@@ -15,10 +15,12 @@ include tools/tools.mk
 include tools/pnr.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 include flow/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/races.mk
+include tools/gates.mk
 include model/model.mk
 
 # ============================================================
