@@ -17,8 +17,19 @@ estimate_parasitics -placement
 # SRAM clock pins off the nets
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers that they exchange data with. They are hung on the
-# register tree below instead.
+# register tree below instead. Where a macro's clock pin is driven by a
+# clock gate of its own (a macro clock gate), the gate's clock pin is taken
+# off instead, and the gate takes the place of the macro's buffer below.
 set macro_clock_pins {}
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -30,8 +41,15 @@ foreach inst [$block getInsts] {
                 set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
                 set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
                 set transmit [expr {[llength [lsearch -all $clocks tx_clk_*]] > 0}]
-                lappend macro_clock_pins [list $iterm $net $transmit]
-                $iterm disconnect
+                set gate [net_driver $net]
+                if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+                    set gate_clock [$gate findITerm CLK]
+                    lappend macro_clock_pins [list $gate_clock [$gate_clock getNet] $transmit $iterm]
+                    $gate_clock disconnect
+                } else {
+                    lappend macro_clock_pins [list $iterm $net $transmit $iterm]
+                    $iterm disconnect
+                }
             }
         }
     }
@@ -201,12 +219,12 @@ proc net_distance {net x y} {
 set macro_buffers 0
 set transmit_macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $macro_clock_pins {
-    lassign $entry iterm root transmit
+    lassign $entry iterm root transmit macro_iterm
     set leaves [clock_leaves $root]
     if {![llength $leaves]} {
         error "clock: [$root getName] has no register leaf for [[$iterm getInst] getName]"
     }
-    set pin [$iterm getBBox]
+    set pin [$macro_iterm getBBox]
     set best ""
     foreach leaf $leaves {
         set distance [net_distance $leaf [$pin xCenter] [$pin yCenter]]
@@ -229,6 +247,19 @@ foreach entry $macro_clock_pins {
         continue
     }
     set feed [[$leaf_driver findITerm A] getNet]
+
+    # A macro clock gate goes beside its macro's pin, on the feed net, in a
+    # strong low-Vt cell: it drives the macro's clock pin as the buffer would
+    set gate [$iterm getInst]
+    if {$iterm ne $macro_iterm} {
+        $gate swapMaster $macro_gate_master
+        $gate setLocation [$pin xMin] [$pin yMin]
+        $gate setPlacementStatus PLACED
+        $iterm connect $feed
+        puts [format "clock: %s/%s behind gate %s, fed from %s" [[$macro_iterm getInst] getName] \
+            [[$macro_iterm getMTerm] getName] [$gate getName] [$feed getName]]
+        continue
+    }
 
     set master [expr {$transmit ? $transmit_macro_master : [$leaf_driver getMaster]}]
     set name   clkbuf_macro_$macro_buffers

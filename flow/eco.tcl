@@ -52,10 +52,14 @@ foreach net [$block getNets] {
 # Edits
 # The fillers come out so that new and larger cells find room, and the
 # extracted parasitics stay in force for the repair. The flow's own mode
-# takes setup to 90 ps, which the scan and port buffers cost on the way.
-# Elsewhere only ends that miss are repaired, hold to 10 ps, the extracted
-# value being close to sign-off's, so that few nets are routed again.
+# takes setup to 90 ps, which the scan and port buffers cost on the way,
+# or to the margin that a layout sets (ECO_SETUP_MARGIN_PS). Elsewhere only
+# ends that miss are repaired, hold to 10 ps, the extracted value being
+# close to sign-off's, so that few nets are routed again.
 set setup_margin 90
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
+    set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+}
 remove_fillers
 global_route -start_incremental
 

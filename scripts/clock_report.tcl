@@ -53,9 +53,44 @@ set sink_pins [all_registers -edge_triggered -clock_pins]
 if {![llength $sink_pins]} {
     error "clock report: no register clock pins in $::env(REPORT_DB)"
 }
+set sink_names {}
 foreach pin $sink_pins {
+    dict set sink_names [get_full_name $pin] 1
     if {[get_full_name [get_property $pin instance]] ni $dividers} {
         note_arrivals $pin [get_full_name $pin]
+    }
+}
+
+# Macro clock pins count as sinks of their clock, also those behind a macro
+# clock gate, whose arrival includes the gate. The timer's register list
+# holds some of them; the others are added here, so that each counts once.
+set macro_sinks 0
+set gated_macro_sinks 0
+foreach db_inst [[ord::get_db_block] getInsts] {
+    if {![[$db_inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$db_inst getName]]] {
+        if {[get_property $pin direction] ne "input" || ![llength [get_property $pin clocks]]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {![llength $net]} {
+            continue
+        }
+        # Only a pin that a clock reaches as a clock is kept, above; a gate
+        # is an ICG cell driving its net
+        set gated 0
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+                set gated 1
+            }
+        }
+        if {![dict exists $sink_names [get_full_name $pin]]} {
+            note_arrivals $pin [get_full_name $pin]
+        }
+        incr macro_sinks
+        incr gated_macro_sinks $gated
     }
 }
 
@@ -78,6 +113,7 @@ foreach clock [all_clocks] {
 # Table
 set report [open $::env(REPORT_FILE) w]
 puts $report "Clock tree, mode $mode, [file tail $::env(REPORT_DB)]"
+puts $report "Sinks: register clock pins, forwarded clock ports and $macro_sinks macro clock pins, $gated_macro_sinks of them behind a macro clock gate"
 set header [format "%-10s %6s %-6s %10s %10s %8s %8s %8s %8s  %s" \
     clock sinks corner offset_ps max_ps min_ps skew_ps max_lim skew_lim result]
 puts $report $header
