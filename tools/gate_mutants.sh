@@ -90,7 +90,7 @@ verdict() {
 
 status=0
 table="$out/table.txt"
-printf '%-28s %-12s %s\n' variant result "runs (workload, ledger, regs+test_mode, fc32)" | tee "$table"
+printf '%-34s %-10s %s\n' variant result "runs (workload, ledger, regs+test_mode, fc32)" | tee "$table"
 for variant in "${variants[@]}"; do
     results=()
     failed=0
@@ -108,7 +108,7 @@ for variant in "${variants[@]}"; do
         [ $failed = 1 ] || status=1
     fi
     line=$(IFS='|'; echo "${results[*]}")
-    printf '%-28s %-12s %s\n' "$variant" "$verdict_word" "$line" | tee -a "$table"
+    printf '%-34s %-10s %s\n' "$variant" "$verdict_word" "$line" | tee -a "$table"
 done
 if [ $status = 0 ]; then
     echo "GATE MUTANTS PASS: the unmutated sources pass every run and every mutant is caught"
