@@ -158,6 +158,12 @@ if {[info exists ::env(LOCKUP_CLOCK_TCL)] && $::env(LOCKUP_CLOCK_TCL) ne ""} {
     source $::env(LOCKUP_CLOCK_TCL)
 }
 
+# Scan chains in leaf clock net order, where a layout asks for it, ahead of
+# the repairs so that hold repair sees the new scan paths
+if {[info exists ::env(SCAN_REORDER_TCL)] && $::env(SCAN_REORDER_TCL) ne ""} {
+    source $::env(SCAN_REORDER_TCL)
+}
+
 # Leaf nets below a root net
 # Walks down through buffers only, so that no leaf lies behind a clock gate
 # or an inversion. Returns the nets that drive register clock pins.
@@ -217,6 +223,7 @@ proc net_distance {net x y} {
 # buffer is the strongest one, because the FIFO read side was the latest
 # sink of port B's tree behind a copy of a weaker leaf buffer.
 set macro_buffers 0
+set macro_gates {}
 set transmit_macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root transmit macro_iterm
@@ -248,16 +255,39 @@ foreach entry $macro_clock_pins {
     }
     set feed [[$leaf_driver findITerm A] getNet]
 
-    # A macro clock gate goes beside its macro's pin, on the feed net, in a
-    # strong low-Vt cell: it drives the macro's clock pin as the buffer would
+    # A macro clock gate goes beside its macro's pin in a strong low-Vt cell,
+    # which drives the pin as the buffer would. Its own delay into the pin
+    # (about 56 ps at SS) exceeds a leaf buffer's (34 to 43 ps), and hung on
+    # the feed net it clocked the macros 26 to 40 ps after their registers,
+    # so it hangs one level higher, on the net that feeds the feed's driver,
+    # where the tree has one below its port.
     set gate [$iterm getInst]
     if {$iterm ne $macro_iterm} {
+        set gate_feed $feed
+        set feed_driver [net_driver $feed]
+        if {$feed_driver ne "" && [string match BUF* [[$feed_driver getMaster] getName]]
+            && ![llength [[[$feed_driver findITerm A] getNet] getBTerms]]} {
+            set gate_feed [[$feed_driver findITerm A] getNet]
+        }
         $gate swapMaster $macro_gate_master
-        $gate setLocation [$pin xMin] [$pin yMin]
+        # Just outside the macro's halo, on the edge nearest the pin, level
+        # with the pin, so that legalization moves it little
+        set macro_box [[$macro_iterm getInst] getBBox]
+        set halo      [expr {round(2.2 * [$block getDbUnitsPerMicron])}]
+        set width     [[$gate getMaster] getWidth]
+        set height    [[$gate getMaster] getHeight]
+        set sides [list \
+            [list [expr {[$pin xCenter] - [$macro_box xMin]}] [expr {[$macro_box xMin] - $halo - $width}] [expr {[$pin yCenter] - $height / 2}]] \
+            [list [expr {[$macro_box xMax] - [$pin xCenter]}] [expr {[$macro_box xMax] + $halo}] [expr {[$pin yCenter] - $height / 2}]] \
+            [list [expr {[$pin yCenter] - [$macro_box yMin]}] [expr {[$pin xCenter] - $width / 2}] [expr {[$macro_box yMin] - $halo - $height}]] \
+            [list [expr {[$macro_box yMax] - [$pin yCenter]}] [expr {[$pin xCenter] - $width / 2}] [expr {[$macro_box yMax] + $halo}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] side_distance gate_x gate_y
+        $gate setLocation $gate_x $gate_y
         $gate setPlacementStatus PLACED
-        $iterm connect $feed
+        $iterm connect $gate_feed
+        lappend macro_gates [list $gate $macro_iterm]
         puts [format "clock: %s/%s behind gate %s, fed from %s" [[$macro_iterm getInst] getName] \
-            [[$macro_iterm getMTerm] getName] [$gate getName] [$feed getName]]
+            [[$macro_iterm getMTerm] getName] [$gate getName] [$gate_feed getName]]
         continue
     }
 
@@ -359,6 +389,26 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Each macro clock gate stays beside its macro's pin once legalized
+set gate_limit 10.0
+set farthest 0.0
+foreach entry $macro_gates {
+    lassign $entry gate macro_iterm
+    set pin [$macro_iterm getBBox]
+    set box [$gate getBBox]
+    set distance [expr {(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) \
+                        / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $distance)}]
+    puts [format "clock: gate %s %.1f um from %s/%s" [$gate getName] $distance \
+        [[$macro_iterm getInst] getName] [[$macro_iterm getMTerm] getName]]
+    if {$distance > $gate_limit} {
+        error "clock: gate [$gate getName] lies $distance um from its macro pin, over $gate_limit um"
+    }
+}
+if {[llength $macro_gates]} {
+    puts [format "clock: %d macro clock gates, the farthest %.1f um from its pin" [llength $macro_gates] $farthest]
+}
 
 write_db $::env(RESULTS_DIR)/4_1_cts.odb
 write_def $::env(RESULTS_DIR)/4_1_cts.def

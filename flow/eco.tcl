@@ -68,6 +68,12 @@ repair_design -slew_margin 10 -cap_margin 5
 hold_mode_pins $mode
 if {$mode eq [file rootname [file tail $::env(SDC_FILE)]]} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    # Power recovery, where a layout asks for it: the slack above the margin
+    # goes to smaller cells and higher threshold voltages, on that share of
+    # the paths with slack (ECO_RECOVER_POWER_PCT)
+    if {[info exists ::env(ECO_RECOVER_POWER_PCT)] && $::env(ECO_RECOVER_POWER_PCT) ne ""} {
+        repair_timing -recover_power $::env(ECO_RECOVER_POWER_PCT) -setup_margin $setup_margin
+    }
 }
 repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement

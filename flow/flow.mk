@@ -50,7 +50,7 @@ LAYOUT_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ASAP7_USE_
                   SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC HOLD_MODES
 # Settings that only a grade gives; an empty one leaves the stamps of
 # release 1.0 as they were
-LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE PLACE_SETUP_GATE_PS ECO_SETUP_MARGIN_PS
+LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE PLACE_SETUP_GATE_PS ECO_SETUP_MARGIN_PS SCAN_REORDER_TCL ECO_RECOVER_POWER_PCT
 
 define stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
@@ -190,7 +190,7 @@ $(eval previous :=)
 endef
 
 ifeq ($(LAYOUT_BASE),)
-$(eval $(call stamp,4_1_cts,flow/clock.tcl $(LOCKUP_CLOCK_TCL) $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
+$(eval $(call stamp,4_1_cts,flow/clock.tcl $(LOCKUP_CLOCK_TCL) $(SCAN_REORDER_TCL) $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
 # Where a layout sets a placement gate, the tree waits for the placed timing
 $(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha \
     $(if $(PLACE_SETUP_GATE_PS),$(foreach mode,$(LAYOUT_MODES),$(LAYOUT_REPORTS)/3_place_timing_$(mode).rpt))
@@ -307,10 +307,15 @@ gds: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/layout.png
 # Both read the routed design, the clock report with its extracted
 # parasitics, in each mode. Each bad case breaks that design and must fail.
 CHECK_MODES ?= fc64 fc32 shift
-CLOCK_REPORT = $(LAYOUT_ENV) REPORT_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) $(LAYOUT_RUN) scripts/clock_report.tcl
+# Macro clock pins that the report counts as sinks, and those behind a macro
+# clock gate (release 1.3 gates all 22)
+CLOCK_MACRO_SINKS       ?= 22
+CLOCK_GATED_MACRO_SINKS ?= 0
+CLOCK_SINK_COUNTS = REPORT_MACRO_SINKS=$(CLOCK_MACRO_SINKS) REPORT_GATED_MACRO_SINKS=$(CLOCK_GATED_MACRO_SINKS)
+CLOCK_REPORT = $(LAYOUT_ENV) $(CLOCK_SINK_COUNTS) REPORT_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) $(LAYOUT_RUN) scripts/clock_report.tcl
 SLVT_SHARE   = $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/slvt_share.tcl
 
-.PHONY: check-clocks check-clocks-bad check-slvt check-slvt-bad
+.PHONY: check-clocks check-clocks-bad check-clocks-gates-bad check-slvt check-slvt-bad
 check-clocks: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	@status=0; for mode in $(CHECK_MODES); do \
@@ -327,11 +332,26 @@ check-clocks-bad: $(LAYOUT_DIR)/6_final.odb
 	    $(LAYOUT_RUN) tests/cases/clock_tree_bad.tcl > $(LAYOUT_LOGS)/clock_bad.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_LOGS)/clock_bad.log; exit 1; }
 	@if REPORT_MODE=fc64 REPORT_DB=$(abspath $(LAYOUT_DIR)/clock_bad.odb) REPORT_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc \
-	    REPORT_FILE=$(abspath $(LAYOUT_REPORTS))/clock_bad.rpt REPORT_SPEF= $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/clock_report.tcl \
+	    REPORT_FILE=$(abspath $(LAYOUT_REPORTS))/clock_bad.rpt REPORT_SPEF= $(LAYOUT_ENV) $(CLOCK_SINK_COUNTS) $(LAYOUT_RUN) scripts/clock_report.tcl \
 	    > $(LAYOUT_LOGS)/clock_bad_result.log 2>&1; then \
 	    echo "check-clocks passed a bad clock tree"; exit 1; fi
 	@grep -E '^clk_core .*FAIL' $(LAYOUT_LOGS)/clock_bad_result.log \
 	    || { echo "check-clocks missed the late register"; tail -n 20 $(LAYOUT_LOGS)/clock_bad_result.log; exit 1; }
+
+# A layout with macro clock gates: one macro clock pin taken off its gate
+# and put on the gate's clock net must fail the gated count
+check-clocks-gates-bad: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@CASE_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CASE_OUT=$(abspath $(LAYOUT_DIR)/clock_gate_bad.odb) \
+	    $(LAYOUT_RUN) tests/cases/clock_gate_bad.tcl > $(LAYOUT_LOGS)/clock_gate_bad.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_LOGS)/clock_gate_bad.log; exit 1; }
+	@if REPORT_MODE=fc64 REPORT_DB=$(abspath $(LAYOUT_DIR)/clock_gate_bad.odb) REPORT_SDC=$(abspath $(LAYOUT_SDC_DIR))/fc64.sdc \
+	    REPORT_FILE=$(abspath $(LAYOUT_REPORTS))/clock_gate_bad.rpt REPORT_SPEF= $(LAYOUT_ENV) $(CLOCK_SINK_COUNTS) \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(LAYOUT_LOGS)/clock_gate_bad_result.log 2>&1; then \
+	    echo "check-clocks passed a macro clock pin taken off its gate"; exit 1; fi
+	@grep -E '^FAIL macro clock pins behind a gate: [0-9]+ found, $(CLOCK_GATED_MACRO_SINKS) expected' \
+	    $(LAYOUT_LOGS)/clock_gate_bad_result.log \
+	    || { echo "check-clocks missed the ungated macro pin"; tail -n 20 $(LAYOUT_LOGS)/clock_gate_bad_result.log; exit 1; }
 
 check-slvt: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(LAYOUT_LOGS)

@@ -45,14 +45,20 @@ lp-sources: $(LP_SRC)/patched
 # - routed setup repair of the flow's mode to 10 ps, in place of 90: the
 #   constraints already hold the limits' uncertainty and derates
 LP_ECO_SETUP_MARGIN_PS ?= 10
+# - scan chains reordered by leaf clock net once the trees stand, so that a
+#   scan shift hop stays on one leaf net where it can (flow/scan_reorder.tcl)
+LP_SCAN_REORDER_TCL ?= flow/scan_reorder.tcl
+# - power recovery on every path with slack after the routed setup repair
+LP_ECO_RECOVER_POWER_PCT ?= 100
 
 LP_LAYOUT_VARS = LAYOUT_DIR=$(LP_LAYOUT_DIR) SYNTH_DIR=$(LP_SYNTH_DIR) \
                  SYNTH_SDC=$(GRADE_SDC_DIR)/fc64.sdc LAYOUT_SDC_DIR=$(GRADE_SDC_DIR) \
                  RTL_FILES="$(LP_RTL_FILES)" LOCKUP_CLOCK_TCL=$(GRADE_LOCKUP_CLOCK_TCL) \
                  SCAN_SEGMENT_INSIDE="$(GRADE_SCAN_SEGMENT_INSIDE)" PLACE_SETUP_GATE_PS=$(GRADE_PLACE_SETUP_GATE_PS) \
-                 ECO_SETUP_MARGIN_PS=$(LP_ECO_SETUP_MARGIN_PS)
+                 ECO_SETUP_MARGIN_PS=$(LP_ECO_SETUP_MARGIN_PS) SCAN_REORDER_TCL=$(LP_SCAN_REORDER_TCL) \
+                 ECO_RECOVER_POWER_PCT=$(LP_ECO_RECOVER_POWER_PCT)
 
-LP_CHECK_VARS  = $(LP_LAYOUT_VARS) CONFIG=$(LP_CONFIG) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) \
+LP_CHECK_VARS  = $(LP_LAYOUT_VARS) CONFIG=$(LP_CONFIG) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) CLOCK_GATED_MACRO_SINKS=22 \
                  XCHECK_DIR=$(LP_DIR)/xcheck RACES_DIR=$(LP_DIR)/races \
                  RATE_RECORD_LOG=$(LP_DIR)/rate_record_bad.log VIEW_BASE_DIR=build/$(DESIGN_TOP)/views
 

@@ -15,6 +15,14 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# Macro clock pins that the layout must count as sinks, and how many of
+# them a macro clock gate drives
+foreach setting {REPORT_MACRO_SINKS REPORT_GATED_MACRO_SINKS} {
+    if {![info exists ::env($setting)] || ![string is integer -strict $::env($setting)]} {
+        error "clock report: $setting is not set to a count"
+    }
+}
+
 # Targets, ps
 # Transmit clocks pass the divider or the glitch-free mux behind tx_ref.
 set skew_limit      80.0
@@ -78,13 +86,25 @@ foreach db_inst [[ord::get_db_block] getInsts] {
         if {![llength $net]} {
             continue
         }
-        # Only a pin that a clock reaches as a clock is kept, above; a gate
-        # is an ICG cell driving its net
+        # Only a pin that a clock reaches as a clock is kept, above. It sits
+        # behind a gate where an ICG cell drives its net, directly or through
+        # buffers.
         set gated 0
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            if {[string match ICG* [get_property [get_property $driver instance] ref_name]]} {
-                set gated 1
+        set walk $net
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set drivers [get_pins -quiet -of_objects $walk -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                break
             }
+            set cell [get_property [get_property $drivers instance] ref_name]
+            if {[string match ICG* $cell]} {
+                set gated 1
+                break
+            }
+            if {![string match BUF* $cell]} {
+                break
+            }
+            set walk [get_nets -of_objects [get_pins -of_objects [get_property $drivers instance] -filter "direction == input"]]
         }
         if {![dict exists $sink_names [get_full_name $pin]]} {
             note_arrivals $pin [get_full_name $pin]
@@ -114,12 +134,23 @@ foreach clock [all_clocks] {
 set report [open $::env(REPORT_FILE) w]
 puts $report "Clock tree, mode $mode, [file tail $::env(REPORT_DB)]"
 puts $report "Sinks: register clock pins, forwarded clock ports and $macro_sinks macro clock pins, $gated_macro_sinks of them behind a macro clock gate"
+
+# Macro clock pins against the layout's counts: every pin is a sink, and
+# those behind gates are as many as the layout has gates
+set failures 0
+foreach {name expected found} [list "macro clock pins" $::env(REPORT_MACRO_SINKS) $macro_sinks \
+                                    "macro clock pins behind a gate" $::env(REPORT_GATED_MACRO_SINKS) $gated_macro_sinks] {
+    if {$found != $expected} {
+        puts $report "FAIL $name: $found found, $expected expected"
+        puts "FAIL $name: $found found, $expected expected"
+        incr failures
+    }
+}
 set header [format "%-10s %6s %-6s %10s %10s %8s %8s %8s %8s  %s" \
     clock sinks corner offset_ps max_ps min_ps skew_ps max_lim skew_lim result]
 puts $report $header
 puts $header
 
-set failures 0
 foreach clock [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]] {
     set limit [expr {$clock in $transmit_clocks ? $transmit_limit : $insertion_limit}]
     foreach corner $corners {
@@ -162,7 +193,7 @@ foreach clock [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]] {
 close $report
 
 if {$failures} {
-    puts "FAIL clock report, mode $mode: $failures clock and corner rows miss a target"
+    puts "FAIL clock report, mode $mode: $failures clock and corner rows or sink counts miss a target"
     exit 1
 }
 puts "PASS clock report, mode $mode"
