@@ -17,6 +17,7 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include flow/flow.mk
+include flow/hold_report.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/races.mk
@@ -30,7 +31,8 @@ include model/model.mk
 # placed design.
 SIGNOFF_SOURCES := lock,design,bench,mutants,coverage
 
-.PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco signoff-scripts-grade
+.PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco signoff-scripts-grade \
+        signoff-scripts-lp
 signoff-sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff_sources
 
@@ -49,10 +51,12 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
               check-views check-views-bad
 
 # Release 1.0 first, then the release 1.1 ECO on its database, then the
-# 1.25 GHz grade. The grade's layout runs beside release 1.0's layout and
-# sign-off, release 1.0's own checks beside the ECO's layout and sign-off,
-# and the ECO's own checks beside the grade's sign-off. Sign-off runs go
-# one at a time. Each background log is shown when it ends.
+# 1.25 GHz grade, then the low-power revision. The grade's layout runs
+# beside release 1.0's layout and sign-off, release 1.0's own checks beside
+# the ECO's layout and sign-off, the ECO's own checks and the revision's
+# layout beside the grade's sign-off, and the grade's own checks beside the
+# revision's sign-off. Sign-off runs go one at a time. Each background log
+# is shown when it ends.
 define background
 { $(MAKE) $(1) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } &
 endef
@@ -62,9 +66,11 @@ cat build/$(1).log; test "$$(cat build/$(1).status)" = 0 || status=1;
 endef
 
 signoff:
-	@mkdir -p build; rm -f build/grade_layout.status build/signoff_scripts.status build/signoff_scripts_eco.status; \
+	@mkdir -p build; rm -f build/grade_layout.status build/signoff_scripts.status build/signoff_scripts_eco.status \
+	    build/lp_layout.status build/signoff_scripts_grade.status; \
 	status=0; \
 	$(MAKE) eco-sources || exit 1; \
+	$(MAKE) lp-sources || exit 1; \
 	$(call background,grade-gds,grade_layout) \
 	$(MAKE) gds || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -74,9 +80,13 @@ signoff:
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; $(call joined,grade_layout) $(call joined,signoff_scripts) \
 	$(call background,signoff-scripts-eco,signoff_scripts_eco) \
+	$(call background,lp-gds,lp_layout) \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; $(call joined,signoff_scripts_eco) \
-	$(MAKE) grade-signoff-scripts-grade || status=1; \
+	wait; $(call joined,signoff_scripts_eco) $(call joined,lp_layout) \
+	$(call background,grade-signoff-scripts-grade,signoff_scripts_grade) \
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,signoff_scripts_grade) \
+	$(MAKE) lp-signoff-scripts-lp || status=1; \
 	exit $$status
 
 # Own checks with a target prefix, eco- for the ECO layout (eco/eco.mk). The
@@ -97,9 +107,17 @@ signoff-scripts-eco:
 	$(call own_checks,eco-,$(OWN_CHECKS) views-compare views-compare-bad)
 
 # On the grade's layout, run through make grade-signoff-scripts-grade, with
-# the lockup latch report, whose bad case is release 1.0's borrowing latch
+# the lockup latch report, whose bad case is release 1.0's borrowing latch,
+# and the hold buffer report
 signoff-scripts-grade:
-	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad)
+	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
+	    hold-report hold-report-bad)
+
+# On the revision's layout, run through make lp-signoff-scripts-lp: the
+# grade's checks and the gate mutant check
+signoff-scripts-lp:
+	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
+	    hold-report hold-report-bad gate-mutants gate-mutants-bad check-clocks-gates-bad)
 
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail
@@ -121,13 +139,17 @@ rate-record-bad:
 # ============================================================
 # Continuous integration
 # ============================================================
-# Sources of both releases and of the grade, then the flow through global placement with its
-# checks, then equivalence of the placed netlist and the early constraint check.
+# Sources of both releases, of the grade and of the revision, the revision's
+# gate mutant check, then the flow through global placement with its checks,
+# then equivalence of the placed netlist and the early constraint check.
 .PHONY: ci
 ci:
 	$(MAKE) signoff-sources
 	$(MAKE) signoff-sources-eco
 	$(MAKE) signoff-sources-grade
+	$(MAKE) signoff-sources-lp
+	$(MAKE) gate-mutants
+	$(MAKE) gate-mutants-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
