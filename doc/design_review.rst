@@ -271,3 +271,102 @@ and the last pass of each is the release run of commit 34eec93 (run 18).
      - make signoff (the grade's sign-off run and its own checks with views-compare), lockup report
        added to the grade's checks
      - run 18: SIGNOFF PASS and 23 own check targets passed
+
+4 Release 1.3, low-power revision
+=================================
+
+The cases below come from a reading of the plan's section 16 (release 1.3, gated macro clocks) against
+the specification, the rest of the plan, the interface specification's sections 16 and 17, the locked
+limits, the revision's RTL patch, the flow's macro clock gate step, the clock report and the gate
+mutant check, by a reader who had no part in the section, with timing queries on the revision's third
+build and on release 1.2's routed layout (run 19). Their fixes were taken into the plan's section 16,
+the interface specification's section 16.1, the flow and the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 29 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last pass
+   * - L1
+     - Section 16.3 said that the macros' clocks arrive with their registers', the gate as strong as
+       the buffer it replaces. At SS into the pin's 25 fF the kit's ICGx4 takes about 56 ps against
+       43 ps for BUFx6f and 34 ps for BUFx12f, and the gates were hung on the leaf feed net: in the
+       third build the macro clock pins came 26 to 40 ps after the clk_core registers' mean (38 to
+       46 ps on the transmit trees), the clock report's latest clk_core sink read 282.1 ps against
+       release 1.2's 261.1 ps with 49.1 ps of skew, and the hold buffers at macro inputs rose.
+     - medium-high
+     - Hang each gate one tree level higher (on the net that feeds the leaf feed's driver, below the
+       port) and place it beside its pin. State the gate's delay and its effect on the macro read,
+       macro input and enable paths in section 16.3.
+     - clock report on the revision (latest sink and skew per domain, macro pins counted), sign-off
+       slack, hold buffer report
+     - run 19 build 4: clk_core macro pins -8.5 to +13.5 ps from their registers' mean, latest
+       clk_core sink 260.6 ps, skew 27.8 ps; hold buffers 2,441
+   * - L2
+     - Section 16.3 said that each gate stands beside its macro's pin. The flow put the gate at the
+       pin's corner, inside the macro's halo, and legalization moved some up to 20 um, next to the
+       other register file's pin.
+     - medium
+     - Place the gate just outside the halo, level with the pin on the macro's nearest edge, and
+       stop the clock stage if a legalized gate lies more than 10 um from its pin.
+     - clock stage of the revision (gate distances in its log)
+     - run 19 build 4: farthest gate 3.5 um from its pin
+   * - L3
+     - The gates' test enable is scan_en or test_mode, so in capture every gate is forced open and no
+       scan pattern exercises a gate's enable: a gate held shut on the ledger escapes scan test, and
+       the interface specification said that in shift the memory content follows the accesses as in
+       function, while the enables then come from shifting flops.
+     - medium
+     - Kept as designed: the interface specification's section 16 opens every clock gate under
+       test_mode, and the revision follows it. Section 16.1 now says that a capture does not exercise
+       the gates' enables, which the functional tests and the gate mutant check cover, and that the
+       macro content is undefined after shift.
+     - gate mutant check (held shut and missing-access mutants fail functional runs; no-override
+       mutants fail the test mode assertion)
+     - run 19: gate mutant check, 21 of 21 caught
+   * - L4
+     - The RTL patch also gates five register banks of each exchange tracker, but section 16 named
+       only the macro gates, its survey showed the trackers ungated, its rows summed to 14,014 of
+       14,279 flip-flops, its bound of 1.7 mW did not match the table's -1 to -2 mW, and no check
+       covered the bank gates: a bank gate held open changes no output.
+     - medium
+     - Describe the bank gates in sections 16 and 16.3 and in the interface specification's section
+       16.1, survey the revision's own synthesis with every flip-flop counted, add an assertion for
+       each bank gate and seven bank gate mutants to the gate mutant check.
+     - gate mutant check (bank gate mutants), sign-off power of the gated netlist
+     - run 19 build 2: power 92.91 mW against 94.15 mW; gate mutants 21 of 21
+   * - L5
+     - The clock report counted the macro clock pins behind gates but never judged the count: a pin
+       bypassing its gate, or one left without a clock, still passed, and the gate was found only as
+       the pin's direct driver.
+     - medium
+     - Hold the counts to the layout's (22 macro clock pins in every release, 22 behind gates in the
+       revision), find the gate through buffers, and add a bad case that puts one macro pin back on
+       its gate's clock net.
+     - clock report and its gate bad case on the revision
+     - run 19 build 4: 22 of 22 behind gates; the bad case reads 21 and fails
+   * - L6
+     - Section 16.2 forecast measures 3 and 4 at -1.5 to -3 mW. The first build's sign-off showed
+       measure 1 alone: macros 71.46 mW against 71.48 mW forecast, and nothing from measures 3 and 4,
+       which that build did not hold.
+     - low
+     - Record each measure's figure, before and after, from its own build (run 19), beside the
+       forecast.
+     - sign-off power of each build
+     - run 19: builds 1 to 4
+   * - L7
+     - Section 16.4 opened by saying that section 4.4 calls the rate registers unscanned after 4.4 had
+       been corrected; measure 1 cited a section for the tracker's enable that only the RTL's comment
+       holds; section 16.5 said that placement does not time the gates' enables, although the gates
+       are in the netlist from synthesis.
+     - low
+     - Word section 16.4 as the reconciliation of the former 4.4, cite the RTL for the enable, and
+       say in section 16.5 that placement times the enables with ideal clocks but not the gates'
+       move beside the macros and their earlier clock.
+     - reading of section 16
+     - this review

@@ -987,9 +987,18 @@ is accessed, as listed below, or while a test input is at 1.
 +----------------------------------+-------------+----------------------------------------------+
 
 With test_mode or scan_en at 1 every macro clock gate is open, in shift as in test mode, and the
-macros take every edge of their clocks. Their enables still decide which cycles read or write, so the
-memory content follows the accesses as in function. The gates change no port, register or cycle at
-the ports: release 1.3 reads ID revision 0x02, as releases 1.1 and 1.2 do.
+macros take every edge of their clocks, as in releases 1.0 to 1.2. Their enables still decide which
+cycles read or write. With test_mode at 1 and scan_en at 0 the enables come from the design, so the
+memory content follows its accesses as in function; in shift they come from flops that are shifting,
+so the macros may be written at any address, and their content is undefined after shift. Because
+test_mode holds every gate open, a scan capture does not exercise the gates' enables; the functional
+tests do. The gates change no port, register or cycle at the ports: release 1.3 reads ID revision
+0x02, as releases 1.1 and 1.2 do.
+
+Release 1.3 also gives five register banks of each exchange tracker a clock gate of their own (the
+frame, base, count, write and capture banks), which open in a cycle in which the bank loads. Like the
+FIFO stages and the ledger words, these banks keep their load conditions in their data, so an open
+gate changes no content.
 
 17 Scan
 =======

@@ -1004,8 +1004,9 @@ Release 1.3 is release 1.2 with lower power: the same function, clock, outline, 
 that the exerciser top takes it as a drop-in with a lower power budget. The specification adds one
 figure, a goal of at most 105.0 mW for the sustained 64GFC workload at 0.8 ns, the specified macro
 power included (13% below release 1.2's 120.98 mW). Every other figure is that of release 1.2
-(section 15.1). The RTL is release 1.1's with one patch of its own, the macro clock gates of section
-16.3; no port, register or cycle at the ports changes, and ID stays 0x02.
+(section 15.1). The RTL is release 1.1's with one patch of its own: a clock gate at each of the 22
+macro clock pins (measure 1 of section 16.3) and at five register banks of each exchange tracker
+(measure 3). No port, register or cycle at the ports changes, and ID stays 0x02.
 
 16.1 Where the power goes
 -------------------------
@@ -1071,8 +1072,9 @@ beat rate and read in nearly every transmit clock cycle.
 16.2 Goal and forecast
 ----------------------
 
-Each measure's forecast saving is worked from the figures above (derived), and their sum against the
-goal:
+Each measure's forecast saving was worked from the figures above before any layout (derived); the
+saving that each build measured at sign-off is in Run 19: release 1.3 layout builds, one measure at a
+time.
 
 +----------------------------------------------------+--------------+-----------------------------+
 | Measure                                            | Forecast, mW | Basis                       |
@@ -1092,9 +1094,9 @@ goal:
 +----------------------------------------------------+--------------+-----------------------------+
 | 2. Accesses that need no macro cycle               | 0 taken      | section 16.3                |
 +----------------------------------------------------+--------------+-----------------------------+
-| 3. Register clock gating                           | -1 to -2     | section 16.3                |
+| 3. Register clock gating                           | at most -1.7 | section 16.3                |
 +----------------------------------------------------+--------------+-----------------------------+
-| 4. Repair margin and power recovery                | -0.5 to -1   | section 16.3                |
+| 4. Repair margin, power recovery, hold buffers     | at most -1   | section 16.3                |
 +----------------------------------------------------+--------------+-----------------------------+
 | Release 1.2                                        | 120.98       | Run 18                      |
 +----------------------------------------------------+--------------+-----------------------------+
@@ -1114,24 +1116,33 @@ cost no risk to timing or function, and each is recorded against its forecast.
    of the exchange trackers and the ledgers, wen on the write side and ren on the read side of every
    FIFO register file (receive: rx_clk write, clk_core read; transmit: clk_core write, transmit clock
    read). The macros keep their enables. The gates' test enable is the design's test enable (scan_en
-   or test_mode), as for every other clock gate, so in test mode and in shift the macros take every
-   edge (Aardwolf-JAM interface specification, section 16.1).
+   or test_mode), as for every other clock gate (Aardwolf-JAM interface specification, section 16).
+   In test mode and in shift the macros therefore take every edge, as in releases 1.0 to 1.2, and a
+   scan capture does not exercise the gates' enables; the functional runs and the gate mutant check
+   do (section 16.1 of the interface specification). Each wrapper asserts that its macro clock rises
+   only on an edge with an access or with the test enable up, and that the gate is open while the
+   test enable is up.
 
-   Placement and tree: each gate stands beside its macro's clock pin and takes the place of the buffer
-   that releases 1.0 to 1.2 put there (section 12): the flow takes the gate's clock pin off its net
-   before the tree is built and hangs it after, on the net that feeds the nearest register leaf
-   buffer, so the gate sits at the depth of a leaf buffer and the macro's clock arrives with the
-   registers' (``flow/clock.tcl``). The gate is the kit's ICGx4 in LVT, as strong as the buffers it
-   replaces, for the macro pin's 25 fF.
+   Placement and tree: each gate replaces the buffer that releases 1.0 to 1.2 put beside the macro
+   (section 12). The flow takes the gate's clock pin off its net before the tree is built and hangs
+   it after, in the kit's ICGx4 in LVT. The gate's own delay into the pin's 25 fF is about 56 ps at
+   SS against 34 to 43 ps for the leaf buffers (BUFx12f to BUFx6f), so on the leaf buffers' feed net
+   it would clock the macro 26 to 40 ps after its registers (design review, case L1). It hangs one
+   tree level higher, on the net that feeds the feed's driver, wherever that net is below the clock
+   port, and stands just outside the macro's halo, level with its pin on the nearest edge; the clock
+   stage stops if a gate lands more than 10 um from its pin (``flow/clock.tcl``).
 
-   Timing at 0.8 ns: the gate's delay takes the buffer's place, so a macro read keeps the 536 ps of
-   section 15.1 to within the difference between the two cells' delays; the clock report and the
-   sign-off's slack check measure it. The gate's enable is the macro's enable, from registers on the
-   same clock, and must meet the gate's setup check before the rising edge at the gate's clock pin,
-   which lies one leaf buffer ahead of the registers: about a buffer's delay (20 to 30 ps at SS) less
-   than the same enable had to the macro's own enable pin. The exchange tracker's enable, chosen last
-   from a copy of its frame read (section 6.2), is the tightest. Its hold check is at the same edge as
-   the macro's.
+   Timing at 0.8 ns: with the gate at that depth the macro clock pins on clk_core arrive -8.5 to
+   +13.5 ps from their registers' mean at SS in fc64, against -4.4 to +15.1 ps behind release 1.2's
+   buffers (and +26 to +40 ps with the gate on the feed net), and the transmit and receive ones within
+   +20 ps (the clock report's macro offsets, Run 19, build 4). A macro read thus keeps the 536 ps of
+   section 15.1, and the macro input paths and their 50 ps macro hold time see the skew of release
+   1.2. The gate's enable
+   is the macro's enable, from registers on the same clock, and meets the gate's setup check before
+   the rising edge at the gate's clock pin, which now lies about two buffer levels ahead of the
+   registers' leaves: some 60 ps less than the same enable had to the macro's own enable pin. The
+   exchange tracker's enable, chosen last from a copy of its frame read (the tracker's RTL), is the
+   tightest of them. The enable's hold check is at the same edge and easy.
 2. Accesses that need no macro cycle. The measured duties show no idle access of the SRAMs: the
    exchange trackers are enabled only for a lookup, a capture, a write or the sweep after reset, and
    the ledgers only for a push that spills or a pop that refills. The transmit FIFOs are written only
@@ -1140,83 +1151,108 @@ cost no risk to timing or function, and each is recorded against its forecast.
    is about 10 points of the 78% read duty, some 1.4 mW at the four register files. Removing it needs
    the stage to hold the beat through a second register bank and changes the release timing of an SOF
    by a cycle at the ports, which the revision may not do, so it is not taken.
-3. Register clock gating. 6,421 of the 14,279 flip-flops (45%) are behind a clock gate in the
-   revision's synthesis (release 1.1's RTL, which gates the matchers' rule registers, the statistics
-   counters, the ledger words and the FIFO stages). By unit, from the synthesis netlist:
+3. Register clock gating. In the revision's synthesis (``make lp-synth``) 7,051 of the 14,279
+   flip-flops (49.4%) are behind a clock gate, by unit:
 
-   +----------------------+-----------+----------------+--------------------------------+
-   | Unit (both lanes)    | Flops     | Behind a gate  | Ungated, with an enable        |
-   +======================+===========+================+================================+
-   | matchers             | 5,398     | 4,800 (88.9%)  | 10                             |
-   +----------------------+-----------+----------------+--------------------------------+
-   | transmit editors     | 3,282     | 0              | 70                             |
-   +----------------------+-----------+----------------+--------------------------------+
-   | registers (u_regs)   | 985       | 928 (94.2%)    | 2                              |
-   +----------------------+-----------+----------------+--------------------------------+
-   | exchange trackers    | 1,286     | 0              | 674                            |
-   +----------------------+-----------+----------------+--------------------------------+
-   | receive front ends   | 1,122     | 0              | 190                            |
-   +----------------------+-----------+----------------+--------------------------------+
-   | receive FIFOs        | 538       | 178 (33.1%)    | 68                             |
-   +----------------------+-----------+----------------+--------------------------------+
-   | transmit FIFOs       | 454       | 134 (29.5%)    | 72                             |
-   +----------------------+-----------+----------------+--------------------------------+
-   | ledgers              | 384       | 256 (66.7%)    | 18                             |
-   +----------------------+-----------+----------------+--------------------------------+
-   | credit engine        | 322       | 51 (15.8%)     | 6                              |
-   +----------------------+-----------+----------------+--------------------------------+
-   | AHB slave            | 167       | 74 (44.3%)     | 83                             |
-   +----------------------+-----------+----------------+--------------------------------+
-   | clock generators     | 76        | 0              | 24                             |
-   +----------------------+-----------+----------------+--------------------------------+
+   +---------------------------------+---------+----------------+------------------------------+
+   | Unit (both lanes)               | Flops   | Behind a gate  | Ungated, with an enable      |
+   +=================================+=========+================+==============================+
+   | matchers                        | 5,398   | 4,800 (88.9%)  | 10                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | transmit editors                | 3,282   | 0              | 70                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | registers (u_regs)              | 985     | 928 (94.2%)    | 2                            |
+   +---------------------------------+---------+----------------+------------------------------+
+   | exchange trackers               | 1,286   | 630 (49.0%)    | 44                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | receive front ends              | 1,122   | 0              | 190                          |
+   +---------------------------------+---------+----------------+------------------------------+
+   | receive FIFOs                   | 538     | 178 (33.1%)    | 68                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | transmit FIFOs                  | 454     | 134 (29.5%)    | 72                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | ledgers                         | 384     | 256 (66.7%)    | 18                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | credit engine                   | 322     | 51 (15.8%)     | 6                            |
+   +---------------------------------+---------+----------------+------------------------------+
+   | AHB slave                       | 167     | 74 (44.3%)     | 83                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | clock generators                | 76      | 0              | 24                           |
+   +---------------------------------+---------+----------------+------------------------------+
+   | synchronizers and lane beat     | 265     | 0              | 0                            |
+   | registers                       |         |                |                              |
+   +---------------------------------+---------+----------------+------------------------------+
+   | total                           | 14,279  | 7,051 (49.4%)  | 587                          |
+   +---------------------------------+---------+----------------+------------------------------+
 
-   "Ungated, with an enable" counts the flip-flops that synthesis built with a hold multiplexer. The
-   transmit editors are a pipeline loaded every cycle, with no enable to gate. The largest group is
-   the exchange trackers' 674 enable flip-flops, which load only on a lookup or a capture. Synthesis
-   keeps every register by name (the register policy that the sign-off's register pairing needs), and
-   under that policy it infers no clock gate, so a gate for a group means an RTL change. At the
-   sequential group's 13.76 mW for 14,279 flip-flops (about 1 uW each, nearly all of it clock), gating
-   the 1,217 enable flip-flops saves at most about 1.2 mW, and the clock tree behind them some 0.5 mW
-   more. The exchange trackers' groups are the ones worth a gate.
+   "Ungated, with an enable" counts the flip-flops that synthesis built with a hold multiplexer and no
+   gate. Before the revision the exchange trackers had no gate and 674 such flip-flops, 630 of them in
+   five banks of each tracker that load on one condition each and only a few cycles a frame: the frame
+   bank (on frame_take), the base bank (stage 2), the count banks (stages 3 and 4), the write bank
+   (stage 5) and the capture bank (a capture, its entry load, or reset). Each takes a clock gate of its
+   own and keeps its load condition in its data, as the ledger's banks do, with an assertion that its
+   clock rises only on a load or with the test enable up. Synthesis keeps every register by name (the
+   register policy that the sign-off's register pairing needs), and under that policy it infers no
+   clock gate, so every gate is in the RTL. At the sequential group's 13.76 mW for 14,279 flip-flops
+   (about 1 uW each, nearly all of it clock), the 630 save at most about 0.6 mW and the clock tree
+   behind them about as much. The groups left ungated are not worth a gate: the receive front ends'
+   88-bit held beat loads on every beat, in nearly every rx_clk cycle at 64GFC; the transmit editors
+   are a pipeline loaded in every cycle apart from 32 mask bits written by software; the AHB slave's
+   83 run at hclk's 500 MHz; the FIFO pointers (6 bits each) and the clock generators' handshake
+   registers are too small for a gate to pay.
 4. Implementation. Routed setup repair in the flow's mode worked to a 90 ps margin in release 1.2
-   (run 17), although the constraints already hold the specification's uncertainty and the 5% OCV
-   derates. The revision repairs to 10 ps, for the difference between the router's extraction and the
-   sign-off's. Power recovery (downsizing and swapping SLVT and LVT cells back to RVT on paths with
-   slack) follows on the routed database where setup allows, reported with the SLVT share. Leakage is
-   1.85 mW, so this is worth at most 1 mW. Hold buffers are counted by class (scan shift paths,
-   crossings and asynchronous inputs, macro inputs, functional paths) and by cause, from the routed
-   database (``make lp-hold-report``); those caused by clock skew or scan chain order are taken away at
-   their cause, not by a smaller hold margin.
+   (Run 17: 1.25 GHz grade, from placement to the routed layout), although the constraints already
+   hold the specification's uncertainty and the 5% OCV derates. The revision repairs to 10 ps, for
+   the difference between the router's extraction and the sign-off's. Power recovery (downsizing and
+   swapping SLVT and LVT cells back to higher thresholds on paths with slack) runs after the routed
+   setup repair and is taken back by the router where it costs slack under the margin; its outcome
+   and the SLVT share are recorded. Leakage is 1.85 mW, so it is worth at most 1 mW.
+
+   Hold buffers are counted by class (scan shift paths, crossings and asynchronous inputs, macro
+   inputs, functional paths) and by cause (short path, skew, macro hold time, margin only, no hold
+   check in the mode) from the routed database (``make lp-hold-report``, ``make grade-hold-report``).
+   In release 1.2, 1,676 of 3,718 were on scan shift paths, 1,650 of them between flops on different
+   leaf clock nets: the stitch orders each chain by location after global placement, before any
+   clock net exists, so consecutive flops hang on different leaves and the skew between leaves, with
+   the 15 ps repair margin, takes buffers on a hop that has none of its own. That cause is removed at
+   its cause: once the trees stand, each chain segment keeps its first and last flop and walks one
+   leaf net at a time (``flow/scan_reorder.tcl``). The macro inputs' buffers come from the macros'
+   own 50 ps hold time; with the gate hung as measure 1 says they stay at release 1.2's skew. The
+   crossings' buffers serve shift, where every clock runs in phase and the clk_core tree is about 90
+   ps deeper than the receive, hclk and tx_ref trees; they are recorded, and the hold margin stays
+   15 ps.
 
 16.4 Rate registers in the scan chains
 --------------------------------------
 
-Section 4.4 says that the clock generators' rate registers are bypassed in test mode and not scanned.
-In every layout the chains hold them: in each generator ``rate``, ``half_rate``, ``rate_set`` and
-``rate_ack`` and the registers of its rate handshake are scan flops, and only the clock mux's control
-flops (``u_txclk_*/u_mux``) and the reset synchronizers are left out (the scan swap's exclusion list).
-Scanning them is safe, and the revision keeps them on the chains: in test mode each clock mux passes
-tx_ref through its first gate, whose test enable is test_mode, and holds its second gate shut, whose
-enable is ANDed with the inverse of test_mode. No value of ``rate`` or of the mux's control flops then
-reaches a transmit clock, so both transmit clocks are tx_ref whatever the rate registers hold while
-they shift. The scan flush on the revision's layout shifts patterns through every chain, chain 15
-with ``u_txclk_a/rate`` and ``u_txclk_a/half_rate`` among its tx_ref flops and port A's and port B's
-transmit clock flops behind them; the flush passing shows that the transmit clocks held steady. Section
-4.4 is corrected to read so. Releases 1.0 to 1.2 stay as released.
+Section 4.4 said, until the revision, that the clock generators' rate registers are bypassed in test
+mode and not scanned. In every layout the chains hold them: in each generator ``rate``, ``half_rate``,
+``rate_set`` and ``rate_ack`` and the registers of its rate handshake are scan flops, and only the
+clock mux's control flops (``u_txclk_*/u_mux``) and the reset synchronizers are left out (the scan
+swap's exclusion list). Scanning them is safe, and the revision keeps them on the chains: in test mode
+each clock mux passes tx_ref through its first gate, whose test enable is test_mode, and holds its
+second gate shut, whose enable is ANDed with the inverse of test_mode. No value of ``rate`` or of the
+mux's control flops then reaches a transmit clock, so both transmit clocks are tx_ref whatever the
+rate registers hold while they shift. The scan flush on the revision's layout shifts patterns through
+every chain, chain 15 with ``u_txclk_a/rate`` and ``u_txclk_a/half_rate`` among its tx_ref flops and
+port A's and port B's transmit clock flops behind them; the flush passing shows that the transmit
+clocks held steady. Section 4.4 now reads so. Releases 1.0 to 1.2 stay as released.
 
 16.5 Judging at placement
 -------------------------
 
 As for the grade (section 15.4): setup at SS in fc64 and fc32, with scan flops, clock gates, derates and
 uncertainty in place and ideal clocks, no worse than -20 ps, and no global-route overflow before
-detailed routing. The macro clock gates are placed in the clock stage, so the placement gate does not
-see their enable paths; the clock stage's repair and the routed figures do.
+detailed routing. Placement times the gates' enables with ideal clocks; the gates' move beside the
+macros and their earlier clock come in the clock stage, whose repair and the routed figures judge
+them.
 
 16.6 Completion
 ---------------
 
 The revision is complete when ``make signoff`` gives SIGNOFF PASS for its configuration
-(``signoff/aardwolf_jam_lp.toml``) with the power goal met, every check of section 13 and the lockup
-report pass on its layout with their bad cases failing, the gate mutant check passes with its bad case
-failing, and its views pass their check with an abstract and pin order equal to release 1.0's. The
-clock report counts the macro clock pins behind the gates as sinks of their domains and says so.
+(``signoff/aardwolf_jam_lp.toml``) with the power goal met, every check of section 13, the lockup
+report and the hold buffer report pass on its layout with their bad cases failing, the gate mutant
+check passes with its bad case failing, the clock report counts all 22 macro clock pins as sinks of
+their domains with all 22 behind gates, and its views pass their check with an abstract and pin order
+equal to release 1.0's.

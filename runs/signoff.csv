@@ -50,3 +50,20 @@ aardwolf_jam_eco1,setup_slack_ns,0
 aardwolf_jam_eco1,synth_cells,44028
 aardwolf_jam_eco1,timed_endpoints,89152
 aardwolf_jam_eco1,wire_length_um,356399
+aardwolf_jam_lp,bench_cycles,15375
+aardwolf_jam_lp,bench_latency_max_ns,58.64
+aardwolf_jam_lp,bench_min_tx_clk_phase_ps,588
+aardwolf_jam_lp,bench_throughput_pct,100
+aardwolf_jam_lp,cell_area_um2,8981.66
+aardwolf_jam_lp,core_area_um2,26261.5
+aardwolf_jam_lp,die_area_um2,26966.2
+aardwolf_jam_lp,excepted_endpoints,796
+aardwolf_jam_lp,exceptions,13
+aardwolf_jam_lp,hold_slack_ns,0.014092
+aardwolf_jam_lp,max_delays_ns,0.8
+aardwolf_jam_lp,period_ns,0.8
+aardwolf_jam_lp,power_mw,92.788
+aardwolf_jam_lp,setup_slack_ns,0.015663
+aardwolf_jam_lp,synth_cells,44034
+aardwolf_jam_lp,timed_endpoints,89248
+aardwolf_jam_lp,wire_length_um,366670

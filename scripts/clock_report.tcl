@@ -74,6 +74,7 @@ foreach pin $sink_pins {
 # holds some of them; the others are added here, so that each counts once.
 set macro_sinks 0
 set gated_macro_sinks 0
+set macro_pin_names {}
 foreach db_inst [[ord::get_db_block] getInsts] {
     if {![[$db_inst getMaster] isBlock]} {
         continue
@@ -111,6 +112,7 @@ foreach db_inst [[ord::get_db_block] getInsts] {
         }
         incr macro_sinks
         incr gated_macro_sinks $gated
+        dict set macro_pin_names [get_full_name $pin] 1
     }
 }
 
@@ -188,6 +190,34 @@ foreach clock [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]] {
             puts $report "    earliest [lindex $first 1]"
             incr failures
         }
+    }
+}
+
+# Macro clock pins against their registers: each pin's arrival less the mean
+# arrival of the other sinks of its clock, for the reader; not judged here
+puts $report ""
+puts $report [format "%-10s %-6s %6s %12s %12s %12s" clock corner macros register_mean min_offset max_offset]
+foreach key [lsort [dict keys $arrivals]] {
+    lassign $key clock corner
+    set registers {}
+    set offsets {}
+    foreach sink [dict get $arrivals $key] {
+        if {![dict exists $macro_pin_names [lindex $sink 1]]} {
+            lappend registers [lindex $sink 0]
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+    foreach sink [dict get $arrivals $key] {
+        if {[dict exists $macro_pin_names [lindex $sink 1]]} {
+            lappend offsets [expr {[lindex $sink 0] - $mean}]
+        }
+    }
+    if {[llength $offsets]} {
+        puts $report [format "%-10s %-6s %6d %12.1f %12.1f %12.1f" $clock $corner [llength $offsets] $mean \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
 }
 close $report
