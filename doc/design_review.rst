@@ -280,7 +280,8 @@ the specification, the rest of the plan, the interface specification's sections 
 limits, the revision's RTL patch, the flow's macro clock gate step, the clock report and the gate
 mutant check, by a reader who had no part in the section, with timing queries on the revision's third
 build and on release 1.2's routed layout (run 19). Their fixes were taken into the plan's section 16,
-the interface specification's section 16.1, the flow and the checks.
+the interface specification's section 16.1, the flow and the checks, and the last pass of each is the
+release run of commit 3bc9934 (run 20), which rebuilt run 19's fourth build exactly.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +306,8 @@ the interface specification's section 16.1, the flow and the checks.
        macro input and enable paths in section 16.3.
      - clock report on the revision (latest sink and skew per domain, macro pins counted), sign-off
        slack, hold buffer report
-     - run 19 build 4: clk_core macro pins -8.5 to +13.5 ps from their registers' mean, latest
-       clk_core sink 260.6 ps, skew 27.8 ps; hold buffers 2,441
+     - run 20: clk_core macro pins -8.5 to +13.5 ps from their registers' mean, latest clk_core
+       sink 260.6 ps, skew 27.8 ps; hold buffers 2,441
    * - L2
      - Section 16.3 said that each gate stands beside its macro's pin. The flow put the gate at the
        pin's corner, inside the macro's halo, and legalization moved some up to 20 um, next to the
@@ -315,7 +316,7 @@ the interface specification's section 16.1, the flow and the checks.
      - Place the gate just outside the halo, level with the pin on the macro's nearest edge, and
        stop the clock stage if a legalized gate lies more than 10 um from its pin.
      - clock stage of the revision (gate distances in its log)
-     - run 19 build 4: farthest gate 3.5 um from its pin
+     - run 20: farthest gate 3.5 um from its pin
    * - L3
      - The gates' test enable is scan_en or test_mode, so in capture every gate is forced open and no
        scan pattern exercises a gate's enable: a gate held shut on the ledger escapes scan test, and
@@ -328,7 +329,7 @@ the interface specification's section 16.1, the flow and the checks.
        macro content is undefined after shift.
      - gate mutant check (held shut and missing-access mutants fail functional runs; no-override
        mutants fail the test mode assertion)
-     - run 19: gate mutant check, 21 of 21 caught
+     - run 20: gate mutant check, 21 of 21 caught
    * - L4
      - The RTL patch also gates five register banks of each exchange tracker, but section 16 named
        only the macro gates, its survey showed the trackers ungated, its rows summed to 14,014 of
@@ -339,7 +340,7 @@ the interface specification's section 16.1, the flow and the checks.
        16.1, survey the revision's own synthesis with every flip-flop counted, add an assertion for
        each bank gate and seven bank gate mutants to the gate mutant check.
      - gate mutant check (bank gate mutants), sign-off power of the gated netlist
-     - run 19 build 2: power 92.91 mW against 94.15 mW; gate mutants 21 of 21
+     - run 19 build 2: power 92.91 mW against 94.15 mW; run 20: gate mutants 21 of 21
    * - L5
      - The clock report counted the macro clock pins behind gates but never judged the count: a pin
        bypassing its gate, or one left without a clock, still passed, and the gate was found only as
@@ -349,7 +350,7 @@ the interface specification's section 16.1, the flow and the checks.
        revision), find the gate through buffers, and add a bad case that puts one macro pin back on
        its gate's clock net.
      - clock report and its gate bad case on the revision
-     - run 19 build 4: 22 of 22 behind gates; the bad case reads 21 and fails
+     - run 20: 22 of 22 behind gates; the bad case reads 21 and fails
    * - L6
      - Section 16.2 forecast measures 3 and 4 at -1.5 to -3 mW. The first build's sign-off showed
        measure 1 alone: macros 71.46 mW against 71.48 mW forecast, and nothing from measures 3 and 4,
@@ -358,7 +359,7 @@ the interface specification's section 16.1, the flow and the checks.
      - Record each measure's figure, before and after, from its own build (run 19), beside the
        forecast.
      - sign-off power of each build
-     - run 19: builds 1 to 4
+     - run 19: builds 1 to 4; run 20: 92.79 mW
    * - L7
      - Section 16.4 opened by saying that section 4.4 calls the rate registers unscanned after 4.4 had
        been corrected; measure 1 cited a section for the tracker's enable that only the RTL's comment

@@ -405,3 +405,91 @@ patterns. Reset, test and scan sequencing (section 7) do not change. The macro p
 specification scales with the core clock (3.34 mW per fakeram_256x64, 2.23 mW per fakeram7_256x32
 and 1.67 mW per fakeregfile_32x46), and the power and IR figures rest on the macros' typical-only
 views, as in section 8.
+
+11 Taking release 1.3
+=====================
+
+Release 1.3 is the low-power revision of the 1.25 GHz grade: the same function and registers (ID
+revision 0x02), clk_core at 800 ps in fc64 and fc32, and every other clock, port budget and limit of
+release 1.2. A clock gate stands at each of the 22 macro clock pins and at five register banks of
+each exchange tracker (interface specification, section 16.1). It is a new layout in release 1.0's
+outline, pins and pin order, so the top keeps its floorplan, pin placement and routing to the pins.
+``make lp-views`` (or ``make signoff``) writes its views into ``build/aardwolf_jam_lp/views/``, beside
+those of the releases. The top changes the items below to take it in place of release 1.2.
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| Item                          | Against release 1.2               | Top                               |
++===============================+===================================+===================================+
+| aardwolf_jam.lef,             | equal (``make lp-views-compare``) | nothing                           |
+| aardwolf_jam_pins.csv         |                                   |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds, both        | new layout: every cell, clock     | replaces them, then runs its DRC, |
+| netlists, aardwolf_jam.spef   | tree and wire                     | LVS and flat timing again         |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | written from the revision's block | replaces the models, with the     |
+|                               | at 800 ps; clock latencies below  | fc32 multicycle of section 3      |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | unchanged against release 1.2     | nothing                           |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Clock latencies               | table below; within 15 ps of      | balances its trees to them        |
+|                               | release 1.2's: rx_clk_a up to     |                                   |
+|                               | 14 ps later, the transmit trees   |                                   |
+|                               | up to 9 ps later                  |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power                         | 92.8 mW in the 64GFC workload at  | lowers the block's share of its   |
+|                               | 0.8 ns (120.98 mW): macros 71.5,  | power budget and grid by 28.2 mW  |
+|                               | sequential 12.9, clock 6.2,       | in that workload                  |
+|                               | combinational 2.3, leakage 1.8    |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| IR drop                       | 0.81% VDD, 0.91% VSS (0.94%,      | the block keeps within its 1.5%   |
+|                               | 1.01%)                            | share                             |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Scan                          | same ports, count and lengths;    | takes the revision's              |
+|                               | chain order inside the block is   | ``scan_chains.txt`` for its test  |
+|                               | the revision's own (reordered by  | patterns; the macros' content is  |
+|                               | leaf clock net)                   | undefined after shift             |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+The power falls most where the macros idle: an exchange tracker or ledger SRAM now takes power in a
+cycle only when accessed. A workload with more exchange lookups, ledger traffic or receive FIFO
+reads than the 64GFC workload takes more, and would reach release 1.2's macro figure only if every
+macro were accessed in every cycle.
+
+The revision's clock latencies are listed below, measured as those of section 6.2, on the revision's
+layout with its extracted parasitics (``make lp-check-clocks`` and ``make lp-tx-clock-report``, run
+20). The clk_core figures include the 14 macro clock pins behind their gates, and every macro clock
+pin lies within -8.5 to +20.0 ps of its domain's register mean at SS.
+
++--------------+---------------+------------------+------------------+
+| Clock        | Modes         | SS (ps)          | FF (ps)          |
++==============+===============+==================+==================+
+| clk_core     | every mode    | 232.8 to 260.6   | 128.7 to 144.6   |
++--------------+---------------+------------------+------------------+
+| hclk         | every mode    | 108.5 to 111.2   | 64.0 to 66.2     |
++--------------+---------------+------------------+------------------+
+| rx_clk_a     | every mode    | 106.8 to 114.1   | 56.8 to 66.2     |
++--------------+---------------+------------------+------------------+
+| rx_clk_b     | every mode    | 100.9 to 104.8   | 56.1 to 61.4     |
++--------------+---------------+------------------+------------------+
+| tx_ref       | every mode    | 198.5 to 200.4   | 114.8 to 117.1   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc64, shift   | 195.6 to 215.3   | 107.9 to 120.3   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc32          | 271.3 to 291.2   | 143.5 to 155.9   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc64, shift   | 191.2 to 217.2   | 105.1 to 123.5   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc32          | 289.7 to 315.8   | 153.3 to 171.8   |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc64, shift   | 136.8            | 75.4             |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc32          | 212.6            | 111.0            |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc64, shift   | 126.8            | 68.4             |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc32          | 225.3            | 116.7            |
++--------------+---------------+------------------+------------------+
+
+What did not move: the outline, pins and pin order, the constraints (the revision uses release
+1.2's), the reset, test and scan sequencing of section 7, and the macro power of the specification.
+The power and IR figures rest on the macros' typical-only views, as in section 8.

@@ -709,6 +709,15 @@ Short project scripts measure what the sign-off command does not. They are liste
 +-------------------------------+-------------------------------------------------------------+
 | pass-through latency          | cycles from receive FIFO read to transmit FIFO write        |
 +-------------------------------+-------------------------------------------------------------+
+| hold buffer report (releases  | hold buffers of the routed layout by class and cause        |
+| 1.2 and 1.3)                  |                                                             |
++-------------------------------+-------------------------------------------------------------+
+| gate mutant check (release    | each hand-made clock gate mutant fails a bench run, the     |
+| 1.3)                          | unmutated sources pass                                      |
++-------------------------------+-------------------------------------------------------------+
+
+The clock tree check also counts the macro clock pins as sinks, 22 in every release and all 22
+behind a gate in release 1.3, and lists their offsets from their registers' mean.
 
 14 Release 1.1 ECO
 ==================
@@ -1256,3 +1265,6 @@ report and the hold buffer report pass on its layout with their bad cases failin
 check passes with its bad case failing, the clock report counts all 22 macro clock pins as sinks of
 their domains with all 22 behind gates, and its views pass their check with an abstract and pin order
 equal to release 1.0's.
+
+The release run of commit 3bc9934 met each of these (Run 20: release run of releases 1.0, 1.1 and 1.2
+and of release 1.3), with the revision's power at 92.79 mW.

@@ -67,6 +67,14 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | sign-off with both releases,  |       |        |       |        |      |       |             |         |
 |     | clean checkout, release bars  |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 19  | release 1.3 at 800 ps: four   | 12    | +15.7  | 0     | +14.1  | 0    | 0     | 11,280      | 26,966  |
+|     | builds, one measure each;     |       |        |       |        |      |       |             |         |
+|     | sign-off of builds 1 and 4    |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 20  | release 1.3, whole sign-off   | 12    | +15.7  | 0     | +14.1  | 0    | 0     | 11,280      | 26,966  |
+|     | with releases 1.0 to 1.2,     |       |        |       |        |      |       |             |         |
+|     | clean checkout, release bars  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -76,4 +84,7 @@ exclude one lockup latch in shift that meets its check at exactly 0 ps by borrow
 which the sign-off command reports as a setup slack of 0 in that mode. Runs 17 and 18 are the 1.25 GHz grade
 at a clk_core period of 800 ps, with the cell area of its synthesis at that period; run 17's figures
 are the flow's own on its third build, and run 18 rebuilt that layout with the same figures and also
-rebuilt releases 1.0 and 1.1 with run 15's.
+rebuilt releases 1.0 and 1.1 with run 15's. Runs 19 and 20 are release 1.3, the low-power revision of
+the grade; run 19's figures are the sign-off's on its fourth build, which run 20 rebuilt, and its cell
+area is that of the revision's synthesis (11,279.6 um2). Their power figures, which this table does
+not hold, are in runs 19 and 20.
