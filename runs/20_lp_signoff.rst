@@ -2,9 +2,9 @@
 .. 20_lp_signoff.rst  Release run of releases 1.0 to 1.3
 .. ============================================================
 
-==================================================================
+===================================================================
 Run 20: release run of releases 1.0, 1.1 and 1.2 and of release 1.3
-==================================================================
+===================================================================
 
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of commit 3bc9934, placed beside
 the specification folder so that the lock check reads the locked files, with an empty build folder. It
