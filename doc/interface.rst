@@ -236,6 +236,25 @@ FIFO. It therefore follows the SOF at the receive pins and precedes it at the tr
 are read at least four cycles apart, so the pulses of two frames never merge. A frame discarded under
 HOLD raises no trigger.
 
+From release 1.4 each lane has a trigger mute bit, TRIG_MUTE.MUTE (section 14.5). While it is 1, no
+line of that lane pulses; the frames are matched, acted on, refused and counted exactly as while it is
+0, and the other lane is not affected. The pulse register of a lane takes the mute with the trigger
+itself: a pulse that would be high in clk_core cycle P is driven if and only if MUTE held 0 in cycle
+P - 1. A write to TRIG_MUTE performed in clk_core cycle W sets the bit from cycle W + 1, so:
+
+- after a write of 1, the last pulse let through is one high in cycle W + 1, and the first silenced is
+  one that would be high in cycle W + 2;
+- after a write of 0, the last pulse silenced is one that would be high in cycle W + 1, and the first
+  let through is one high in cycle W + 2;
+- where the write and the pulse's load meet in one cycle (the pulse high in W + 1), the pulse takes the
+  bit as it was before the write.
+
+A pulse is never cut short or stretched: each is one whole clk_core cycle, or none. Seen from the AHB
+pins, cycle W lies within the write's transfer (section 13): every pulse that rises before the
+write's address phase starts takes the old value, every pulse that rises after the write's data phase
+has ended takes the new one, and of the pulses in between, those silenced by a write of 1 are the
+latest ones (none of them is let through after one has been silenced).
+
 7 Corruption and the CRC difference
 ===================================
 
@@ -727,7 +746,8 @@ set in the same cycle as its clear stays set.
 | Address | Name   | Access | Bits                                                         |
 +=========+========+========+==============================================================+
 | 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision (0x01 in release 1.0, 0x02   |
-|         |        |        | in releases 1.1 to 1.3), [7:0] RULES (0x0C)                  |
+|         |        |        | in releases 1.1 to 1.3, 0x03 in release 1.4), [7:0] RULES    |
+|         |        |        | (0x0C)                                                       |
 +---------+--------+--------+--------------------------------------------------------------+
 | 0x004   | CTRL   | RW     | [0] HOLD, [1] RATE (0 64GFC, 1 32GFC), [2] STAT_CLEAR        |
 |         |        |        | (write 1 to clear every statistics counter, reads 0)         |
@@ -846,6 +866,11 @@ section 6.2 occupy offsets 0x000 to 0x20 x RULES - 1.
 +========+==============+========+======================================================+
 | +0x200 | CORRUPT_MASK | RW     | [31:0] XORed into the first payload word, reset 0    |
 +--------+--------------+--------+------------------------------------------------------+
+| +0x204 | TRIG_MUTE    | RW     | [0] MUTE: 1 silences every trigger line of the lane  |
+|        |              |        | (section 6.3), reset 0 by the core reset; [31:1]     |
+|        |              |        | read 0. Release 1.4; reads 0 and ignores writes in   |
+|        |              |        | releases 1.0 to 1.3                                  |
++--------+--------------+--------+------------------------------------------------------+
 | +0x210 | XT_INDEX     | RW     | [8:0] exchange entry to capture, reset 0,            |
 |        |              |        | [31] BUSY (read only, capture in progress)           |
 +--------+--------------+--------+------------------------------------------------------+
@@ -853,6 +878,26 @@ section 6.2 occupy offsets 0x000 to 0x20 x RULES - 1.
 +--------+--------------+--------+------------------------------------------------------+
 | +0x218 | XT_DATA_HI   | RO     | [31:0] bits [63:32] of the captured entry            |
 +--------+--------------+--------+------------------------------------------------------+
+
+TRIG_MUTE is in clk_core and is cleared by the core reset alone: a receive, transmit or AHB reset
+leaves it as it is. It loads only on a write to it, in test mode as in function (section 16).
+
+Release 1.4 differs from release 1.3 only as listed below. Software that never writes TRIG_MUTE sees
+release 1.3's behaviour apart from ID[15:8].
+
++---------------------------+-----------------------------------+-----------------------------------+
+| Item                      | Releases 1.1 to 1.3               | Release 1.4                       |
++===========================+===================================+===================================+
+| ID[15:8] revision         | 0x02                              | 0x03                              |
++---------------------------+-----------------------------------+-----------------------------------+
+| lane offset +0x204        | unused: reads 0, writes ignored   | TRIG_MUTE, bit 0 read/write       |
++---------------------------+-----------------------------------+-----------------------------------+
+| trigger lines of a lane   | pulse for every matching rule     | as before while MUTE is 0, none   |
+|                           | with TRIG_EN at 1                 | while MUTE is 1                   |
++---------------------------+-----------------------------------+-----------------------------------+
+
+Release 1.4 is a change in the metal and via layers of release 1.3's spare-cell base (Aardwolf-JAM
+plan, section 17); its ports, pins, clocks and timing figures are release 1.3's.
 
 15 Concurrent events
 ====================
@@ -914,6 +959,9 @@ below. Events of one beat take effect in word order, word 0 first.
 +----------------------------------------+------------------------------------------------------------+
 | CTRL.RATE write while a switch is in   | the switch completes, then the new value is requested      |
 | flight                                 |                                                            |
++----------------------------------------+------------------------------------------------------------+
+| TRIG_MUTE write and a trigger pulse's  | the pulse takes MUTE as it was before the write (section   |
+| load in one cycle                      | 6.3)                                                       |
 +----------------------------------------+------------------------------------------------------------+
 
 16 Test mode
