@@ -1268,3 +1268,162 @@ equal to release 1.0's.
 
 The release run of commit 3bc9934 met each of these (Run 20: release run of releases 1.0, 1.1 and 1.2
 and of release 1.3), with the revision's power at 92.79 mW.
+
+17 Release 1.4: spare-cell base and metal-only change
+=====================================================
+
+A layout whose base masks are fixed takes later changes in the metal and via masks alone. Release 1.4
+is such a change, made in two steps:
+
+1. The spare-cell base (level ``aardwolf_jam_spares``): release 1.3's function, ID (0x02), clock,
+   outline, pins and pin order, laid out again with spare cells spread over the core. Its RTL and
+   synthesis are release 1.3's; spare cells exist in the layout only. Every figure of release 1.3
+   holds, the 105 mW power goal included.
+2. Release 1.4 (level ``aardwolf_jam_eco2``): the trigger mute of the interface specification
+   (sections 6.3, 14.2, 14.5 and 15), made on the base's routed database from its spare cells. No cell
+   is added, removed, moved or resized (the specification's goals of at most 0 on each), the base's
+   cells and fill stand where they were, and M7 to M9 with their vias keep every shape.
+
+This section was written, and the base laid out, before the change was designed, so that the spares
+serve a change in any unit and not this one.
+
+17.1 Changes the spares are for
+-------------------------------
+
+The count follows the changes that a block of this kind is likely to need once its masks are made:
+
++------------------------------------------+---------------------------------------------------+
+| Kind of change                           | Cells, from this block's own changes              |
++==========================================+===================================================+
+| a status or error condition redefined    | release 1.1's TX_OVERFLOW change: 11 cells in one |
+|                                          | unit, two flags and two ERROR bits                |
++------------------------------------------+---------------------------------------------------+
+| a control bit added: its flop, write     | 1 to 3 flops, 4 to 8 gates of decode and          |
+| decode, read-back and the gate it drives | read-back, one gate or one moved input per signal |
+|                                          | it acts on                                        |
++------------------------------------------+---------------------------------------------------+
+| a condition of a state machine or a      | 3 to 10 gates, no flop                            |
+| counter mended                           |                                                   |
++------------------------------------------+---------------------------------------------------+
+
+The provision is two such changes in any one unit over the product's life, each up to about 15 gates
+and 3 flops, found within about one grid pitch of the logic it changes. A unit of this block (a
+lane's front, FIFO or editor, the credit engine, the register block) spans 40 to 80 um, so it has
+four or more clusters within reach.
+
+17.2 Kinds, count and spread
+----------------------------
+
+Each cluster holds the cells below, all from the kit's low-Vt library: faster than the regular-Vt
+cells on a path that a change lengthens by a detour to its spares, and with a fraction of the
+super-low-Vt cells' leakage. The kit has no 2:1 multiplexer; AO22 with an inverter is the mux kind.
+
++---------+-----------------+-------+--------------------------------------------------------------+
+| Kind    | Cell            | Count | For                                                          |
++=========+=================+=======+==============================================================+
+| inv     | INVx2           | 2     | polarity, the mux select                                     |
++---------+-----------------+-------+--------------------------------------------------------------+
+| buf     | BUFx2           | 1     | a long new net                                               |
++---------+-----------------+-------+--------------------------------------------------------------+
+| nand2   | NAND2x1         | 2     | decode, gating                                               |
++---------+-----------------+-------+--------------------------------------------------------------+
+| nor2    | NOR2x1          | 2     | decode, synchronous clear                                    |
++---------+-----------------+-------+--------------------------------------------------------------+
+| and2    | AND2x2          | 2     | gating a signal (release 1.1 used AND and OR on its ends)    |
++---------+-----------------+-------+--------------------------------------------------------------+
+| or2     | OR2x2           | 1     | setting a bit, merging a read-back                           |
++---------+-----------------+-------+--------------------------------------------------------------+
+| aoi21,  | AOI21x1,        | 1     | each: two-level logic in one cell                            |
+| oai21   | OAI21x1         |       |                                                              |
++---------+-----------------+-------+--------------------------------------------------------------+
+| aoi22,  | AOI22x1,        | 1     | each: a register's load or hold                              |
+| oai22   | OAI22x1         |       |                                                              |
++---------+-----------------+-------+--------------------------------------------------------------+
+| xor2,   | XOR2x1,         | 1     | each: compares, parity, toggles                              |
+| xnor2   | XNOR2x1         |       |                                                              |
++---------+-----------------+-------+--------------------------------------------------------------+
+| ao22    | AO22x1          | 1     | the mux kind                                                 |
++---------+-----------------+-------+--------------------------------------------------------------+
+| dff     | SDFHx1          | 2     | new state; the only scan flop of the kit's x1 drives         |
++---------+-----------------+-------+--------------------------------------------------------------+
+| icg     | ICGx1           | 1     | a gated bank in a later change (section 17.5)                |
++---------+-----------------+-------+--------------------------------------------------------------+
+| tielo   | TIELOx1         | 3     | holds the spares' inputs low                                 |
++---------+-----------------+-------+--------------------------------------------------------------+
+| tiehi   | TIEHIx1         | 1     | a constant 1 for a change                                    |
++---------+-----------------+-------+--------------------------------------------------------------+
+
+A cluster is 24 cells: 17 gates, 2 flops, 1 clock gate and 4 tie cells. The inputs are spread over the
+three tie-low cells, at most 20 gate inputs on each, well under the tie cell's Liberty limit of 46 fF.
+
+Clusters stand on a 24 um square grid over the core, offset 12 um from its lower-left corner: 49 grid
+points, of which 6 fall in the notch of the L. A point is used where a 6 um box around it lies in
+placement rows and at least 4 um from every macro, else the nearest such point within half a pitch;
+the 4 points on the two macro columns with no room within half a pitch are dropped. That leaves 39
+clusters over both arms of the L, 936 cells: 663 gates, 78 flops, 39 clock gates and 156 tie cells.
+On the grid a cell is at most one pitch (24 um, Manhattan) from a cluster, and every cluster holds
+flops; the spare cell report gives the farthest cell of each layout (section 17.8).
+
+The cost, from the kit's Liberty and LEF, and the base's placement (Run 21: the spare-cell base):
+
++------------------------------+-------------------------------------------------------------------+
+| Item                         | Cost                                                              |
++==============================+===================================================================+
+| area                         | 116.0 um2 (2.97 um2 a cluster), 1.3% of the standard cell area    |
++------------------------------+-------------------------------------------------------------------+
+| placement density            | standard cells on the rows 57.0% against release 1.3's 56.7%      |
++------------------------------+-------------------------------------------------------------------+
+| leakage                      | 0.60 uW at TT (15.4 nW a cluster, the state average of each cell's|
+|                              | leakage), against 1.84 mW for the whole block                     |
++------------------------------+-------------------------------------------------------------------+
+| switching                    | none: every input is tied, no spare flop or gate is clocked       |
++------------------------------+-------------------------------------------------------------------+
+
+17.3 How the spares are held in the base
+----------------------------------------
+
+- The placement stage creates the spares after global placement and the scan stitch, at their grid
+  points, and legalizes them with every other cell (``flow/spares.tcl``). Each is named
+  ``spare_<cluster>_<kind>_<n>``, its tie cells ``spare_<cluster>_tielo_<n>`` and
+  ``spare_<cluster>_tiehi``, and the tie nets ``spare_<cluster>_lo_<n>``.
+- Every input is tied low by a tie cell of its cluster; every output is open. The tie-high cell's
+  output is open until a change needs a 1.
+- Gates, clock gates, tie cells and tie nets are dont_touch, so no repair step sizes, buffers or
+  removes them. Spare flops are not dont_touch, since the tree builder stops on a dont_touch flop; with
+  their clock pin tied low they are no clock sink, so the tree builder and the hold repair leave them
+  alone, and with nothing reading them no repair touches them.
+- Spare flops are on no scan chain: the chains are stitched before the spares exist, and their scan
+  enable and scan input are tied low. A chain through spares would clock them in function, for power
+  and tree sinks that buy nothing until a change uses one. A spare flop that a change uses therefore
+  stays out of the chains: it has no scan access, and the scan flush passes every chain as in the
+  base. Its state after shift is its functional load of the last capture, like any unscanned flop.
+- In a change, a spare flop gets its clock from the leaf clock net of the nearest register that shares
+  its clock in the new synthesis (the same domain, behind the same gate or none), by a metal
+  connection to that net. That adds one sink to a leaf net whose driver already drives 10 to 30.
+- The four-state check sees the spares' tied inputs as constants and their outputs unread, so no X
+  comes from them in the base. A used spare flop starts at X like every flop and is cleared by the
+  reset that its data cone holds.
+- A change may use M1 to M6 and the vias V1 to V5: a spare's pins are on M1, so its tie connection is
+  cut and its new net joined there or on the via above. The base layers (wells, active, gate, implants,
+  the cells' own layers) and M7 to M9 with V6 to V8 do not change: the change's nets route below M7,
+  and the frozen check holds V6 to M9 to the base's shapes.
+
+17.4 Routed setup repair margin of the base
+-------------------------------------------
+
+Release 1.3 repaired routed setup to a 10 ps margin and signed off at +15.7 ps at SS, so that a change
+lengthening a path by a gate and a detour to a spare would fail. The base repairs to 40 ps: a spare
+within 12 um of a change's logic adds about 24 um of wire, and an x1 low-Vt gate adds 20 to 30 ps at SS,
+which 40 ps covers. Where the repair cannot reach 40 ps, the base's worst paths by class (section 17.8)
+tell where a change has less.
+
+17.5 A spare clock gate and the test override
+---------------------------------------------
+
+Release 1.3's gates are opened by test_en (scan_en or test_mode), so scan capture does not exercise
+their enables (design review L3; it stays listed). A spare clock gate used by a later change could
+avoid that: its test enable pin joined to the scan_en net alone, not to test_en, keeps it open in
+shift and leaves it to its enable in capture, where test_mode is 1 and scan_en 0. The cost is that in
+test mode the bank behind it loads only on its condition, which the interface specification's test
+mode table would then say. One clock gate a cluster gives a later change a gate within reach
+anywhere.
