@@ -16,6 +16,7 @@ include tools/pnr.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include spares/spares.mk
 include flow/flow.mk
 include flow/hold_report.mk
 include tools/scan.mk

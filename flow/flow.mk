@@ -50,7 +50,8 @@ LAYOUT_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ASAP7_USE_
                   SCAN_UNSCANNED SCAN_STITCH_TCL LAYOUT_SDC HOLD_MODES
 # Settings that only a grade gives; an empty one leaves the stamps of
 # release 1.0 as they were
-LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE PLACE_SETUP_GATE_PS ECO_SETUP_MARGIN_PS SCAN_REORDER_TCL ECO_RECOVER_POWER_PCT
+LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE PLACE_SETUP_GATE_PS ECO_SETUP_MARGIN_PS SCAN_REORDER_TCL ECO_RECOVER_POWER_PCT \
+                        SPARE_CELLS_TCL ECO_TOP_LAYER
 
 define stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
@@ -108,7 +109,7 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 # ============================================================
 # Placement
 # ============================================================
-$(eval $(call stamp,3_place,flow/place.tcl $(FLOW_SETUP) $(SCAN_STITCH_TCL) $(LAYOUT_DIR)/2_floorplan.odb))
+$(eval $(call stamp,3_place,flow/place.tcl $(FLOW_SETUP) $(SCAN_STITCH_TCL) $(SPARE_CELLS_TCL) $(LAYOUT_DIR)/2_floorplan.odb))
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha
 	$(call run_stage,flow/place.tcl,3_place)
 
@@ -246,11 +247,14 @@ else
 # The base's routed database takes on the patch, which scripts/eco_patch.py
 # derives from the base's netlist and the new synthesis. Every cell of the
 # base stays where it is.
-$(eval $(call stamp,5_eco,flow/eco_change.tcl $(FLOW_SETUP) $(LAYOUT_BASE)/6_final.odb $(ECO_PATCH)))
+# A change built from spare cells alone takes its own stage script
+# (ECO_CHANGE_TCL, flow/eco_spares.tcl).
+ECO_CHANGE_TCL ?= flow/eco_change.tcl
+$(eval $(call stamp,5_eco,$(ECO_CHANGE_TCL) $(FLOW_SETUP) $(LAYOUT_BASE)/6_final.odb $(ECO_PATCH)))
 $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_eco.sha
-	$(call run_stage,flow/eco_change.tcl,5_eco,ECO_BASE=$(abspath $(LAYOUT_BASE)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	$(call run_stage,$(ECO_CHANGE_TCL),5_eco,ECO_BASE=$(abspath $(LAYOUT_BASE)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
 	    ECO_SDC=$(abspath $(LAYOUT_SDC)))
-	@grep '^eco change' $(LAYOUT_LOGS)/5_eco.log | grep -v 'removed ' 
+	@grep -E '^eco (change|spares)' $(LAYOUT_LOGS)/5_eco.log | grep -v -E 'removed |touched |free spares' 
 	@cp $(LAYOUT_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: eco

@@ -16,6 +16,12 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
     source $::env(SCAN_STITCH_TCL)
 }
 
+# Spare cells for later metal-only changes, where a layout asks for them:
+# after the stitch, so that they are on no chain
+if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
+    source $::env(SPARE_CELLS_TCL)
+}
+
 set block [ord::get_db_block]
 
 # Transmit clock generators
@@ -145,7 +151,8 @@ foreach clock [all_clocks] {
 set gaps {}
 foreach line [split $findings \n] {
     set name [string trim $line]
-    if {[string match " *" $line] && $name ne "" && $name ni $clock_ports} {
+    # Spare cells' pins are tied and unclocked by design
+    if {[string match " *" $line] && $name ne "" && $name ni $clock_ports && ![string match spare_* $name]} {
         lappend gaps $name
     }
 }

@@ -1,0 +1,39 @@
+# ============================================================
+# spares.mk  The spare-cell base: release 1.3 laid out again with spare cells
+# ============================================================
+
+# The base is release 1.3's function from its own synthesis (the same
+# patched sources and netlist as release 1.3), laid out again with spare
+# cells placed after global placement, for later changes in the metal and
+# via layers alone (Aardwolf-JAM plan, section 17). Its settings are release
+# 1.3's and the two below; the stages of releases 1.0 to 1.3 read none of
+# them.
+SPARES_NAME       := spares
+SPARES_LAYOUT_DIR := build/$(DESIGN_TOP)_$(SPARES_NAME)
+SPARES_CONFIG     := signoff/$(DESIGN_TOP)_$(SPARES_NAME).toml
+SPARES_SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)_$(SPARES_NAME)
+
+# - spare cell clusters on a grid over the standard cell regions
+SPARES_CELLS_TCL ?= flow/spares.tcl
+# - routed setup repair to a 40 ps margin, in place of release 1.3's 10, so
+#   that a later change has slack to spend on the wires to its spares
+SPARES_ECO_SETUP_MARGIN_PS ?= 40
+
+SPARES_LAYOUT_VARS = $(LP_LAYOUT_VARS) LAYOUT_DIR=$(SPARES_LAYOUT_DIR) SPARE_CELLS_TCL=$(SPARES_CELLS_TCL) \
+                     ECO_SETUP_MARGIN_PS=$(SPARES_ECO_SETUP_MARGIN_PS)
+
+SPARES_CHECK_VARS  = $(SPARES_LAYOUT_VARS) CONFIG=$(SPARES_CONFIG) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) \
+                     CLOCK_GATED_MACRO_SINKS=22 XCHECK_DIR=$(LP_DIR)/xcheck_spares RACES_DIR=$(LP_DIR)/races_spares \
+                     RATE_RECORD_LOG=$(LP_DIR)/rate_record_bad_spares.log VIEW_BASE_DIR=build/$(DESIGN_TOP)/views \
+                     LOCKUP_OUT=$(SPARES_LAYOUT_DIR)/reports
+
+# Sources check of the base: lock, design
+.PHONY: signoff-sources-spares
+signoff-sources-spares: lp-sources
+	$(SIGNOFF) run $(SPARES_CONFIG) --only lock,design --out build/signoff_sources_spares
+
+# make spares-TARGET runs make TARGET on the base, once the patched
+# sources are in place
+spares-%: FORCE
+	$(MAKE) lp-sources
+	$(MAKE) $* $(SPARES_CHECK_VARS)
