@@ -37,7 +37,22 @@ read_lef -library [lmap macro $macros { string cat $platform/lef/$macro.lef }]
 # Cells kept out of the netlist
 # The fractional drives crowd the pins, as the platform holds. DFFHQx4 and DFFLQx4 have
 # no scan twin, and scan flops come only from the scan swap after the floorplan.
-set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_*}
+set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_*}
+# A netlist for a change built from spare cells takes only the spares'
+# kinds (SYNTH_CELL_KINDS, the name up to its drive, as NAND2 or DFFHQN)
+if {[info exists ::env(SYNTH_CELL_KINDS)] && $::env(SYNTH_CELL_KINDS) ne ""} {
+    set kept 0
+    foreach cell [get_lib_cells *_ASAP7_75t_*] {
+        set name [get_name $cell]
+        if {[regsub {x[0-9p]+[a-zA-Z]*_ASAP7_75t_.*$} $name ""] ni $::env(SYNTH_CELL_KINDS)} {
+            lappend dont_use $name
+        } else {
+            incr kept
+        }
+    }
+    puts "synth: cells kept to the kinds $::env(SYNTH_CELL_KINDS): $kept library cells"
+}
+set_dont_use $dont_use
 
 # ============================================================
 # Design

@@ -35,12 +35,12 @@ SYNTH_INPUTS   := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) \
 
 $(SYNTH_DIR)/synth.sha: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS); echo 'RTL_INC=$(RTL_INC)'; } | sha256sum > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo 'RTL_INC=$(RTL_INC)$(if $(SYNTH_CELL_KINDS), SYNTH_CELL_KINDS=$(SYNTH_CELL_KINDS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	RTL_INC="$(RTL_INC)" $(SYNTH) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) \
+	RTL_INC="$(RTL_INC)" SYNTH_CELL_KINDS="$(SYNTH_CELL_KINDS)" $(SYNTH) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
