@@ -1427,3 +1427,89 @@ shift and leaves it to its enable in capture, where test_mode is 1 and scan_en 0
 test mode the bank behind it loads only on its condition, which the interface specification's test
 mode table would then say. One clock gate a cluster gives a later change a gate within reach
 anywhere.
+
+17.6 The change: trigger mute on spare cells
+--------------------------------------------
+
+The interface specification gives the change (sections 6.3, 14.2, 14.5 and 15): a mute bit at lane offset
++0x204 of each lane, cleared by the core reset, that the lane's pulse register takes with the trigger,
+and ID revision 0x03. The RTL (``eco/eco2_rtl.patch``) adds three flops a lane (the mute bit and the two
+stages of its read, which answer two cycles after the read strobe as the lane's other registers do),
+decodes +0x204 on the register bus, gives the pulse register the clear ``core_rst || trig_mute_q`` and
+ORs the read into the lane's read data.
+
+The patch is derived as release 1.1's was (section 14.2), with three additions for spares: the new
+synthesis takes only the spares' kinds (the reset synchronizers' flop with clear aside, which the base
+has), a register that only the new synthesis has becomes a spare flop clocked from the leaf clock net of
+the nearest register on its clock, and an end point may change by moving one input of the gate in front
+of it to another net, where that alone gives the new function. For each of the 32 pulse registers the
+gate in front of its data pin takes the lane's clear on one input; that input moves to a new net, the
+clear OR'ed with MUTE, so the 32 end points cost one gate a lane. The patch of the release run's
+synthesis:
+
++------------------------------+------------------------------------------------------------------+
+| Item                         | Count                                                            |
++==============================+==================================================================+
+| end points changed           | 34 of 16,039: the 32 pulse registers, the read data bit 0 of the |
+|                              | register bus (mb_rdata[0]) and the ID bit 8 of its first read    |
+|                              | stage (own_stage1[8])                                            |
++------------------------------+------------------------------------------------------------------+
+| spares used                  | 40: 16 and2, 4 nand2, 3 nor2, 4 or2, 2 inv, 2 aoi21, 1 oai21,    |
+|                              | 2 oai22 and 6 dff (the mute bits and their read stages)          |
++------------------------------+------------------------------------------------------------------+
+| clusters used                | 12, 7 of them beside the lanes' pulse registers and the register |
+|                              | block; each spare is 9 um (median) and at most 32 um from the    |
+|                              | middle of what it connects to                                    |
++------------------------------+------------------------------------------------------------------+
+| gate inputs moved            | 32 (one on each pulse register's data gate)                      |
++------------------------------+------------------------------------------------------------------+
+| base cells left unread       | 5, left in place: the old read-back of mb_rdata[0]               |
++------------------------------+------------------------------------------------------------------+
+| cells added, removed, moved  | 0, 0, 0, 0                                                       |
+| or resized                   |                                                                  |
++------------------------------+------------------------------------------------------------------+
+
+The and2 kind runs short first: the +0x204 decode of both lanes takes 16, against 2 a cluster, so those
+reach to clusters up to 32 um away. A later base should hold more and2 (section 17.9).
+
+New paths at 0.8 ns at SS, fc64, from the change stage's trial layout (Run 22: the metal-only change),
+against the same end points in the base:
+
++------------------------------------------+--------------+--------------+----------------------------+
+| End points                               | Base, ps     | Change, ps   | Path                       |
++==========================================+==============+==============+============================+
+| lane AB pulse registers (16)             | +295.9       | +240.5       | core reset and MUTE        |
++------------------------------------------+--------------+--------------+----------------------------+
+| lane BA pulse registers (16)             | +320.7       | +322.1       | core reset and MUTE        |
++------------------------------------------+--------------+--------------+----------------------------+
+| read data bit 0 (mb_rdata[0])            | +317.9       | +381.3       | lane read data             |
++------------------------------------------+--------------+--------------+----------------------------+
+| ID bit 8 (own_stage1[8])                 | +58.4        | +6.8         | address to read mux, the   |
+|                                          |              |              | OR2 spare at its end       |
++------------------------------------------+--------------+--------------+----------------------------+
+| spare flops in use (6)                   | none         | +188.1       | register bus write         |
++------------------------------------------+--------------+--------------+----------------------------+
+
+The ID bit costs 51.6 ps: the OR2 spare (35 ps with its wire) and the load of its decode on the address
+flop. It is the change's tightest path and is held by the slack check at sign-off.
+
+17.7 Masks
+----------
+
+The change's nets are routed again below M7 (the router's layers for them end at M6), and the frozen
+check holds V6, M7, V7, M8, V8 and M9 to the base's shapes, with the base's cells and fill in the same
+places (``base_layers``). The mask change report of the project (``make eco2-mask-report``) compares
+the base's and the change's GDS layer by layer and lists each layer that changed; it fails where a held
+layer or a layer below M1 changed.
+
+17.8 Completion
+---------------
+
+The base is complete when its sign-off configuration (``signoff/aardwolf_jam_spares.toml``) gives
+SIGNOFF PASS with every figure of release 1.3 (section 16.6), every own check of release 1.3 passes on
+it with its bad case, and the spare cell report counts 936 spares, none in use, with the farthest
+standard cell within reach of a cluster with flops. Release 1.4 is complete when its configuration
+(``signoff/aardwolf_jam_eco2.toml``) gives SIGNOFF PASS with no cell added, removed, moved or resized,
+the mask report shows no held layer changed, the spare cell report lists the spares in use, the
+scan flush passes every chain, every own check passes on its layout, and its views pass their check
+with an abstract and pin order equal to release 1.0's.
