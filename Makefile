@@ -17,12 +17,15 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include spares/spares.mk
+include eco/eco2.mk
 include flow/flow.mk
 include flow/hold_report.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/races.mk
 include tools/gates.mk
+include tools/eco2.mk
+include flow/spare_report.mk
 include model/model.mk
 
 # ============================================================
@@ -33,7 +36,7 @@ include model/model.mk
 SIGNOFF_SOURCES := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco signoff-scripts-grade \
-        signoff-scripts-lp
+        signoff-scripts-lp signoff-scripts-spares signoff-scripts-eco2
 signoff-sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff_sources
 
@@ -52,12 +55,15 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
               check-views check-views-bad
 
 # Release 1.0 first, then the release 1.1 ECO on its database, then the
-# 1.25 GHz grade, then the low-power revision. The grade's layout runs
-# beside release 1.0's layout and sign-off, release 1.0's own checks beside
-# the ECO's layout and sign-off, the ECO's own checks and the revision's
-# layout beside the grade's sign-off, and the grade's own checks beside the
-# revision's sign-off. Sign-off runs go one at a time. Each background log
-# is shown when it ends.
+# 1.25 GHz grade, the low-power revision, the spare-cell base and the
+# release 1.4 change on the base's database. The grade's layout runs beside
+# release 1.0's layout and sign-off, release 1.0's own checks beside the
+# ECO's layout and sign-off, the ECO's own checks and the revision's layout
+# beside the grade's sign-off, the grade's own checks and the base's layout
+# beside the revision's sign-off, the revision's own checks and the change's
+# layout beside the base's sign-off, and the base's own checks beside the
+# change's sign-off. Sign-off runs go one at a time. Each background log is
+# shown when it ends.
 define background
 { $(MAKE) $(1) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } &
 endef
@@ -68,10 +74,12 @@ endef
 
 signoff:
 	@mkdir -p build; rm -f build/grade_layout.status build/signoff_scripts.status build/signoff_scripts_eco.status \
-	    build/lp_layout.status build/signoff_scripts_grade.status; \
+	    build/lp_layout.status build/signoff_scripts_grade.status build/spares_layout.status \
+	    build/signoff_scripts_lp.status build/eco2_layout.status build/signoff_scripts_spares.status; \
 	status=0; \
 	$(MAKE) eco-sources || exit 1; \
 	$(MAKE) lp-sources || exit 1; \
+	$(MAKE) eco2-sources || exit 1; \
 	$(call background,grade-gds,grade_layout) \
 	$(MAKE) gds || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -85,9 +93,17 @@ signoff:
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; $(call joined,signoff_scripts_eco) $(call joined,lp_layout) \
 	$(call background,grade-signoff-scripts-grade,signoff_scripts_grade) \
+	$(call background,spares-gds,spares_layout) \
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; $(call joined,signoff_scripts_grade) \
-	$(MAKE) lp-signoff-scripts-lp || status=1; \
+	wait; $(call joined,signoff_scripts_grade) $(call joined,spares_layout) \
+	$(call background,lp-signoff-scripts-lp,signoff_scripts_lp) \
+	$(call background,eco2-layout,eco2_layout) \
+	$(SIGNOFF) run $(SPARES_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,signoff_scripts_lp) $(call joined,eco2_layout) \
+	$(call background,spares-signoff-scripts-spares,signoff_scripts_spares) \
+	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,signoff_scripts_spares) \
+	$(MAKE) eco2-signoff-scripts-eco2 || status=1; \
 	exit $$status
 
 # Own checks with a target prefix, eco- for the ECO layout (eco/eco.mk). The
@@ -120,6 +136,23 @@ signoff-scripts-lp:
 	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
 	    hold-report hold-report-bad gate-mutants gate-mutants-bad check-clocks-gates-bad)
 
+# On the spare-cell base, run through make spares-signoff-scripts-spares:
+# the revision's checks and the spare cell report, which finds every spare
+# unused
+signoff-scripts-spares:
+	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
+	    hold-report hold-report-bad gate-mutants gate-mutants-bad check-clocks-gates-bad spare-report spare-report-bad)
+
+# On release 1.4's change, run through make eco2-signoff-scripts-eco2: the
+# base's checks, with the gate mutant check on the change's sources (its
+# settings in eco/eco2.mk), the change's own mutant check, the spare cell
+# report finding the change's spares in use, and the mask change report
+# against the base's GDS
+signoff-scripts-eco2:
+	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
+	    hold-report hold-report-bad gate-mutants gate-mutants-bad eco2-mutants eco2-mutants-bad check-clocks-gates-bad \
+	    spare-report spare-report-bad mask-report mask-report-bad)
+
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail
 SIGNOFF_OUT     ?= build/signoff/aardwolf_jam
@@ -140,8 +173,9 @@ rate-record-bad:
 # ============================================================
 # Continuous integration
 # ============================================================
-# Sources of both releases, of the grade and of the revision, the revision's
-# gate mutant check, then the flow through global placement with its checks,
+# Sources of both releases, of the grade, the revision, the spare-cell base
+# and release 1.4, the revision's gate mutant check, then the flow through
+# global placement with its checks,
 # then equivalence of the placed netlist and the early constraint check.
 .PHONY: ci
 ci:
@@ -149,6 +183,8 @@ ci:
 	$(MAKE) signoff-sources-eco
 	$(MAKE) signoff-sources-grade
 	$(MAKE) signoff-sources-lp
+	$(MAKE) signoff-sources-spares
+	$(MAKE) signoff-sources-eco2
 	$(MAKE) gate-mutants
 	$(MAKE) gate-mutants-bad
 	$(MAKE) place

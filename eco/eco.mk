@@ -50,7 +50,9 @@ $(ECO_RTL_FILES): $(ECO_SRC)/patched
 # stages. The patch lists the cells that make its routed netlist take on
 # the new synthesis, and the layout stage applies it.
 ECO_BASE_DIR    ?= build/$(DESIGN_TOP)
-ECO_PATCH       := $(ECO_DIR)/patch/patch.tcl
+ECO1_PATCH      := $(ECO_DIR)/patch/patch.tcl
+# The patch that the functional ECO stage of a layout with LAYOUT_BASE reads
+ECO_PATCH       ?= $(ECO1_PATCH)
 ECO_LIBERTY      = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
@@ -64,7 +66,7 @@ $(ECO_DIR)/patch/patch.sha: $(ECO_PATCH_INPUTS) FORCE
 	@sha256sum $(ECO_PATCH_INPUTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_PATCH): $(ECO_DIR)/patch/patch.sha
+$(ECO1_PATCH): $(ECO_DIR)/patch/patch.sha
 	python3 scripts/eco_patch.py --routed $(ECO_BASE_DIR)/6_final.v --new $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v \
 	    --liberty $(ECO_LIBERTY) --constant scan_en=0 --constant test_mode=0 \
 	    --tcl $@ --report $(ECO_DIR)/patch/patch.json
@@ -74,7 +76,7 @@ eco-synth: eco-sources
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-patch: eco-synth
-	$(MAKE) $(ECO_PATCH)
+	$(MAKE) $(ECO1_PATCH)
 
 # The base layout first, then the change on it, to GDS
 eco-layout: eco-patch

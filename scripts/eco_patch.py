@@ -13,6 +13,16 @@ two netlists is changed. The new cone behind it is copied from the new
 netlist, down to nets whose signature some net of the routed design already
 has, which are then reused. The equivalence check of the result against the
 new netlist is the proof; the signatures only pick the cells.
+
+With --spares the change is to be built from the base's spare cells in
+the metal layers alone: registers that only the new netlist has are
+copied too (each becomes a spare flop, clocked from the leaf clock net of
+a register that shares its clock in the new netlist), an input of the
+gate that drives a changed end point may be moved to another net where
+that alone gives the new function, constants come from the spares' tie
+cells, and cells that the change leaves unread stay where they are. Each
+cell to build is then named by its kind, which the layout stage maps to a
+free spare of that kind.
 """
 
 import argparse
@@ -319,6 +329,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1 held in both")
     parser.add_argument("--patterns", type=int, default=16384)
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--spares", action="store_true",
+                        help="build the change from spare cells: new registers, input moves, no removal")
     parser.add_argument("--tcl", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True, help="summary in JSON")
     args = parser.parse_args()
@@ -348,13 +360,16 @@ def main():
     block = args.patterns // len(biases)
     leaf_values = {}
 
+    # With spares each leaf draws from a generator of its own, seeded by its
+    # name, so that the patterns do not follow the order of the traversal
     def leaves(key):
         if key not in leaf_values:
             value = 0
+            source = random.Random("|".join(str(part) for part in key)) if args.spares else generator
             for index, (words, kind) in enumerate(biases):
-                bits = generator.getrandbits(block)
+                bits = source.getrandbits(block)
                 for _ in range(words - 1):
-                    other = generator.getrandbits(block)
+                    other = source.getrandbits(block)
                     bits = bits & other if kind == "and" else bits | other
                 value |= bits << (index * block)
             leaf_values[key] = value & mask
@@ -396,8 +411,11 @@ def main():
         if new.value(net, leaves, mask) != routed.value(routed_points[key], leaves, mask):
             changed.append(key)
 
-    # Signatures of every routed net, for reuse
+    # Signatures of every routed net, for reuse; with spares every routed
+    # net of a signature is kept, so that the layout stage can take the
+    # one nearest to the cell it feeds
     by_signature = {}
+    all_by_signature = defaultdict(list)
     for net in list(routed.driver):
         if routed.driver[net][0] == "port" and net in constants:
             continue
@@ -410,6 +428,14 @@ def main():
         instance, pin = routed.driver[net]
         reference = ("port", net) if instance == "port" else ("pin", instance, pin)
         by_signature.setdefault(signature, reference)
+        all_by_signature[signature].append(reference)
+
+    # A routed net of a signature; with spares, any of them (at most 200)
+    def routed_reference(signature):
+        choices = all_by_signature[signature]
+        if not args.spares or len(choices) == 1:
+            return by_signature[signature]
+        return ("near", *(" ".join("{" + str(part) + "}" for part in choice) for choice in choices[:200]))
 
     # Cone copy from the new netlist
     new_cells = {}
@@ -424,6 +450,8 @@ def main():
         key = new.leaf_key(net)
         if key is not None and key[0] == "cell":
             instance = routed_by_key.get(key[1])
+            if instance is None and args.spares and key[1] in new_register_instances:
+                return copy_register(net, key)
             if instance is None:
                 raise SystemExit(f"eco_patch: leaf {key[1]} is missing in the routed netlist")
             return ("pin", instance, key[2])
@@ -432,7 +460,10 @@ def main():
         signature = new.value(net, leaves, mask)
         if signature in by_signature:
             reused[net] = by_signature[signature]
-            return by_signature[signature]
+            return routed_reference(signature)
+        if args.spares and signature in (0, mask) and new.driver.get(net, ("", ""))[0] != "port" \
+                and new.instances.get(new.driver.get(net, ("", ""))[0], ("",))[0].startswith("TIE"):
+            return ("const", 1 if signature else 0)
         # Copy the driving cell
         instance, pin = new.driver[net]
         master, pins = new.instances[instance]
@@ -453,6 +484,107 @@ def main():
     for name in routed.instances:
         if routed.is_cut(name):
             routed_by_key[register_key(name)] = name
+
+    # Registers of the new netlist alone, by key
+    new_register_instances = {}
+    for name, (master, _) in new.instances.items():
+        if master in cells and cells[master]["sequential"] and register_key(name) not in routed_by_key:
+            new_register_instances[register_key(name)] = name
+
+    # A new register is copied as a cell; its clock is the leaf clock net
+    # of a routed register on the same clock net of the new netlist, which
+    # the layout stage picks by distance
+    def copy_register(net, key):
+        instance = new_register_instances[key[1]]
+        master, pins = new.instances[instance]
+        cell_name = f"{args.prefix}_cell_{len(new_cells)}"
+        net_name = f"{args.prefix}_net_{len(new_nets)}"
+        new_nets[net] = net_name
+        new_cells[cell_name] = (master, instance)
+        for input_pin, input_net in pins.items():
+            if pin_direction(cells[master], input_pin) == "output":
+                continue
+            if input_pin in ("CLK", "GCLK"):
+                clock_net = new.resolve(input_net)
+                sharing = sorted(routed_by_key[register_key(load)] for load, load_pin in new.loads[clock_net]
+                                 if load_pin == "CLK" and load != instance and register_key(load) in routed_by_key)
+                if not sharing:
+                    raise SystemExit(f"eco_patch: no routed register shares the clock of {instance}")
+                connections.append((cell_name, input_pin, ("clock", *sharing)))
+                continue
+            connections.append((cell_name, input_pin, reference_of(input_net)))
+        connections.append((cell_name, key[2], ("new", net_name)))
+        return ("new", net_name)
+
+    # Cells that reference_of would copy for a net, counted without copying
+    def copy_cost(net, seen):
+        net = new.resolve(net)
+        if net in seen or net in new_nets:
+            return 0
+        seen.add(net)
+        key = new.leaf_key(net)
+        if key is not None:
+            if key[0] == "cell" and key[1] not in routed_by_key:
+                instance = new_register_instances.get(key[1])
+                if instance is None:
+                    return 10 ** 6
+                return 1 + sum(copy_cost(pin_net, seen) for pin, pin_net in new.instances[instance][1].items()
+                               if pin not in ("CLK", "GCLK") and pin != key[2])
+            return 0
+        signature = new.value(net, leaves, mask)
+        if signature in by_signature:
+            return 0
+        instance, pin = new.driver[net]
+        master, pins = new.instances[instance]
+        return 1 + sum(copy_cost(input_net, seen) for input_pin, input_net in pins.items()
+                       if input_pin != pin and pin_direction(cells[master], input_pin) != "output")
+
+    # Nets of the new netlist in the cone of a net, nearest first
+    def cone_nets(net, depth):
+        found = []
+        frontier = [new.resolve(net)]
+        seen = set(frontier)
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                source = new.driver.get(current)
+                if source is None or source[0] == "port" or new.is_cut(source[0]):
+                    continue
+                master, pins = new.instances[source[0]]
+                for input_pin, input_net in pins.items():
+                    input_net = new.resolve(input_net)
+                    if input_pin == source[1] or input_net in seen:
+                        continue
+                    seen.add(input_net)
+                    following.append(input_net)
+                    found.append(input_net)
+            frontier = following
+        return found
+
+    # An input of the routed gate in front of an end point moved to another
+    # net, where that alone gives the new function: the net whose copy costs
+    # fewest cells, a routed net costing none
+    def input_move(old_net, target, candidates):
+        source = routed.driver.get(old_net)
+        if source is None or source[0] == "port" or routed.is_cut(source[0]):
+            return None
+        master, pins = routed.instances[source[0]]
+        expression = cells[master]["expression"].get(source[1])
+        if expression is None or len(routed.loads[old_net]) != 1:
+            return None
+        values = {name: routed.value(pins[name], leaves, mask) if name in pins else 0
+                  for name in expression.inputs()}
+        best = None
+        for name in sorted(expression.inputs()):
+            for signature, net in candidates:
+                trial = dict(values)
+                trial[name] = signature
+                if expression.evaluate(trial, mask) != target:
+                    continue
+                cost = copy_cost(net, set())
+                if best is None or cost < best[0]:
+                    best = (cost, source[0], name, net)
+        return best
 
     # One gate on the old function where a routed net supplies the rest:
     # new = old & g or old | g for any g that fits, else new = old ^ g or
@@ -490,6 +622,7 @@ def main():
 
     rewires = []
     resubstituted = []
+    moved_inputs = []
     for key in changed:
         if key[0] == "port":
             raise SystemExit(f"eco_patch: output port {key[1]} changes, which the patch does not handle")
@@ -500,7 +633,35 @@ def main():
         if new.value(new_points[key], leaves, mask) in by_signature:
             rewires.append((point_instance, point_pin, reference_of(new_points[key])))
             continue
+        target = new.value(new_points[key], leaves, mask)
+        if args.spares:
+            candidates = [(new.value(net, leaves, mask), net) for net in cone_nets(new_points[key], 6)]
+            move = input_move(old_net, target, candidates)
+            full = copy_cost(new_points[key], set())
+            if one_gate(routed.value(old_net, leaves, mask), target) is not None:
+                full = min(full, 1)
+            if move is not None and move[0] < full:
+                _, gate_instance, gate_pin, net = move
+                rewires.append((gate_instance, gate_pin, reference_of(net)))
+                moved_inputs.append(f"{key[0]}/{key[1]}: {gate_instance}/{gate_pin}")
+                continue
         gate = one_gate(routed.value(old_net, leaves, mask), new.value(new_points[key], leaves, mask))
+        # With spares an AND or OR whose other input is built from the new
+        # netlist comes before an XOR or XNOR on a routed net, where it
+        # costs at most two more cells: on the end point's late path the
+        # AND or OR spare is the faster gate
+        if args.spares and (gate is None or gate[0].startswith("X")):
+            old_value = routed.value(old_net, leaves, mask)
+            best = None
+            for signature, net in candidates:
+                for master, fits in (("AND2x2_ASAP7_75t_SL", signature & old_value == target),
+                                     ("OR2x2_ASAP7_75t_SL", signature | old_value == target)):
+                    if fits:
+                        cost = 1 + copy_cost(net, set())
+                        if best is None or cost < best[0]:
+                            best = (cost, master, net)
+            if best is not None and (gate is None or best[0] <= 3):
+                gate = (best[1], reference_of(best[2]))
         if gate is not None:
             master, other = gate
             cell_name = f"{args.prefix}_cell_{len(new_cells)}"
@@ -582,7 +743,11 @@ def main():
         "registers_added": added_registers,
         "registers_only_routed": removed_registers,
         "cells_to_add": len(new_cells),
-        "cells_to_remove": sorted(dead_cells),
+        "cells_to_remove": [] if args.spares else sorted(dead_cells),
+        "cells_left_unread": sorted(dead_cells) if args.spares else [],
+        "registers_copied": sorted(instance for master, instance in new_cells.values()
+                                   if instance in new_register_instances.values()),
+        "inputs_moved": moved_inputs,
         "nets_touched": len(touched),
         "nets_reused": len(reused),
         "one_gate_changes": resubstituted,
@@ -596,13 +761,16 @@ def main():
         json.dump(summary, handle, indent=2)
         handle.write("\n")
     print(f"eco_patch: {compared} end points compared, {len(changed)} changed, "
-          f"{len(new_cells)} cells to add, {len(dead_cells)} to remove, {len(touched)} nets touched, "
+          f"{len(new_cells)} cells to {'build from spares' if args.spares else 'add'}, "
+          f"{len(dead_cells)} {'left unread' if args.spares else 'to remove'}, {len(touched)} nets touched, "
           f"{len(reused)} nets reused, "
           f"registers added {len(added_registers)}, removed {len(removed_registers)}")
     for key in changed:
         print(f"eco_patch: changed {key[0]}/{key[1]}")
     for line in resubstituted:
         print(f"eco_patch: one gate for {line}")
+    for line in moved_inputs:
+        print(f"eco_patch: input moved for {line}")
 
 
 if __name__ == "__main__":

@@ -25,7 +25,14 @@ SPARES_LAYOUT_VARS = $(LP_LAYOUT_VARS) LAYOUT_DIR=$(SPARES_LAYOUT_DIR) SPARE_CEL
 SPARES_CHECK_VARS  = $(SPARES_LAYOUT_VARS) CONFIG=$(SPARES_CONFIG) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) \
                      CLOCK_GATED_MACRO_SINKS=22 XCHECK_DIR=$(LP_DIR)/xcheck_spares RACES_DIR=$(LP_DIR)/races_spares \
                      RATE_RECORD_LOG=$(LP_DIR)/rate_record_bad_spares.log VIEW_BASE_DIR=build/$(DESIGN_TOP)/views \
-                     LOCKUP_OUT=$(SPARES_LAYOUT_DIR)/reports
+                     LOCKUP_OUT=$(SPARES_LAYOUT_DIR)/reports SPARES_EXPECTED=$(SPARES_COUNT) SPARES_USED=0 \
+                     SPARE_REACH_UM=$(SPARES_REACH_UM)
+
+# Spares that the base holds, and the farthest a standard cell may lie
+# from a cluster with spare flops, Manhattan (Aardwolf-JAM plan, section
+# 17.2)
+SPARES_COUNT    := 936
+SPARES_REACH_UM := 30
 
 # Sources check of the base: lock, design
 .PHONY: signoff-sources-spares

@@ -1,0 +1,115 @@
+# ============================================================
+# eco2.mk  Release 1.4, the metal-only change on the spare-cell base
+# ============================================================
+
+# Release 1.4 is release 1.3's sources (rtl/ and tb/ with the patches of
+# releases 1.1 and 1.3) with a patch of its own for the RTL and one for
+# the testbench, applied to a copy in the build folder after those of
+# release 1.3 (Aardwolf-JAM plan, section 17).
+ECO2_NAME        := eco2
+ECO2_DIR         := build/$(ECO2_NAME)
+ECO2_SRC         := $(ECO2_DIR)/src
+ECO2_PATCHES     := $(LP_PATCHES) eco/$(ECO2_NAME)_rtl.patch eco/$(ECO2_NAME)_tb.patch
+ECO2_RTL_FILES   := $(addprefix $(ECO2_SRC)/,$(patsubst $(ECO2_SRC)/%,%,$(patsubst $(LP_SRC)/%,%,$(patsubst $(ECO_SRC)/%,%,$(RTL_FILES)))))
+ECO2_SOURCE_FILES = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/pending)) $(ECO2_PATCHES)
+ECO2_SYNTH_DIR   := $(ECO2_DIR)/synth
+ECO2_LAYOUT_DIR  := build/$(DESIGN_TOP)_$(ECO2_NAME)
+ECO2_CONFIG      := signoff/$(DESIGN_TOP)_$(ECO2_NAME).toml
+ECO2_SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)_$(ECO2_NAME)
+
+$(ECO2_DIR)/sources.sha: $(ECO2_SOURCE_FILES) FORCE
+	@mkdir -p $(ECO2_DIR)
+	@sha256sum $(ECO2_SOURCE_FILES) | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(ECO2_SRC)/patched: $(ECO2_DIR)/sources.sha
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@cp -r rtl tb $(ECO2_SRC)/
+	@for patch_file in $(ECO2_PATCHES); do \
+	    patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --forward --reject-file=- -s < $$patch_file \
+	        || { echo "eco2: $$patch_file does not apply"; rm -rf $(ECO2_SRC); exit 1; }; \
+	done
+	@touch $@
+	@echo "eco2: $(ECO2_SRC) patched with $(ECO2_PATCHES)"
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/patched
+
+$(ECO2_RTL_FILES): $(ECO2_SRC)/patched
+	@test -f $@ || { echo "eco2: $@ is missing after the patches"; exit 1; }
+
+# ============================================================
+# Synthesis, patch and layout change
+# ============================================================
+# The patched RTL is synthesized at release 1.3's period with the spares'
+# kinds alone, so that every cell the patch copies has a spare of its kind
+# (Aardwolf-JAM plan, section 17.2), and the flop with clear that the reset
+# synchronizers need, which the base already has.
+ECO2_CELL_KINDS := INV BUF NAND2 NOR2 AND2 OR2 AOI21 OAI21 AOI22 OAI22 XOR2 XNOR2 AO22 DFFHQN ICG TIELO TIEHI \
+                   DFFASRHQN
+ECO2_BASE_DIR   ?= $(SPARES_LAYOUT_DIR)
+ECO2_PATCH      := $(ECO2_DIR)/patch/patch.tcl
+ECO2_PATCH_INPUTS = scripts/eco_patch.py $(ECO2_BASE_DIR)/6_final.v $(ECO2_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO2_SYNTH_VARS  = SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC_DIR)/fc64.sdc \
+                   SYNTH_CELL_KINDS="$(ECO2_CELL_KINDS)"
+# The change reroutes its nets below M7, which keeps its shapes with the
+# supply layers above it
+ECO2_TOP_LAYER  ?= M6
+ECO2_LAYOUT_VARS = $(SPARES_LAYOUT_VARS) LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_BASE=$(ECO2_BASE_DIR) \
+                   $(ECO2_SYNTH_VARS) ECO_CHANGE_TCL=flow/eco_spares.tcl ECO_PATCH=$(ECO2_PATCH) \
+                   ECO_TOP_LAYER=$(ECO2_TOP_LAYER)
+
+# Only scan_en is held: the test-mode bypass of the resets stays in the
+# signatures, so that no net that differs from the new logic in test mode
+# is taken for it
+ECO2_PATCH_ARGS  = --routed $(ECO2_BASE_DIR)/6_final.v --new $(ECO2_SYNTH_DIR)/$(DESIGN_TOP).v \
+                   --liberty $(ECO_LIBERTY) --constant scan_en=0 --spares --patterns 65536 --prefix $(ECO2_NAME)
+
+$(ECO2_DIR)/patch/patch.sha: $(ECO2_PATCH_INPUTS) FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(ECO2_PATCH_INPUTS); echo '$(ECO2_PATCH_ARGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_PATCH): $(ECO2_DIR)/patch/patch.sha
+	python3 scripts/eco_patch.py $(ECO2_PATCH_ARGS) --tcl $@ --report $(ECO2_DIR)/patch/patch.json
+
+.PHONY: eco2-synth eco2-patch eco2-layout
+eco2-synth: eco2-sources
+	$(MAKE) synth $(ECO2_SYNTH_VARS)
+
+eco2-patch: eco2-synth
+	$(MAKE) $(ECO2_PATCH)
+
+# The change on the base's routed database, to GDS; the base is built by
+# make spares-gds first
+eco2-layout: eco2-patch
+	$(MAKE) gds $(ECO2_LAYOUT_VARS)
+
+# ============================================================
+# Own checks on the change's layout
+# ============================================================
+# make eco2-TARGET runs make TARGET on the change's layout, with the
+# patched RTL, its synthesis and its sign-off output; the change's
+# database is taken as it stands.
+ECO2_HOLD       ?= $(ECO2_LAYOUT_DIR)/5_eco.odb
+ECO2_CHECK_VARS  = $(ECO2_LAYOUT_VARS) CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+                   CHECK_STAGE=6_final XCHECK_DIR=$(ECO2_DIR)/xcheck RACES_DIR=$(ECO2_DIR)/races \
+                   RATE_RECORD_LOG=$(ECO2_DIR)/rate_record_bad.log CLOCK_GATED_MACRO_SINKS=22 \
+                   VIEW_BASE_DIR=build/$(DESIGN_TOP)/views LOCKUP_OUT=$(ECO2_LAYOUT_DIR)/reports \
+                   SPARES_EXPECTED=$(SPARES_COUNT) SPARES_USED=$(ECO2_SPARES_USED) SPARE_REACH_UM=$(SPARES_REACH_UM) \
+                   MASK_BASE_GDS=$(ECO2_BASE_DIR)/6_final.gds \
+                   GATE_MUTANT_RUN="tools/gate_mutants.sh eco/design_eco2.json $(ECO2_SRC)" \
+                   GATE_MUTANT_DIR=$(ECO2_DIR)/gate_mutants
+
+# Spares that the change uses (Aardwolf-JAM plan, section 17.6)
+ECO2_SPARES_USED := 40
+
+# Sources check of the change: lock, design, bench
+.PHONY: signoff-sources-eco2
+signoff-sources-eco2: eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design --out build/signoff_sources_eco2
+
+eco2-%: FORCE
+	$(MAKE) eco2-sources
+	$(MAKE) $(addprefix -o ,$(ECO2_HOLD)) $* $(ECO2_CHECK_VARS)

@@ -1,0 +1,449 @@
+# ============================================================
+# eco_spares.tcl  Metal-only change on the spare-cell base's routed database
+# ============================================================
+# The patch (scripts/eco_patch.py --spares) names the cells of the change
+# by kind, the connections of each, and the end points (or gate inputs)
+# that move to the new logic. Each cell of the change becomes a free spare
+# of its kind, the nearest to the cells it connects to; its inputs leave
+# the cluster's tie net for the change's nets. No cell is added, removed,
+# moved or resized: only nets and wires change, so that the change needs
+# the metal and via masks alone (Aardwolf-JAM plan, section 17). Cells that
+# the change leaves unread stay in place. The changed nets are routed
+# again from global routes below M7 while every other net is held, so
+# that no other wire moves. The router still takes M7 for a few of the
+# changed nets where the layers below are full; plan section 17.7 gives
+# the attempts to hold M7 and what each did.
+
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_design $::env(ECO_BASE)/6_final.odb $::env(ECO_SDC)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+source $::env(ECO_PATCH)
+
+set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M6"}]
+
+# Cells and nets of the base
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# ============================================================
+# Spare pool
+# ============================================================
+# A spare is free while every input is on a tie net of the spares and no
+# output is on a net.
+proc spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} { return 0 }
+        } elseif {$net eq "NULL" || ![string match spare_*_lo_* [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc center_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set pool {}
+set tie_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_(tielo|tiehi)} $name -> cluster kind]} {
+        dict lappend tie_cells $kind $inst
+    } elseif {[regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind]} {
+        if {[spare_free $inst]} {
+            dict lappend pool $kind $inst
+        }
+    }
+}
+if {[dict size $pool] == 0} {
+    error "eco spares: the base has no free spare cell"
+}
+puts "eco spares: free spares [join [lmap {kind insts} $pool {string cat $kind " " [llength $insts]}] {, }]"
+
+# Kind of a master, as the spares are named: NAND2x1_ASAP7_75t_R is nand2,
+# DFFHQNx1 a flop (dff), ICGx1 a clock gate (icg)
+proc kind_of {master_name} {
+    set kind [string tolower [regsub {x[0-9p]+[a-zA-Z]*_ASAP7_75t_.*$} $master_name ""]]
+    switch -glob $kind {
+        dffhqn - sdfh { return dff }
+        default      { return $kind }
+    }
+}
+
+# ============================================================
+# Nets and references
+# ============================================================
+# New global routes take the signal layers up to ECO_TOP_LAYER, set
+# before the incremental global route starts, so that its guides keep
+# below M7
+set_routing_layers -signal M2-$eco_top_layer -clock M4-$eco_top_layer
+global_route -start_incremental
+
+set new_nets {}
+foreach name $eco_nets {
+    dict set new_nets $name [odb::dbNet_create $block $name]
+}
+
+# The spare each cell of the change takes, once chosen
+set chosen {}
+
+proc net_of {reference inst} {
+    lassign $reference kind name pin
+    switch $kind {
+        new {
+            return [dict get $::new_nets $name]
+        }
+        port {
+            set bterm [$::block findBTerm $name]
+            if {$bterm eq "NULL"} { error "eco spares: no port $name" }
+            return [$bterm getNet]
+        }
+        pin {
+            set other [$::block findInst $name]
+            if {$other eq "NULL"} { error "eco spares: no instance $name" }
+            set net [[$other findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "eco spares: $name/$pin is not connected" }
+            return $net
+        }
+        near {
+            # Routed nets of one function: the one with a pin nearest to
+            # the cell it is to feed
+            lassign [center_of $inst] x y
+            set best ""
+            foreach choice [lrange $reference 1 end] {
+                set net [net_of $choice $inst]
+                foreach iterm [$net getITerms] {
+                    lassign [center_of [$iterm getInst]] ox oy
+                    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $net]
+                    }
+                }
+            }
+            return [lindex $best 1]
+        }
+        const {
+            # The nearest tie cell of the spares with that value
+            return [tie_net [expr {$name ? "tiehi" : "tielo"}] $inst]
+        }
+        clock {
+            # The leaf clock net of the nearest register that shares the
+            # new register's clock
+            lassign [center_of $inst] x y
+            set best ""
+            foreach register [lrange $reference 1 end] {
+                set other [$::block findInst $register]
+                if {$other eq "NULL"} { error "eco spares: no register $register" }
+                lassign [center_of $other] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $other]
+                }
+            }
+            set net [[[lindex $best 1] findITerm CLK] getNet]
+            if {$net eq "NULL"} { error "eco spares: [[lindex $best 1] getName] has no clock net" }
+            puts "eco spares: [$inst getName] clocked from [$net getName], the clock of [[lindex $best 1] getName]"
+            return $net
+        }
+    }
+    error "eco spares: unknown reference $reference"
+}
+
+proc tie_net {kind inst} {
+    lassign [center_of $inst] x y
+    set best ""
+    foreach tie [dict get $::tie_cells $kind] {
+        lassign [center_of $tie] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $tie]
+        }
+    }
+    set tie [lindex $best 1]
+    set iterm [$tie findITerm [expr {$kind eq "tiehi" ? "H" : "L"}]]
+    if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$tie getName]_net"]
+        $iterm connect $net
+    }
+    return [$iterm getNet]
+}
+
+# ============================================================
+# Spares chosen
+# ============================================================
+# Each cell from the routed cells and the spares already chosen that it
+# connects to, a few passes over the list; a register's clock counts only
+# for a cell that nothing else places. Each takes the free spare of its kind nearest to that point.
+set by_cell {}
+set origin_of {}
+foreach cell $eco_cells {
+    lassign $cell name master_name origin
+    dict set origin_of $name $origin
+}
+foreach connection $eco_connections {
+    lassign $connection name pin reference
+    dict lappend by_cell $name [list $pin $reference]
+}
+proc anchor_points {name} {
+    set points {}
+    # A single gate put in front of an end point sits on that end point's
+    # late path: it is placed by the end point and the old logic (pin A)
+    # alone, not by the net it adds
+    set one_gate [string match "one gate*" [dict get $::origin_of $name]]
+    foreach item [dict get $::by_cell $name] {
+        lassign $item pin reference
+        if {$one_gate && $pin ni {A Y}} {
+            continue
+        }
+        switch [lindex $reference 0] {
+            pin {
+                set other [$::block findInst [lindex $reference 1]]
+                if {$other ne "NULL"} { lappend points [center_of $other] }
+            }
+            port {
+                set bterm [$::block findBTerm [lindex $reference 1]]
+                set box [$bterm getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+            clock {
+                # Only where nothing else places the cell: a clock reaches
+                # every register of its domain
+                if {!$::use_clock} { continue }
+                foreach register [lrange $reference 1 end] {
+                    set other [$::block findInst $register]
+                    if {$other ne "NULL"} { lappend points [center_of $other] }
+                }
+            }
+            new {
+                # A new net reaches the chosen spares that drive or read
+                # it, and the end points rewired to it
+                foreach other_item $::eco_connections {
+                    lassign $other_item other_name other_pin other_reference
+                    if {$other_name ne $name && $other_reference eq $reference && [dict exists $::chosen $other_name]} {
+                        lappend points [center_of [dict get $::chosen $other_name]]
+                    }
+                }
+                foreach rewire $::eco_rewires {
+                    lassign $rewire target_name target_pin target_reference
+                    if {$target_reference eq $reference} {
+                        set other [$::block findInst $target_name]
+                        if {$other ne "NULL"} { lappend points [center_of $other] }
+                    }
+                }
+            }
+        }
+    }
+    return $points
+}
+
+proc choose {name master_name points} {
+    set kind [kind_of $master_name]
+    if {![dict exists $::pool $kind] || [llength [dict get $::pool $kind]] == 0} {
+        error "eco spares: no free spare of kind $kind for $name ($master_name)"
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    set best ""
+    foreach spare [dict get $::pool $kind] {
+        lassign [center_of $spare] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $spare]
+        }
+    }
+    set spare [lindex $best 1]
+    dict set ::pool $kind [lsearch -all -inline -not -exact [dict get $::pool $kind] $spare]
+    dict set ::chosen $name $spare
+    puts [format "eco spares: %s (%s) is %s, %.1f um from the middle of its connections" \
+        $name $master_name [$spare getName] [expr {[lindex $best 0] / double([$::block getDbUnitsPerMicron])}]]
+}
+
+# Single gates on an end point's late path choose first
+set eco_order [concat [lsearch -all -inline -glob -index 2 $eco_cells "one gate*"] \
+                      [lsearch -all -inline -not -glob -index 2 $eco_cells "one gate*"]]
+set use_clock 0
+for {set pass 0} {$pass < 10 && [dict size $chosen] < [llength $eco_cells]} {incr pass} {
+    set use_clock [expr {$pass == 9}]
+    foreach cell $eco_order {
+        lassign $cell name master_name origin
+        if {[dict exists $chosen $name]} {
+            continue
+        }
+        set points [anchor_points $name]
+        if {[llength $points]} {
+            choose $name $master_name $points
+        }
+    }
+}
+if {[dict size $chosen] != [llength $eco_cells]} {
+    error "eco spares: [expr {[llength $eco_cells] - [dict size $chosen]}] cells of the change have no spare"
+}
+
+# ============================================================
+# Connections
+# ============================================================
+# Each named pin of a chosen spare leaves its tie net for the change's net;
+# pins that the patch does not name (a spare flop's scan enable and scan
+# input) stay tied low. The base holds spares and tie nets dont_touch; the
+# hold is lifted for the edits and put back on the tie nets after them.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]] && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+    }
+}
+dict for {name spare} $chosen {
+    $spare setDoNotTouch 0
+}
+foreach connection $eco_connections {
+    lassign $connection name pin reference
+    set spare [dict get $chosen $name]
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco spares: [$spare getName] has no pin $pin"
+    }
+    set net [net_of $reference $spare]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# End points, or gate inputs, move to the new logic
+set unread {}
+foreach rewire $eco_rewires {
+    lassign $rewire name pin reference
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco spares: no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [net_of $reference $inst]
+    lappend unread $old
+}
+
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+
+# Cells left unread stay, as every base cell does; they are listed
+set left 0
+foreach net $unread {
+    set readers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr readers }
+    }
+    if {!$readers && ![llength [$net getBTerms]]} {
+        puts "eco spares: net [$net getName] is left unread"
+        incr left
+    }
+}
+puts "eco spares: [dict size $chosen] spares used, $left nets left unread, no cell added, removed or moved"
+
+# The base's cells stand as they were
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        error "eco spares: cell $name was added"
+    }
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        error "eco spares: cell $name was moved or resized"
+    }
+}
+if {[dict size $cells_before] != [llength [$block getInsts]]} {
+    error "eco spares: cells were removed"
+}
+
+# ============================================================
+# Routing of the nets that changed
+# ============================================================
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco spares: [dict size $touched] nets touched, $destroyed wires taken off"
+foreach name [lsort [dict keys $touched]] {
+    puts "eco spares: touched $name"
+}
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_spares_congestion.rpt
+
+# The router moves no wire of a dont_touch net: every net that the change
+# leaves alone is held so while the changed nets are routed, which keeps
+# their wires, the clock trees' too, where they are. The changed nets go
+# first and keep to their guides' layers where they can. The router's top
+# layer stays M7: with a lower one it routes anew every net with wire
+# above it, held or not.
+set held_routes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_routes $net
+}
+puts "eco spares: [llength $held_routes] nets held while the changed nets are routed"
+set drc_report $::env(REPORTS_DIR)/eco_spares_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+    -first_nets [dict keys $touched] -no_timing
+foreach net $held_routes {
+    $net setDoNotTouch 0
+}
+set channel [open $drc_report]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+puts "eco spares: $violations router violations"
+if {$violations} {
+    error "eco spares: the router left $violations violations, see $drc_report"
+}
+
+# Written ahead of extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/5_eco.odb
+write_def $::env(RESULTS_DIR)/5_eco.def
+
+# ============================================================
+# Timing after the change
+# ============================================================
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+foreach corner {ss ff} {
+    foreach delay {max min} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts [format "eco spares: %s %s worst slack %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
+    }
+}
