@@ -8,6 +8,15 @@ import sys
 
 import pya
 
+
+def fail(message):
+    # Under the layout viewer's batch mode sys.exit() with a message ends
+    # with status 0 and prints nothing, so a failure prints and exits hard
+    print(message, file=sys.stderr)
+    sys.stderr.flush()
+    os._exit(1)
+
+
 design = os.environ["DESIGN_NAME"]
 platform_dir = os.environ["PLATFORM_DIR"]
 def_file = os.environ["GDS_DEF"]
@@ -29,7 +38,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: no cell {design} in {def_file}")
+    fail(f"gds: no cell {design} in {def_file}")
 
 # Cell views from the DEF are emptied and filled from the kit's GDS
 for cell in layout.each_cell():
@@ -70,7 +79,7 @@ for cell in result.each_cell():
         print(f"gds: {cell.name} is not placed in {design}")
         errors += 1
 if errors:
-    sys.exit(f"gds: {errors} cells without layout or placement")
+    fail(f"gds: {errors} cells without layout or placement")
 
 result.write(gds_file)
 print(f"gds: wrote {gds_file}, {result.cells()} cells")
