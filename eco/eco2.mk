@@ -100,9 +100,11 @@ ECO2_CHECK_VARS  = $(ECO2_LAYOUT_VARS) CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_
                    SPARES_EXPECTED=$(SPARES_COUNT) SPARES_USED=$(ECO2_SPARES_USED) SPARE_REACH_UM=$(SPARES_REACH_UM) \
                    MASK_BASE_GDS=$(ECO2_BASE_DIR)/6_final.gds \
                    GATE_MUTANT_RUN="tools/gate_mutants.sh eco/design_eco2.json $(ECO2_SRC)" \
-                   GATE_MUTANT_DIR=$(ECO2_DIR)/gate_mutants
+                   GATE_MUTANT_DIR=$(ECO2_DIR)/gate_mutants FREEZE_NETLIST=$(LP_SYNTH_DIR)/$(DESIGN_TOP).v
 
-# Spares that the change uses (Aardwolf-JAM plan, section 17.6)
+# The change's cells are the base's, so the floorplan check takes the
+# base's synthesis (release 1.3's) as the netlist at RTL freeze. Spares
+# that the change uses (Aardwolf-JAM plan, section 17.6):
 ECO2_SPARES_USED := 40
 
 # Sources check of the change: lock, design, bench

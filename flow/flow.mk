@@ -143,7 +143,7 @@ endif
 # keeps no placement, as an ECO folder (CHECK_STAGE=6_final). The bad case
 # breaks that design and must fail.
 CHECK_STAGE    ?= $(if $(LAYOUT_BASE),6_final,3_place)
-CHECK_FLOORPLAN = $(LAYOUT_ENV) $(CHECK_RUN) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = $(LAYOUT_ENV) $(if $(FREEZE_NETLIST),FREEZE_NETLIST=$(abspath $(FREEZE_NETLIST))) $(CHECK_RUN) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
@@ -163,6 +163,10 @@ check-floorplan-bad: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 	@for item in outline notch pin-side pin-order macro-orientation macro-pins signal-layers scan-swap; do \
 	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/check_bad_result.log \
 	        || { echo "check-floorplan missed the bad $$item"; exit 1; }; done
+	@# A layout with spare flops has one of them taken onto scan_en
+	@if grep -q "^floorplan bad case: spare_" $(LAYOUT_LOGS)/check_bad.log; then \
+	    grep -q "^FAIL spare-flops:" $(LAYOUT_LOGS)/check_bad_result.log \
+	        || { echo "check-floorplan missed the spare flop on scan_en"; exit 1; }; fi
 
 # ============================================================
 # Clock tree

@@ -170,7 +170,11 @@ checked {
                 [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
         }
     }
-    set channel [open $::env(SYNTH_NETLIST_FILES)]
+    # A layout whose cells are another's, as a metal-only change on its
+    # base, gives that base's synthesis as its netlist at RTL freeze
+    set freeze_netlist [expr {[info exists ::env(FREEZE_NETLIST)] && $::env(FREEZE_NETLIST) ne "" ? \
+                              $::env(FREEZE_NETLIST) : $::env(SYNTH_NETLIST_FILES)}]
+    set channel [open $freeze_netlist]
     set netlist [read $channel]
     close $channel
     set synthesized 0.0
@@ -463,9 +467,15 @@ checked {
     set hits [dict create]
     set wrong {}
     set scan_flops {}
+    set spare_flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(DFF|SDF)} $master]} {
+            continue
+        }
+        # Spare flops stand off the chains (Aardwolf-JAM plan, section 17.3)
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops $inst
             continue
         }
         set path [path_of $inst]
@@ -500,6 +510,22 @@ checked {
         }
     }
     verdict [expr {$enables == 0}] scan-enable "$enables scan flops not enabled from scan_en"
+
+    # Spare flops, used or not, keep scan enable and scan input on their
+    # cluster's tie-low nets
+    if {[llength $spare_flops]} {
+        set untied {}
+        foreach inst $spare_flops {
+            foreach pin {SE SI} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net eq "NULL" || ![string match spare_*_lo_* [$net getName]]} {
+                    lappend untied "[$inst getName]/$pin"
+                }
+            }
+        }
+        verdict [expr {[llength $untied] == 0}] spare-flops \
+            "[llength $spare_flops] spare flops off the chains, [llength $untied] scan pins not tied low [lrange $untied 0 4]"
+    }
 
     # Scan inputs from scan_in or another chain element
     set looped 0

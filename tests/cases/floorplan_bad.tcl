@@ -8,9 +8,10 @@ set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
+# Spare cells are left out: the first design cell of a master is taken
 proc first_instance {pattern} {
     foreach inst [$::block getInsts] {
-        if {[string match $pattern [[$inst getMaster] getName]]} {
+        if {[string match $pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             return $inst
         }
     }
@@ -68,5 +69,19 @@ $plain setLocation {*}[$flop getLocation]
 $plain setPlacementStatus PLACED
 odb::dbInst_destroy $flop
 $plain rename $name
+
+# Where the layout holds spare flops, one takes its scan enable from the
+# design's scan enable net
+foreach inst [$block getInsts] {
+    if {[string match spare_*_dff_* [$inst getName]]} {
+        set enable [[$block findBTerm scan_en] getNet]
+        set pin [$inst findITerm SE]
+        [$pin getNet] setDoNotTouch 0
+        $pin disconnect
+        $pin connect $enable
+        puts "floorplan bad case: [$inst getName]/SE on [$enable getName]"
+        break
+    }
+}
 
 write_def $::env(CASE_DEF)
