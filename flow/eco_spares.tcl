@@ -141,13 +141,15 @@ proc net_of {reference inst} {
             return [tie_net [expr {$name ? "tiehi" : "tielo"}] $inst]
         }
         clock {
-            # The leaf clock net of the nearest register that shares the
-            # new register's clock
+            # The leaf clock net of the nearest flop that shares the new
+            # register's clock; a clock gate's clock pin hangs higher in
+            # the tree, so clock gates are passed over
             lassign [center_of $inst] x y
             set best ""
             foreach register [lrange $reference 1 end] {
                 set other [$::block findInst $register]
                 if {$other eq "NULL"} { error "eco spares: no register $register" }
+                if {![regexp {^(DFF|SDF)} [[$other getMaster] getName]]} { continue }
                 lassign [center_of $other] ox oy
                 set distance [expr {abs($ox - $x) + abs($oy - $y)}]
                 if {$best eq "" || $distance < [lindex $best 0]} {
@@ -384,14 +386,10 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-set destroyed 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "eco spares: [dict size $touched] nets touched, $destroyed wires taken off"
+# The changed nets keep their wires: the incremental global route takes
+# off the parts that no longer lead to a pin and routes the new branches,
+# so that a changed net keeps its other wire, M7 included
+puts "eco spares: [dict size $touched] nets touched, their wires kept"
 foreach name [lsort [dict keys $touched]] {
     puts "eco spares: touched $name"
 }
