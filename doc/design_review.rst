@@ -371,3 +371,98 @@ release run of commit 3bc9934 (run 20), which rebuilt run 19's fourth build exac
        move beside the macros and their earlier clock.
      - reading of section 16
      - this review
+
+5 Release 1.4, spare-cell base and metal-only change
+====================================================
+
+The cases below come from a reading of the plan's section 17 (the spare-cell base and release 1.4)
+and of the interface specification's trigger mute (sections 6.3, 14.2, 14.5 and 15) against the
+specification, the rest of the plan, the locked limits, the spare insertion, the RTL patch, the patch
+script's spare paths and the change stage, by a reader who had no part in either section. The reader
+compared the base's and the change's DEF layer by layer, measured every standard cell's distance to
+the clusters, and proved the change's 40 end points against the new synthesis with test_mode held at 0
+and free, with a bad case that swaps the lanes. Their fixes were taken into the plan's section 17 and
+the patch; the last pass of each is the release run (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 29 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last pass
+   * - S1
+     - The plan said that the change's nets route below M7, so V6 to M9 keep the base's shapes. The
+       change layouts added M7 wires and V6 vias on 23 nets, and with the router's top layer at M6 every
+       M7 wire of the base was gone (1,752 nets routed anew, 159 of them clock nets).
+     - high
+     - Nine attempts, each in run 22; the layout keeps the one that holds every other net dont_touch
+       and lets the changed nets keep their wires, where 18 changed nets take new M7 wires and V6
+       vias and no other wire moves. Section 17.7 gives them and the remedy not tried. Open: the
+       frozen check's V6 and M7 items and the mask report fail on release 1.4.
+     - frozen check (layers V6 to M9), mask change report
+     - run 23: fails on V6 and M7 only; M8, V7, V8, M9 and the base layers unchanged
+   * - S2
+     - Section 17.4 costed a change at a gate and its wire, 20 to 30 ps, against the 40 ps margin. The
+       ID bit path lost 51.6 ps with its OR2 spare 4.3 um away: the gate, and the decode's new load on
+       the address flop that starts the path. On the base's worst path (+37.9 ps before its last
+       repair) the same change would miss by about 14 ps.
+     - high
+     - Section 17.4 now counts the gate, its wire and the load on the path's existing drivers (about
+       52 ps measured) and says which paths the margin covers. The ID path was not moved to a later
+       stage.
+     - sign-off slack in fc64 and fc32
+     - run 23: sign-off slack of release 1.4
+   * - S3
+     - The patch took its signatures with test_mode held at 0, so the core reset without its test-mode
+       bypass counted as the same net as the core reset: with such a net on the mute bit's clear, all
+       40 end points proved equal at test_mode 0, but with test_mode at 1 and core_rst_n low MUTE would
+       not clear, against interface specification sections 14.5 and 16. Sign-off's equivalence compares
+       only at test_mode 0. The layouts built had picked true core reset nets.
+     - medium
+     - The change's patch holds only scan_en; the test-mode bypass stays in the signatures, so no net
+       that differs in test mode is taken for another.
+     - the patch of the release run (make eco2-patch); the reader's cone proof with test_mode free
+     - run 23: patch with scan_en held alone
+   * - S4
+     - Section 17.3 said that a used spare flop holds its functional load of the last capture after
+       shift. With its scan enable tied low it loads its functional data on every shift edge from
+       shifting flops, so a pattern generator sees it unknown, and through the mute bits the 32 pulse
+       registers and read data bit 0 capture unknowns: the change's faults escape scan test.
+     - medium
+     - Section 17.3 states the loss and how a test program clears the flops (core_rst_n low for a
+       capture cycle). Stitching them into a chain was not done; it is listed for the next base
+       (section 17.9).
+     - scan flush (the chains as the base's), reading of section 17.3
+     - run 23: scan flush of release 1.4
+   * - S5
+     - Section 17.6 laid the and2 shortage on the +0x204 decode. Only 8 of the 16 and2 spares are the
+       decode and read select; the other 8 and a nand2 rebuild the whole bit-0 read OR of mb_rdata[0]
+       and leave 5 base cells unread, where two cells would do, and the farthest spare (31.6 um) is in
+       that rebuild.
+     - medium-low
+     - Section 17.6 corrected. The patch script still copies the read cone; trying the old net OR'ed
+       with the new registers' terms first is listed for the next change (section 17.9).
+     - the patch's counts (patch.json)
+     - run 23: 40 spares, 16 and2
+   * - S6
+     - Section 17.2 said that every cell lies within one pitch (24 um) of a cluster, and section 17.8
+       gave no figure for reach. 117 standard cells lie farther; the farthest, _047108_ at (53.4,
+       121.0) um, is 28.2 um from cluster 21, beside the two points dropped on the middle macro column.
+     - low
+     - Section 17.2 gives the measured 28.2 um and the cause; the spare cell report holds the farthest
+       cell to 30 um; more clusters there are listed for the next base.
+     - spare cell report (reach) and its bad case
+     - run 23: 28.2 um against 30 um
+   * - S7
+     - Section 17.6 cited a section 17.9 that did not exist, 17.4 cited worst paths by class in 17.8,
+       the run records named did not exist yet, the 17.6 figures were from an earlier build, and
+       section 17 gave no reason for 936 idle spares and 5 unread cells.
+     - low
+     - Section 17.9 written, the references and figures brought to the kept build, runs 21 and 22
+       written, and section 17.2 gives the reason.
+     - reading of section 17
+     - this review

@@ -1361,8 +1361,14 @@ points, of which 6 fall in the notch of the L. A point is used where a 6 um box 
 placement rows and at least 4 um from every macro, else the nearest such point within half a pitch;
 the 4 points on the two macro columns with no room within half a pitch are dropped. That leaves 39
 clusters over both arms of the L, 936 cells: 663 gates, 78 flops, 39 clock gates and 156 tie cells.
-On the grid a cell is at most one pitch (24 um, Manhattan) from a cluster, and every cluster holds
-flops; the spare cell report gives the farthest cell of each layout (section 17.8).
+Every cluster holds flops. Where every neighbouring point stands, a cell is at most one pitch (24 um,
+Manhattan) from a cluster; beside the middle macro column, where two points have no room, cells lie
+farther. The spare cell report measures the farthest standard cell of each layout and holds it to
+30 um: in the base it is 28.2 um from cluster 21, at (53.4, 121.1) um (Run 21: the spare-cell base).
+
+The spares are idle logic until a change uses them: they serve the block's function by making its
+repairs possible in the metal masks alone, which is the purpose of this base, and the 5 cells that
+release 1.4 leaves unread are of the same kind (section 17.6).
 
 The cost, from the kit's Liberty and LEF, and the base's placement (Run 21: the spare-cell base):
 
@@ -1396,7 +1402,14 @@ The cost, from the kit's Liberty and LEF, and the base's placement (Run 21: the 
   enable and scan input are tied low. A chain through spares would clock them in function, for power
   and tree sinks that buy nothing until a change uses one. A spare flop that a change uses therefore
   stays out of the chains: it has no scan access, and the scan flush passes every chain as in the
-  base. Its state after shift is its functional load of the last capture, like any unscanned flop.
+  base. With its scan enable tied low it takes its functional data on every clock edge, in shift too,
+  where that data comes from shifting flops, so its state after shift is unknown to a pattern
+  generator. Release 1.4's six such flops (the mute bits and their read stages) then make the 32 pulse
+  registers and read data bit 0 capture unknowns, and the faults of the change's gates and of the
+  pulse registers' data gates escape scan test. A test program clears them by holding core_rst_n low
+  for one capture cycle (the mute bits clear, their read stages two cycles later). Stitching used spare
+  flops into a chain in the metal change (scan enable, scan input and a chain end moved) would remove
+  that loss; release 1.4 does not.
 - In a change, a spare flop gets its clock from the leaf clock net of the nearest register that shares
   its clock in the new synthesis (the same domain, behind the same gate or none), by a metal
   connection to that net. That adds one sink to a leaf net whose driver already drives 10 to 30.
@@ -1412,10 +1425,14 @@ The cost, from the kit's Liberty and LEF, and the base's placement (Run 21: the 
 -------------------------------------------
 
 Release 1.3 repaired routed setup to a 10 ps margin and signed off at +15.7 ps at SS, so that a change
-lengthening a path by a gate and a detour to a spare would fail. The base repairs to 40 ps: a spare
-within 12 um of a change's logic adds about 24 um of wire, and an x1 low-Vt gate adds 20 to 30 ps at SS,
-which 40 ps covers. Where the repair cannot reach 40 ps, the base's worst paths by class (section 17.8)
-tell where a change has less.
+lengthening a path by a gate and a detour to a spare would fail. The base repairs to 40 ps, and its
+worst fc64 path at SS is +40.7 ps (Run 21). As first written, this section counted a change's cost as
+the gate and its wire, 20 to 30 ps. Release 1.4 measured more: its ID bit path lost 51.4 ps, of which
+the OR2 spare and its wire took about 35 ps and the new load of the change's decode on the address
+flop that starts the path about 17 ps (section 17.6). A change that gates a path already at the base's
+worst slack therefore misses by 10 to 15 ps; the margin covers a change on a path that has 55 to 60 ps,
+or one that puts its gate where the path has slack (a later stage, with a spare flop). The run records
+give the base's and the change's worst paths (Run 21 and Run 22).
 
 17.5 A spare clock gate and the test override
 ---------------------------------------------
@@ -1469,8 +1486,10 @@ synthesis:
 | or resized                   |                                                                  |
 +------------------------------+------------------------------------------------------------------+
 
-The and2 kind runs short first: the +0x204 decode of both lanes takes 16, against 2 a cluster, so those
-reach to clusters up to 32 um away. A later base should hold more and2 (section 17.9).
+The and2 kind runs short first: 16 are used against 2 a cluster, so they reach to clusters up to 32 um
+away. Half of them are the +0x204 decode and read select of both lanes; the other half rebuild the
+whole bit-0 read OR of mb_rdata[0] from the new synthesis, which leaves 5 base cells unread where an
+OR of the old net and the two read stages would have taken two cells (section 17.9).
 
 New paths at 0.8 ns at SS, fc64, from the change stage's trial layout (Run 22: the metal-only change),
 against the same end points in the base:
@@ -1478,29 +1497,41 @@ against the same end points in the base:
 +------------------------------------------+--------------+--------------+----------------------------+
 | End points                               | Base, ps     | Change, ps   | Path                       |
 +==========================================+==============+==============+============================+
-| lane AB pulse registers (16)             | +295.9       | +240.5       | core reset and MUTE        |
+| lane AB pulse registers (16)             | +295.9       | +245.2       | core reset and MUTE        |
 +------------------------------------------+--------------+--------------+----------------------------+
-| lane BA pulse registers (16)             | +320.7       | +322.1       | core reset and MUTE        |
+| lane BA pulse registers (16)             | +320.7       | +323.0       | core reset and MUTE        |
 +------------------------------------------+--------------+--------------+----------------------------+
-| read data bit 0 (mb_rdata[0])            | +317.9       | +381.3       | lane read data             |
+| read data bit 0 (mb_rdata[0])            | +317.9       | +392.7       | lane read data             |
 +------------------------------------------+--------------+--------------+----------------------------+
-| ID bit 8 (own_stage1[8])                 | +58.4        | +6.8         | address to read mux, the   |
+| ID bit 8 (own_stage1[8])                 | +58.4        | +7.0         | address to read mux, the   |
 |                                          |              |              | OR2 spare at its end       |
 +------------------------------------------+--------------+--------------+----------------------------+
-| spare flops in use (6)                   | none         | +188.1       | register bus write         |
+| spare flops in use (6)                   | none         | +198.1       | register bus write         |
 +------------------------------------------+--------------+--------------+----------------------------+
 
-The ID bit costs 51.6 ps: the OR2 spare (35 ps with its wire) and the load of its decode on the address
-flop. It is the change's tightest path and is held by the slack check at sign-off.
+The ID bit costs 51.4 ps: the OR2 spare (35 ps with its wire) and the load of its decode on the address
+flop (about 17 ps). It is the change's tightest path; fc32 gives the same figures, and the slack check
+at sign-off holds it.
 
 17.7 Masks
 ----------
 
-The change's nets are routed again below M7 (the router's layers for them end at M6), and the frozen
-check holds V6, M7, V7, M8, V8 and M9 to the base's shapes, with the base's cells and fill in the same
-places (``base_layers``). The mask change report of the project (``make eco2-mask-report``) compares
-the base's and the change's GDS layer by layer and lists each layer that changed; it fails where a held
-layer or a layer below M1 changed.
+The frozen check holds V6, M7, V7, M8, V8 and M9 to the base's shapes, with the base's cells and fill
+in the same places (``base_layers``). The mask change report of the project (``make eco2-mask-report``)
+compares the base's and the change's GDS layer by layer and lists each layer that changed; it fails
+where a held layer or a layer below M1 changed.
+
+The change's nets are global-routed with M6 as their top layer, and every other net is held
+dont_touch while they are routed, so that no other wire moves; the changed nets keep their wires, and
+only their new branches are routed. The router still takes M7 for some of them: in the kept layout 18
+nets, the 9 longest new nets of the change and 9 base nets that gained a pin, have new M7 wires and V6
+vias, and no M7 wire or V6 via of the base is gone. Run 22 gives each attempt to stop it: the layers of
+the incremental global route alone, an M7 adjustment, the detailed router's top layer at M6 (it routes
+anew every net with wire above its top layer, held or not: 1,345 V6 vias of the base gone), M7
+blockages over the changed nets (the held nets under them are routed anew: 745 gone), and held nets
+marked special (an open net). M8, V7, V8 and M9 and every layer below M1 are unchanged. The remedy not
+tried is a routing session from the DEF with every held net made special with its wires as special
+wires, and only the changed nets' new branches routed.
 
 17.8 Completion
 ---------------
@@ -1508,8 +1539,21 @@ layer or a layer below M1 changed.
 The base is complete when its sign-off configuration (``signoff/aardwolf_jam_spares.toml``) gives
 SIGNOFF PASS with every figure of release 1.3 (section 16.6), every own check of release 1.3 passes on
 it with its bad case, and the spare cell report counts 936 spares, none in use, with the farthest
-standard cell within reach of a cluster with flops. Release 1.4 is complete when its configuration
+standard cell within 30 um of a cluster with flops. Release 1.4 is complete when its configuration
 (``signoff/aardwolf_jam_eco2.toml``) gives SIGNOFF PASS with no cell added, removed, moved or resized,
 the mask report shows no held layer changed, the spare cell report lists the spares in use, the
 scan flush passes every chain, every own check passes on its layout, and its views pass their check
 with an abstract and pin order equal to release 1.0's.
+
+17.9 For the next base
+----------------------
+
+Taken from release 1.4 and its review (design review section 5):
+
+- Hold more of the kinds that a register change takes: and2 ran out first (16 used, 2 a cluster).
+- A change's patch should try the old net OR'ed with the new registers' terms before it copies a whole
+  read cone (8 of release 1.4's 16 and2 spares).
+- Add clusters at the edges of the middle macro column, where the base's farthest cell lies 28.2 um
+  from a cluster.
+- Route a metal change in a session where every held net is special, so that M7 keeps its shapes.
+- Stitch used spare flops into a chain in the change, so that they do not blind scan capture.
