@@ -493,3 +493,102 @@ pin lies within -8.5 to +20.0 ps of its domain's register mean at SS.
 What did not move: the outline, pins and pin order, the constraints (the revision uses release
 1.2's), the reset, test and scan sequencing of section 7, and the macro power of the specification.
 The power and IR figures rest on the macros' typical-only views, as in section 8.
+
+12 Taking release 1.4
+=====================
+
+Release 1.4 adds a trigger mute bit to each lane and reads ID revision 0x03 (interface specification,
+sections 6.3, 14.2, 14.5 and 15). It is a change in the metal and via layers of the spare-cell base,
+a new layout of release 1.3 that carries 936 spare cells (Aardwolf-JAM plan, section 17); no cell of
+the base was added, removed, moved or resized. A top that took release 1.3 takes release 1.4 with
+the changes below. ``make eco2-views`` (or ``make signoff``) writes its views into
+``build/aardwolf_jam_eco2/views/``, and the base's into ``build/aardwolf_jam_spares/views/``.
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| Item                          | Against release 1.3               | Top                               |
++===============================+===================================+===================================+
+| Register map                  | lane offset +0x204 of each lane   | its software may write TRIG_MUTE; |
+|                               | (0x604, 0xA04) is TRIG_MUTE, bit  | software that never writes it     |
+|                               | 0 read/write; it read 0 before    | sees release 1.3's behaviour but  |
+|                               |                                   | for ID                            |
++-------------------------------+-----------------------------------+-----------------------------------+
+| ID                            | 0x4A4D030C (0x4A4D020C)           | software tells the releases apart |
+|                               |                                   | by ID[15:8]                       |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.lef,             | equal to release 1.0's            | nothing                           |
+| aardwolf_jam_pins.csv         | (``make eco2-views-compare``)     |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds              | the base's with M2 to M7 and V1   | replaces it; on a mask set of the |
+|                               | to V6 changed (mask change        | base, orders those masks only     |
+|                               | report); M1, M8, M9, V7, V8 and   | (but see below for M7 and V6)     |
+|                               | every front-end layer unchanged   |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Netlists, aardwolf_jam.spef   | the base's with 40 spare cells    | replaces them, then runs its DRC, |
+|                               | rewired; 106 nets gained or lost  | LVS and flat timing again         |
+|                               | pins                              |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | written from the change's block   | replaces the models, with the     |
+|                               | (``make eco2-check-views``)       | fc32 multicycle of section 3      |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | unchanged against release 1.3     | nothing                           |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Clock latencies               | the base's trees, with six spare  | balances its trees to them        |
+|                               | flops on clk_core leaf nets;      |                                   |
+|                               | table below                       |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power, IR drop                | 92.88 mW in the 64GFC workload at | keeps release 1.3's budget        |
+|                               | 0.8 ns (92.79 mW); IR drop as     |                                   |
+|                               | release 1.3's                     |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Scan                          | same ports, chains and order as   | takes the base's                  |
+|                               | the base; the six spare flops in  | ``scan_chains.txt``; holds        |
+|                               | use are on no chain               | core_rst_n low for a capture to   |
+|                               |                                   | clear them before using capture   |
+|                               |                                   | results of the trigger lines      |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+Masks: the change was meant to leave M7 to M9 and their vias as the base's. It does not: 18 of its
+changed nets take new M7 wires and V6 vias (plan, section 17.7), so a mask set of the base needs new
+M7 and V6 masks as well as M2 to M6 and V1 to V5, 12 in all. M8, M9, V7 and V8 are unchanged.
+
+The clock latencies of release 1.4 are listed below, measured as those of section 6.2, on the
+change's layout with its extracted parasitics (``make eco2-check-clocks`` and ``make
+eco2-tx-clock-report``, run 23). The base's are the same but for the six spare flops.
+
++--------------+---------------+------------------+------------------+
+| Clock        | Modes         | SS (ps)          | FF (ps)          |
++==============+===============+==================+==================+
+| clk_core     | every mode    | 245.6 to 275.0   | 141.2 to 158.1   |
++--------------+---------------+------------------+------------------+
+| hclk         | every mode    | 106.1 to 108.4   | 62.2 to 64.3     |
++--------------+---------------+------------------+------------------+
+| rx_clk_a     | every mode    | 97.5 to 102.5    | 55.4 to 59.2     |
++--------------+---------------+------------------+------------------+
+| rx_clk_b     | every mode    | 99.9 to 106.6    | 56.4 to 60.2     |
++--------------+---------------+------------------+------------------+
+| tx_ref       | every mode    | 198.6 to 201.6   | 115.5 to 117.3   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc64, shift   | 192.8 to 209.5   | 110.3 to 117.6   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc32          | 269.9 to 286.6   | 146.2 to 153.5   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc64, shift   | 191.6 to 210.7   | 105.9 to 119.1   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc32          | 284.3 to 303.5   | 151.9 to 165.2   |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc64, shift   | 142.6            | 78.4             |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc32          | 219.7            | 114.3            |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc64, shift   | 129.1            | 69.2             |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc32          | 221.9            | 115.3            |
++--------------+---------------+------------------+------------------+
+
+b_tx_clk leaves 81.3 ps ahead of port B's output registers' clocks at SS, 1.3 ps more than the
+transmit clock report allows (release 1.3: 74.2 ps); the port's output timing against the budgets of
+section 3 passes.
+
+What did not move: the outline, pins and pin order, the constraints, the reset, test and scan
+sequencing of section 7, and the macro power of the specification. The power and IR figures rest on
+the macros' typical-only views, as in section 8.
