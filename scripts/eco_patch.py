@@ -355,17 +355,19 @@ def main():
     # Patterns in blocks of different bias, so that wide decodes are met.
     # A bias of 1/2^n is the AND of n random words, 1 - 1/2^n their OR.
     mask = (1 << args.patterns) - 1
-    generator = random.Random(1)
     biases = [(1, "and"), (4, "and"), (4, "or"), (2, "and"), (2, "or"), (5, "and"), (5, "or"), (1, "or")]
     block = args.patterns // len(biases)
     leaf_values = {}
 
-    # With spares each leaf draws from a generator of its own, seeded by its
-    # name, so that the patterns do not follow the order of the traversal
+    # Each leaf draws from a generator of its own, seeded by its name, so
+    # that the patterns do not follow the order of the traversal, which
+    # follows the hash order of the cells' pin sets and differs from run to
+    # run: drawn from one generator in that order, two runs of the same
+    # inputs gave release 1.1 different patches, one of them wrong
     def leaves(key):
         if key not in leaf_values:
             value = 0
-            source = random.Random("|".join(str(part) for part in key)) if args.spares else generator
+            source = random.Random("|".join(str(part) for part in key))
             for index, (words, kind) in enumerate(biases):
                 bits = source.getrandbits(block)
                 for _ in range(words - 1):
