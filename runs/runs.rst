@@ -75,6 +75,19 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | with releases 1.0 to 1.2,     |       |        |       |        |      |       |             |         |
 |     | clean checkout, release bars  |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 21  | spare-cell base at 800 ps:    | 12    | +44.8  | 0     | +11.4  | 0    | 0     | 11,280      | 26,966  |
+|     | route, final, GDS, whole      |       |        |       |        |      |       |             |         |
+|     | sign-off                      |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 22  | release 1.4, metal-only       | 12    | +11.6  | 0     | +11.4  | 0    | 0     | 9,039.8     | 26,966  |
+|     | change on the base: attempts, |       |        |       |        |      |       | as routed   |         |
+|     | whole sign-off                |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 23  | release 1.4 and the base,     | 12    | +11.6  | 0     | +11.4  | 0    | 0     | 9,039.8     | 26,966  |
+|     | whole sign-off with releases  |       |        |       |        |      |       | as routed   |         |
+|     | 1.0 to 1.3, clean checkout,   |       |        |       |        |      |       |             |         |
+|     | release bars                  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -87,4 +100,8 @@ are the flow's own on its third build, and run 18 rebuilt that layout with the s
 rebuilt releases 1.0 and 1.1 with run 15's. Runs 19 and 20 are release 1.3, the low-power revision of
 the grade; run 19's figures are the sign-off's on its fourth build, which run 20 rebuilt, and its cell
 area is that of the revision's synthesis (11,279.6 um2). Their power figures, which this table does
-not hold, are in runs 19 and 20.
+not hold, are in runs 19 and 20. Run 21 is the spare-cell base, release 1.3's synthesis laid out again
+with spare cells; run 22 is release 1.4, a change in the metal and via layers of run 21's database,
+whose cell area is the base's as routed (its synthesis in the spares' kinds is larger and is not
+laid out), and whose overflow is that of the incremental global route of the changed nets. Run 23
+rebuilt both with the same figures; its row gives release 1.4's, the base's being run 21's.
