@@ -1284,8 +1284,9 @@ is such a change, made in two steps:
    is added, removed, moved or resized (the specification's goals of at most 0 on each), the base's
    cells and fill stand where they were, and M7 to M9 with their vias keep every shape.
 
-This section was written, and the base laid out, before the change was designed, so that the spares
-serve a change in any unit and not this one.
+The spares were chosen and the base laid out from the kinds of change of section 17.1 alone, while
+release 1.4's RTL was being written and before its cells were derived from its patch (section 17.6),
+so that they serve a change in any unit and not this one.
 
 17.1 Changes the spares are for
 -------------------------------
