@@ -1558,3 +1558,85 @@ Taken from release 1.4 and its review (design review section 5):
   from a cluster.
 - Route a metal change in a session where every held net is special, so that M7 keeps its shapes.
 - Stitch used spare flops into a chain in the change, so that they do not blind scan capture.
+
+17.10 The base's second revision
+--------------------------------
+
+Release 1.4.1 is release 1.4's function (the interface specification's trigger mute, ID 0x03, the
+change's RTL and bench as released) on a second revision of the spare-cell base, under the same
+level names (``aardwolf_jam_spares``, ``aardwolf_jam_eco2``). The base is laid out again from release
+1.3's sources and synthesis at 0.8 ns, in release 1.0's outline, with outline, pins and pin order
+frozen to release 1.0's database and the die at most 27,000 um2; every figure of release 1.3 holds,
+the 105 mW power goal included. Release 1.4 stays as released and builds from its own commit. This
+section was written before the revision's layout; run 25 records it.
+
+**Kinds and count.** Section 17.9's first lesson: the and2 kind ran out first (16 used against 2 a
+cluster) and or2 next (4 used against 1). A cluster now holds 4 and2 and 2 or2, the other kinds as in
+section 17.2: 20 gates, 2 flops, 1 clock gate and 5 tie cells, 28 cells. The gate inputs are spread
+over three tie-low cells (15 each at most), the flops' and clock gate's inputs on a fourth. Even with
+section 17.9's better patch, a register change of release 1.4's size takes 8 to 12 and2 and or2 in
+all, so a unit with four clusters in reach holds three times that.
+
+**Clusters at the edges of the middle macro column.** A grid point that falls on a macro column,
+with no room within half a pitch, is no longer simply dropped: the nearest usable point on each side
+at the same height, within one pitch, takes a cluster where it lies at least 10 um from every other
+cluster. On this floorplan that adds two clusters on the left edge of the middle column (at x = 48 um,
+y = 109 and 133 um, beside the exchange tracker's RAM of lane BA), where release 1.4's farthest
+standard cell lay 28.2 um from a cluster; on the right edge the clusters at x = 85 um already stand
+within 10 um. The base holds 41 clusters, 1,148 cells (820 gates, 82 flops, 41 clock gates and 205
+tie cells). The spare cell report holds the farthest standard cell to 30 um as before and is expected
+to find it nearer than 24 um.
+
+**Port B's forwarded clock.** The transmit clock report holds each forwarded clock's offset from its
+port's output registers to 80 ps (the tree's skew limit, section 12). In release 1.3 port B's offset
+was -74.2 ps at SS, and on release 1.4's base -81.3 ps. The cause, from the clock paths of the two
+layouts at SS in fc64 (run 25): the forwarded clock leaves the tree's root net (the mux output) through
+one port buffer, while the output registers sit three buffer levels lower, so the offset is the whole
+depth of those levels and stood within 6 ps of the limit by construction. On the base the forwarded
+clock moved by +2.3 ps only; the registers' clocks came 7 to 9 ps later, because the tree builder
+made port B's transmit tree with two second-level buffers instead of four and a smaller first one
+(BUFx6f for BUFx8, BUFx8 for BUFx12f), after the two spare clusters in the output registers' region
+(48 spare cells within 5 um of them) had moved the registers' and leaf buffers' places in
+legalization. The fix is at the structure: with ``FORWARDED_CLOCK_TAP = first_level`` the clock stage
+feeds each forwarded clock's port buffer from the output of the first buffer of its tree instead of
+the root net, one level nearer the registers. The offset then stands at about -35 ps on port B and
+-10 ps on port A at SS, with the same move at FF, so that it keeps at least 25 ps of margin to the
+80 ps limit (within 55 ps either way) in fc64, fc32 and shift at SS and FF whatever the lower levels
+are built as; the report's limit stays 80 ps and this margin is the plan's. The forwarded clocks come
+about 45 ps later at their pins than in release 1.3, which only adds to the transmit outputs' setup
+slack against them and leaves their hold (data at least 8 ps after the clock) with over 150 ps; the
+views' forwarded clock arcs change with it (integration section 13). Releases 1.0 to 1.3 read none
+of the setting.
+
+**Routing room below M7.** Release 1.4's change took M7 for 18 nets where M6 and below were full near
+its spares. The base keeps room where a change's new nets start: with ``SPARE_ROUTE_ROOM = 0.4``, the
+global route keeps a further 40% of M3 to M6 free over each cluster's cells and 4 um around them
+(about 14 by 14 um a cluster, 41 regions, a fifth of the core), on top of the quarter kept on every
+layer; the detailed router follows those guides, so the base's wires stay lighter there. M2 stays as
+it is, since the cells' pin access needs it. Far ends of a change's nets have no room kept; there the
+change routes through what the base left.
+
+**Holding M7 and V6 in the change.** The change is routed in a session of its own from the patched
+DEF, where every net that the change leaves alone is made special with its wires as special wires, so
+that the router can neither move them nor route through them, and the changed nets are routed with M6
+as the top layer; their wiring is then spliced into the patched DEF, and every other net keeps its
+DEF lines byte for byte. A changed net keeps its existing wires on V6 and above unchanged.
+
+**A used spare flop on a scan chain.** In the change, a used spare flop is clocked from the leaf clock
+net of the nearest scanned register of its domain (section 17.3) and joins that register's chain just
+ahead of it: the spare flop's scan input moves from its tie net to the net at that register's scan
+input (the chain's hop from its predecessor, hold buffers and lockup latch included), its scan enable
+to that register's scan enable net, and that register's scan input to the spare flop's output. The
+spare flop thus stands on the same leaf clock net as the register it feeds, so its hop to it has no
+skew; the hop into it is the predecessor's old hop, to a flop on the same leaf clock net as the old
+end, so its skew, and any lockup latch on it, are as before. No lockup latch is added or moved, each
+chain keeps its domains, and the lockup report holds. The chain table of the change lists the spare
+flops in their places, with the chain's length and inversion (each SDFH stage inverts); the scan
+flush passes every chain with it, and fails on the rewired chains with the base's table, which is
+the flush's bad case for the change. Release 1.4's six spare flops (the mute bits and their read
+stages) join the chains of the lane registers beside them, so scan capture no longer sees them
+unknown.
+
+**Completion.** The revision is complete when section 17.8 holds with 1,148 spares, the transmit
+clock report passes on the base and the change, the frozen check's held layers pass, and the scan
+flush passes every chain with the spare flops in it.
