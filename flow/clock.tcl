@@ -322,6 +322,49 @@ proc port_meets_logic {bterm} {
     }
     return 0
 }
+# Feed of an output port's buffer
+# By default the port's own net, which for a forwarded clock is the root net
+# of its transmit tree: the clock then leaves every level of the tree
+# earlier than the port's output registers, about 75 ps at SS, which is
+# within a few ps of the 80 ps that the clock's offset from those
+# registers may reach (Aardwolf-JAM plan, section 17.10). With
+# FORWARDED_CLOCK_TAP = first_level, a forwarded clock is taken from the
+# output of the tree's first buffer on that root net instead, one level
+# nearer the registers, so that the offset stands near the middle of its
+# band whatever the levels below are built as.
+proc forwarded_feed {net port_name} {
+    if {![info exists ::env(FORWARDED_CLOCK_TAP)] || $::env(FORWARDED_CLOCK_TAP) eq ""} {
+        return $net
+    }
+    if {$::env(FORWARDED_CLOCK_TAP) ne "first_level"} {
+        error "clock: FORWARDED_CLOCK_TAP $::env(FORWARDED_CLOCK_TAP) is not first_level"
+    }
+    if {![dict exists $::forwarded_ports $port_name]} {
+        return $net
+    }
+    set taps {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf_0_* [$inst getName]]} {
+            lappend taps $inst
+        }
+    }
+    if {[llength $taps] != 1} {
+        error "clock: forwarded clock $port_name has [llength $taps] first tree buffers on [$net getName]"
+    }
+    set tap_net [[[lindex $taps 0] findITerm Y] getNet]
+    puts "clock: $port_name forwarded from [$tap_net getName], the output of [[lindex $taps 0] getName]"
+    return $tap_net
+}
+# Output ports that carry a clock of the constraints (the forwarded clocks)
+set forwarded_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port] && [get_property $source direction] eq "output"} {
+            dict set forwarded_ports [get_full_name $source] [get_property $clock name]
+        }
+    }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -346,7 +389,7 @@ foreach bterm [$block getBTerms] {
     } else {
         $bterm disconnect
         $bterm connect $side
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect [forwarded_feed $net $name]
         [$buffer findITerm Y] connect $side
     }
     set pin [$bterm getBBox]

@@ -17,6 +17,48 @@ if {$step eq "global"} {
     # A quarter of each layer is held back for the detailed router's vias
     # and pin access. The route fails on any overflow.
     set_global_routing_layer_adjustment M2-M7 0.25
+
+    # Routing room at the spare clusters
+    # Where a layout holds spare cells and SPARE_ROUTE_ROOM is set, the
+    # global route keeps that further share of M3 to M6 free over each
+    # cluster and SPARE_ROUTE_ROOM_UM around it, so that a later metal
+    # change finds tracks below M7 where its new nets leave the spares
+    # (Aardwolf-JAM plan, section 17.10).
+    if {[info exists ::env(SPARE_ROUTE_ROOM)] && $::env(SPARE_ROUTE_ROOM) ne ""} {
+        set room_block [ord::get_db_block]
+        set room_dbu   [$room_block getDbUnitsPerMicron]
+        set room_margin [expr {round($::env(SPARE_ROUTE_ROOM_UM) * $room_dbu)}]
+        set room_boxes {}
+        foreach inst [$room_block getInsts] {
+            if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[dict exists $room_boxes $cluster]} {
+                lassign [dict get $room_boxes $cluster] x0 y0 x1 y1
+                dict set room_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                                  [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            } else {
+                dict set room_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![dict size $room_boxes]} {
+            error "route: SPARE_ROUTE_ROOM is set and the layout has no spare cells"
+        }
+        set core [$room_block getCoreArea]
+        dict for {cluster box} $room_boxes {
+            lassign $box x0 y0 x1 y1
+            set region [list [expr {max([$core xMin], $x0 - $room_margin) / double($room_dbu)}] \
+                             [expr {max([$core yMin], $y0 - $room_margin) / double($room_dbu)}] \
+                             [expr {min([$core xMax], $x1 + $room_margin) / double($room_dbu)}] \
+                             [expr {min([$core yMax], $y1 + $room_margin) / double($room_dbu)}]]
+            foreach layer {M3 M4 M5 M6} {
+                set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(SPARE_ROUTE_ROOM)
+            }
+        }
+        puts "route: [dict size $room_boxes] spare clusters keep $::env(SPARE_ROUTE_ROOM) of M3 to M6 free\
+            within $::env(SPARE_ROUTE_ROOM_UM) um"
+    }
     global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 1

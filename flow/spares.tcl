@@ -36,8 +36,8 @@ set spare_kinds {
     buf    BUFx2_ASAP7_75t_L   1
     nand2  NAND2x1_ASAP7_75t_L 2
     nor2   NOR2x1_ASAP7_75t_L  2
-    and2   AND2x2_ASAP7_75t_L  2
-    or2    OR2x2_ASAP7_75t_L   1
+    and2   AND2x2_ASAP7_75t_L  4
+    or2    OR2x2_ASAP7_75t_L   2
     aoi21  AOI21x1_ASAP7_75t_L 1
     oai21  OAI21x1_ASAP7_75t_L 1
     aoi22  AOI22x1_ASAP7_75t_L 1
@@ -50,7 +50,7 @@ set spare_kinds {
 }
 # Tie-low cells of a cluster: inputs are spread over them so that each
 # drives well under its Liberty capacitance limit
-set spare_tie_lows 3
+set spare_tie_lows 4
 
 foreach {kind master_name count} $spare_kinds {
     if {[$spare_db findMaster $master_name] eq "NULL"} {
@@ -105,6 +105,7 @@ set core [$spare_block getCoreArea]
 set pitch [expr {round($spare_pitch_um * $spare_dbu)}]
 set step  [expr {round(1.0 * $spare_dbu)}]
 set points {}
+set dropped {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
         # The grid point, else the nearest usable point within half a pitch
@@ -122,9 +123,42 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
             lappend points $found
         } else {
             puts "spares: grid point ([expr {double($x) / $spare_dbu}], [expr {double($y) / $spare_dbu}]) um has no standard cell room, dropped"
+            lappend dropped [list $x $y]
         }
     }
 }
+
+# Edges of a macro column
+# A point dropped on a macro column (no room within half a pitch) leaves
+# the cells on both sides of the column a pitch or more from a cluster.
+# It is replaced by the nearest usable point on each side at its height,
+# within one pitch, where that lies at least SPARE_EDGE_GAP_UM from every
+# other cluster (Aardwolf-JAM plan, section 17.10). Points in the notch
+# have no rows on either side and stay dropped.
+set edge_gap [expr {round([expr {[info exists ::env(SPARE_EDGE_GAP_UM)] ? $::env(SPARE_EDGE_GAP_UM) : 10.0}] * $spare_dbu)}]
+set edge_points {}
+foreach point $dropped {
+    lassign $point x y
+    foreach direction {-1 1} {
+        for {set distance $step} {$distance <= $pitch} {incr distance $step} {
+            set px [expr {$x + $direction * $distance}]
+            if {[spare_usable $px $y]} {
+                set clear 1
+                foreach other [concat $points $edge_points] {
+                    lassign $other ox oy
+                    if {abs($ox - $px) + abs($oy - $y) < $edge_gap} { set clear 0 }
+                }
+                if {$clear} {
+                    lappend edge_points [list $px $y]
+                    puts "spares: grid point ([expr {double($x) / $spare_dbu}], [expr {double($y) / $spare_dbu}]) um\
+                        gives an edge cluster at ([expr {double($px) / $spare_dbu}], [expr {double($y) / $spare_dbu}]) um"
+                }
+                break
+            }
+        }
+    }
+}
+lappend points {*}$edge_points
 if {[llength $points] == 0} {
     error "spares: no cluster fits the core"
 }

@@ -19,8 +19,19 @@ SPARES_CELLS_TCL ?= flow/spares.tcl
 #   that a later change has slack to spend on the wires to its spares
 SPARES_ECO_SETUP_MARGIN_PS ?= 40
 
+# Second revision of the base (plan section 17.10):
+# - each forwarded clock taken from the first buffer of its transmit tree,
+#   so that its offset from the port's output registers stands near the
+#   middle of its band
+SPARES_FORWARDED_CLOCK_TAP ?= first_level
+# - a further share of M3 to M6 kept free over each spare cluster and
+#   within a margin around it, for a later change's new nets
+SPARES_ROUTE_ROOM    ?= 0.4
+SPARES_ROUTE_ROOM_UM ?= 4
+
 SPARES_LAYOUT_VARS = $(LP_LAYOUT_VARS) LAYOUT_DIR=$(SPARES_LAYOUT_DIR) SPARE_CELLS_TCL=$(SPARES_CELLS_TCL) \
-                     ECO_SETUP_MARGIN_PS=$(SPARES_ECO_SETUP_MARGIN_PS)
+                     ECO_SETUP_MARGIN_PS=$(SPARES_ECO_SETUP_MARGIN_PS) FORWARDED_CLOCK_TAP=$(SPARES_FORWARDED_CLOCK_TAP) \
+                     SPARE_ROUTE_ROOM=$(SPARES_ROUTE_ROOM) SPARE_ROUTE_ROOM_UM=$(SPARES_ROUTE_ROOM_UM)
 
 SPARES_CHECK_VARS  = $(SPARES_LAYOUT_VARS) CONFIG=$(SPARES_CONFIG) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) \
                      CLOCK_GATED_MACRO_SINKS=22 XCHECK_DIR=$(LP_DIR)/xcheck_spares RACES_DIR=$(LP_DIR)/races_spares \
@@ -29,9 +40,9 @@ SPARES_CHECK_VARS  = $(SPARES_LAYOUT_VARS) CONFIG=$(SPARES_CONFIG) SIGNOFF_OUT=$
                      SPARE_REACH_UM=$(SPARES_REACH_UM)
 
 # Spares that the base holds, and the farthest a standard cell may lie
-# from a cluster with spare flops, Manhattan (Aardwolf-JAM plan, section
-# 17.2)
-SPARES_COUNT    := 936
+# from a cluster with spare flops, Manhattan (Aardwolf-JAM plan, sections
+# 17.2 and 17.10)
+SPARES_COUNT    := 1148
 SPARES_REACH_UM := 30
 
 # Sources check of the base: lock, design
