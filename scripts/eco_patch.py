@@ -622,9 +622,74 @@ def main():
             net = routed.resolve(pins["A"])
         return point, net
 
+    # Terms that complete the old function with one kind of gate: for OR,
+    # nets within the target, or whose complement is, that together cover
+    # what the old net lacks; for AND, nets containing the target, or whose
+    # complement does, that together clear what the old net has too much.
+    # Greedy, largest cover first, at most three, and only where their
+    # cells cost less than the full copy. A complemented term costs an
+    # inverter, except where both of two terms are complemented: their
+    # NAND (for OR) or NOR (for AND) then stands for the pair.
+    def join_terms(old, target, nets, full):
+        best = None
+        for master, needed, fits, covers in (
+                ("OR2x2_ASAP7_75t_SL", target & ~old & mask,
+                 lambda signature: signature & ~target & mask == 0, lambda signature: signature),
+                ("AND2x2_ASAP7_75t_SL", old & ~target & mask,
+                 lambda signature: target & ~signature & mask == 0, lambda signature: ~signature & mask)):
+            if needed == 0:
+                continue
+            choices = []
+            for net in nets:
+                signature = new.value(net, leaves, mask)
+                for inverted, value in ((False, signature), (True, ~signature & mask)):
+                    if fits(value) and covers(value) & needed:
+                        choices.append((net, inverted, covers(value) & needed, copy_cost(net, set())))
+            left = needed
+            terms = []
+            cost = 1
+            while left and len(terms) < 3:
+                pick = max(choices, key=lambda choice: (bin(choice[2] & left).count("1"), -choice[3]),
+                           default=None)
+                if pick is None or pick[2] & left == 0:
+                    break
+                terms.append((pick[0], pick[1]))
+                cost += pick[3]
+                left &= ~pick[2]
+            if left:
+                continue
+            pair = len(terms) == 2 and all(inverted for _, inverted in terms)
+            cost += 1 if pair else (len(terms) - 1) + sum(1 for _, inverted in terms if inverted)
+            if cost < full and (best is None or cost < best[0]):
+                best = (cost, master, terms)
+        return None if best is None else (best[1], best[2])
+
+    # Cells of joined terms: the single net that joins the old one
+    def build_join(key, master, terms):
+        def cell(cell_master, inputs):
+            cell_name = f"{args.prefix}_cell_{len(new_cells)}"
+            net_name = f"{args.prefix}_net_{len(new_nets)}"
+            new_nets[("join", key, len(new_cells))] = net_name
+            new_cells[cell_name] = (cell_master, "joined terms of " + key[0])
+            for pin, reference in zip("AB", inputs):
+                connections.append((cell_name, pin, reference))
+            connections.append((cell_name, "Y", ("new", net_name)))
+            return ("new", net_name)
+        if len(terms) == 2 and all(inverted for _, inverted in terms):
+            pair_master = "NAND2x1_ASAP7_75t_SL" if master.startswith("OR") else "NOR2x1_ASAP7_75t_SL"
+            return cell(pair_master, [reference_of(net) for net, _ in terms])
+        references = []
+        for net, inverted in terms:
+            reference = reference_of(net)
+            references.append(cell("INVx1_ASAP7_75t_SL", [reference]) if inverted else reference)
+        while len(references) > 1:
+            references.append(cell(master, [references.pop(0), references.pop(0)]))
+        return references[0]
+
     rewires = []
     resubstituted = []
     moved_inputs = []
+    joined_terms = []
     for key in changed:
         if key[0] == "port":
             raise SystemExit(f"eco_patch: output port {key[1]} changes, which the patch does not handle")
@@ -648,6 +713,20 @@ def main():
                 moved_inputs.append(f"{key[0]}/{key[1]}: {gate_instance}/{gate_pin}")
                 continue
         gate = one_gate(routed.value(old_net, leaves, mask), new.value(new_points[key], leaves, mask))
+        # With spares, the old net joined with new terms: where no single
+        # routed net completes the old function, up to three nets of the
+        # new cone, each within the new function (for OR; containing it for
+        # AND), are OR'ed (AND'ed) together and then with the old net, which
+        # passes one gate. This comes before a copy of the whole cone, which
+        # for a read data bit rebuilds its whole read OR (plan section 17.9).
+        if args.spares and gate is None:
+            joined = join_terms(routed.value(old_net, leaves, mask), target,
+                                cone_nets(new_points[key], 8), full)
+            if joined is not None:
+                master, terms = joined
+                gate = (master, build_join(key, master, terms))
+                joined_terms.append(f"{key[0]}/{key[1]}: old {master.split('x')[0]} "
+                                    f"{len(terms)} terms, {sum(1 for _, inverted in terms if inverted)} complemented")
         # With spares an AND or OR whose other input is built from the new
         # netlist comes before an XOR or XNOR on a routed net, where it
         # costs at most two more cells: on the end point's late path the
@@ -753,6 +832,7 @@ def main():
         "nets_touched": len(touched),
         "nets_reused": len(reused),
         "one_gate_changes": resubstituted,
+        "joined_terms": joined_terms,
         "patterns": args.patterns,
     }
     by_master = defaultdict(int)
@@ -773,6 +853,8 @@ def main():
         print(f"eco_patch: one gate for {line}")
     for line in moved_inputs:
         print(f"eco_patch: input moved for {line}")
+    for line in joined_terms:
+        print(f"eco_patch: joined for {line}")
 
 
 if __name__ == "__main__":
