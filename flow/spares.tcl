@@ -79,8 +79,30 @@ foreach inst [$spare_block getInsts] {
     }
 }
 
+# Macro clock pins
+# Each macro clock pin has its clock gate placed beside it after the tree,
+# which must stand within 10 um of the pin (plan section 16), with the
+# hold buffers of the macro's inputs nearby. A cluster keeps its box
+# SPARE_PIN_KEEPOUT_UM clear of every macro clock pin, so that it does
+# not take that room (plan section 17.10).
+set spare_pin_keepout [expr {round([expr {[info exists ::env(SPARE_PIN_KEEPOUT_UM)] ? $::env(SPARE_PIN_KEEPOUT_UM) : 0.0}] * $spare_dbu)}]
+set spare_clock_pins {}
+foreach inst [$spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            set box [$iterm getBBox]
+            lappend spare_clock_pins [list [expr {[$box xMin] - $spare_pin_keepout}] [expr {[$box yMin] - $spare_pin_keepout}] \
+                                           [expr {[$box xMax] + $spare_pin_keepout}] [expr {[$box yMax] + $spare_pin_keepout}]]
+        }
+    }
+}
+
 # A point is usable where the cluster box around it lies in rows and clear
-# of the macros: its corners and centre are tested
+# of the macros: its corners and centre are tested; and, with a keep-out,
+# where the box overlaps no macro clock pin's keep-out box
 proc spare_in_rows {x y} {
     foreach row $::spare_rows {
         lassign $row x0 y0 x1 y1
@@ -90,6 +112,12 @@ proc spare_in_rows {x y} {
 }
 proc spare_usable {x y} {
     set half [expr {round($::spare_box_um * $::spare_dbu / 2)}]
+    if {$::spare_pin_keepout > 0} {
+        foreach box $::spare_clock_pins {
+            lassign $box x0 y0 x1 y1
+            if {$x - $half < $x1 && $x + $half > $x0 && $y - $half < $y1 && $y + $half > $y0} { return 0 }
+        }
+    }
     foreach {px py} [list $x $y [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y - $half}] \
                          [expr {$x - $half}] [expr {$y + $half}] [expr {$x + $half}] [expr {$y + $half}]] {
         if {![spare_in_rows $px $py]} { return 0 }

@@ -28,10 +28,14 @@ SPARES_FORWARDED_CLOCK_TAP ?= first_level
 #   within a margin around it, for a later change's new nets
 SPARES_ROUTE_ROOM    ?= 0.4
 SPARES_ROUTE_ROOM_UM ?= 4
+# - clusters kept 8 um clear of every macro clock pin, where the pin's
+#   clock gate and the macro's hold buffers stand
+SPARES_PIN_KEEPOUT_UM ?= 8
 
 SPARES_LAYOUT_VARS = $(LP_LAYOUT_VARS) LAYOUT_DIR=$(SPARES_LAYOUT_DIR) SPARE_CELLS_TCL=$(SPARES_CELLS_TCL) \
                      ECO_SETUP_MARGIN_PS=$(SPARES_ECO_SETUP_MARGIN_PS) FORWARDED_CLOCK_TAP=$(SPARES_FORWARDED_CLOCK_TAP) \
-                     SPARE_ROUTE_ROOM=$(SPARES_ROUTE_ROOM) SPARE_ROUTE_ROOM_UM=$(SPARES_ROUTE_ROOM_UM)
+                     SPARE_ROUTE_ROOM=$(SPARES_ROUTE_ROOM) SPARE_ROUTE_ROOM_UM=$(SPARES_ROUTE_ROOM_UM) \
+                     SPARE_PIN_KEEPOUT_UM=$(SPARES_PIN_KEEPOUT_UM)
 
 SPARES_CHECK_VARS  = $(SPARES_LAYOUT_VARS) CONFIG=$(SPARES_CONFIG) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) \
                      CLOCK_GATED_MACRO_SINKS=22 XCHECK_DIR=$(LP_DIR)/xcheck_spares RACES_DIR=$(LP_DIR)/races_spares \
