@@ -31,6 +31,14 @@ configuration share the name ``aardwolf_jam``. The rule count per direction is t
 planned at 8 and accepted from 4 to 12. It is set after the first synthesis to the value whose netlist,
 the 14 macros included, comes nearest 50,000 instances. The RTL as built sets it to 12.
 
+The planned size of about 50,000 instances was an estimate made before any synthesis. The first
+synthesis (Run 1: first cell count and RULES) counted 49,747 instances at RULES = 12 on the RTL as it
+then stood, about 1,110 a rule over both lanes; the RTL at freeze synthesized to 43,986 (release 1.0's
+sign-off), and every release since has 44,000 to 44,300. The corrected estimate of the block's size is
+therefore about 44,000 instances at RULES = 12, the 14 macros included, and it is the figure that the
+later sections' floorplan, power and run-time estimates take. It is 12% under the statement of work's
+about 50,000, which stays an open item.
+
 Each direction is one instance of ``jam_lane``. Lane AB (``u_lane_ab``) carries the frames of port A to
 port B, and lane BA (``u_lane_ba``) the reverse. The credit engine, the ledgers, the registers, the AHB
 slave and the transmit clock generators sit at the top level.

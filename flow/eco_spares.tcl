@@ -1,18 +1,6 @@
 # ============================================================
 # eco_spares.tcl  Metal-only change on the spare-cell base's routed database
 # ============================================================
-# The patch (scripts/eco_patch.py --spares) names the cells of the change
-# by kind, the connections of each, and the end points (or gate inputs)
-# that move to the new logic. Each cell of the change becomes a free spare
-# of its kind, the nearest to the cells it connects to; its inputs leave
-# the cluster's tie net for the change's nets. No cell is added, removed,
-# moved or resized: only nets and wires change, so that the change needs
-# the metal and via masks alone (Aardwolf-JAM plan, section 17). Cells that
-# the change leaves unread stay in place. The changed nets are routed
-# again from global routes below M7 while every other net is held, so
-# that no other wire moves. The router still takes M7 for a few of the
-# changed nets where the layers below are full; plan section 17.7 gives
-# the attempts to hold M7 and what each did.
 
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
@@ -24,20 +12,50 @@ source $::env(ECO_PATCH)
 set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M6"}]
 
 # Cells and nets of the base
+# The change adds, removes, moves and resizes no cell: only nets and wires
+# change, so that it needs the metal and via masks alone (plan section 17).
+# Each cell's master and place are kept here and checked after the edits.
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+# Pins of every net, so that a net whose pins change is found even where
+# their count stays (a scan input moved from one flop to another)
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
 set pins_before {}
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Scan chains of the base, by the instance paths of its chain table
+# (instance names without escapes, hierarchy by /)
+proc scan_path {inst} {
+    string map {\\ "" . /} [$inst getName]
+}
+set chain_lines {}
+set scanned {}
+set channel [open $::env(ECO_BASE)/scan_chains.txt]
+foreach line [split [string trimright [read $channel] \n] \n] {
+    lappend chain_lines $line
+    if {[regexp {^  flop \d+ (\S+) (\S+)$} $line -> path domain]} {
+        dict set scanned $path $domain
+    }
+}
+close $channel
+if {![dict size $scanned]} {
+    error "eco spares: the base's chain table lists no flop"
 }
 
 # ============================================================
 # Spare pool
 # ============================================================
-# A spare is free while every input is on a tie net of the spares and no
-# output is on a net.
+# The patch (scripts/eco_patch.py --spares) names the change's cells by
+# kind, each cell's connections, and the end points or gate inputs that
+# move to the new logic. Each cell becomes a free spare of its kind, the
+# nearest to what it connects to. A spare is free while every input is on
+# a tie net of the spares and no output is on a net.
 proc spare_free {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -144,20 +162,27 @@ proc net_of {reference inst} {
             # The leaf clock net of the nearest flop that shares the new
             # register's clock; a clock gate's clock pin hangs higher in
             # the tree, so clock gates are passed over
+            # A scanned register is taken, since the spare flop joins its
+            # chain just ahead of it (plan section 17.10)
             lassign [center_of $inst] x y
             set best ""
             foreach register [lrange $reference 1 end] {
                 set other [$::block findInst $register]
                 if {$other eq "NULL"} { error "eco spares: no register $register" }
                 if {![regexp {^(DFF|SDF)} [[$other getMaster] getName]]} { continue }
+                if {![dict exists $::scanned [scan_path $other]]} { continue }
                 lassign [center_of $other] ox oy
                 set distance [expr {abs($ox - $x) + abs($oy - $y)}]
                 if {$best eq "" || $distance < [lindex $best 0]} {
                     set best [list $distance $other]
                 }
             }
+            if {$best eq ""} {
+                error "eco spares: no scanned register shares the clock of [$inst getName]"
+            }
             set net [[[lindex $best 1] findITerm CLK] getNet]
             if {$net eq "NULL"} { error "eco spares: [[lindex $best 1] getName] has no clock net" }
+            dict set ::scan_twin [$inst getName] [lindex $best 1]
             puts "eco spares: [$inst getName] clocked from [$net getName], the clock of [[lindex $best 1] getName]"
             return $net
         }
@@ -341,6 +366,99 @@ foreach rewire $eco_rewires {
     lappend unread $old
 }
 
+# ============================================================
+# Used spare flops on the scan chains
+# ============================================================
+# Each used spare flop joins the chain of the register whose leaf clock
+# net it takes, just ahead of that register: its scan input takes the net
+# at the register's scan input (the hop from the chain's previous element,
+# hold buffers and lockup latch included), its scan enable the register's
+# scan enable net, and the register's scan input moves to the spare flop's
+# output. The spare flop and the register it feeds share a leaf clock net,
+# so no lockup latch is added or moved (plan section 17.10). The chain
+# table of the change lists each spare flop in its place.
+set scan_joins {}
+dict for {spare_name twin} [expr {[info exists scan_twin] ? $scan_twin : {}}] {
+    set spare [$block findInst $spare_name]
+    set twin_input  [[$twin findITerm SI] getNet]
+    set twin_enable [[$twin findITerm SE] getNet]
+    set spare_output [[$spare findITerm QN] getNet]
+    if {$twin_input eq "NULL" || $twin_enable eq "NULL" || $spare_output eq "NULL"} {
+        error "eco spares: [$spare getName] cannot join the chain ahead of [$twin getName]"
+    }
+    foreach {pin net} [list SI $twin_input SE $twin_enable] {
+        set iterm [$spare findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$twin findITerm SI] disconnect
+    [$twin findITerm SI] connect $spare_output
+    lappend scan_joins [list [scan_path $spare] [scan_path $twin]]
+    puts "eco spares: [$spare getName] joins the chain ahead of [$twin getName], scan input from [$twin_input getName]"
+}
+
+# Chain table of the change: each spare flop's line goes ahead of its
+# register's, the positions count again, and each chain's flop count and
+# inversion follow (every SDFH stage inverts)
+set joined_before {}
+foreach join $scan_joins {
+    lassign $join spare_path twin_path
+    dict lappend joined_before $twin_path $spare_path
+}
+set chains {}
+set chain -1
+foreach line $chain_lines {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+        dict set chains $chain header $line
+        dict set chains $chain body {}
+        continue
+    }
+    if {$chain < 0} {
+        dict lappend chains header_lines $line
+        continue
+    }
+    if {[regexp {^  flop \d+ (\S+) (\S+)$} $line -> path domain] && [dict exists $joined_before $path]} {
+        foreach spare_path [dict get $joined_before $path] {
+            dict set chains $chain body [concat [dict get $chains $chain body] [list [list flop $spare_path $domain]]]
+        }
+        dict unset joined_before $path
+    }
+    if {[regexp {^  flop \d+ (\S+) (\S+)$} $line -> path domain]} {
+        dict set chains $chain body [concat [dict get $chains $chain body] [list [list flop $path $domain]]]
+    } else {
+        dict set chains $chain body [concat [dict get $chains $chain body] [list [list raw $line]]]
+    }
+}
+if {[dict size $joined_before]} {
+    error "eco spares: registers [dict keys $joined_before] are not in the base's chain table"
+}
+set channel [open $::env(RESULTS_DIR)/5_eco_scan_chains.txt w]
+foreach line [dict get $chains header_lines] {
+    puts $channel $line
+}
+dict for {chain entry} $chains {
+    if {$chain eq "header_lines"} {
+        continue
+    }
+    set flops [llength [lsearch -all -index 0 [dict get $entry body] flop]]
+    if {![regexp {^(chain \d+ \S+ \S+) flops \d+ (lockups \d+) inversion [01] (domains \S+)$} \
+            [dict get $entry header] -> ports lockups domains]} {
+        error "eco spares: unparsed chain line [dict get $entry header]"
+    }
+    puts $channel "$ports flops $flops $lockups inversion [expr {$flops % 2}] $domains"
+    set position 0
+    foreach item [dict get $entry body] {
+        if {[lindex $item 0] eq "flop"} {
+            puts $channel "  flop $position [lindex $item 1] [lindex $item 2]"
+            incr position
+        } else {
+            puts $channel [lindex $item 1]
+        }
+    }
+}
+close $channel
+puts "eco spares: [llength $scan_joins] used spare flops joined the scan chains"
+
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
@@ -382,7 +500,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         dict set touched $name $net
     }
 }

@@ -256,10 +256,13 @@ else
 ECO_CHANGE_TCL ?= flow/eco_change.tcl
 $(eval $(call stamp,5_eco,$(ECO_CHANGE_TCL) $(FLOW_SETUP) $(LAYOUT_BASE)/6_final.odb $(ECO_PATCH)))
 $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_eco.sha
+	@rm -f $(LAYOUT_DIR)/5_eco_scan_chains.txt
 	$(call run_stage,$(ECO_CHANGE_TCL),5_eco,ECO_BASE=$(abspath $(LAYOUT_BASE)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
 	    ECO_SDC=$(abspath $(LAYOUT_SDC)))
 	@grep -E '^eco (change|spares)' $(LAYOUT_LOGS)/5_eco.log | grep -v -E 'removed |touched |free spares' 
-	@cp $(LAYOUT_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
+	@# A change that moves flops onto the chains writes the chain table of its own
+	@if [ -f $(LAYOUT_DIR)/5_eco_scan_chains.txt ]; then cp $(LAYOUT_DIR)/5_eco_scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt; \
+	else cp $(LAYOUT_BASE)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt; fi
 
 .PHONY: eco
 eco: $(LAYOUT_DIR)/5_eco.odb
