@@ -5,11 +5,14 @@
 # Release 1.4 is release 1.3's sources (rtl/ and tb/ with the patches of
 # releases 1.1 and 1.3) with a patch of its own for the RTL and one for
 # the testbench, applied to a copy in the build folder after those of
-# release 1.3 (Aardwolf-JAM plan, section 17).
+# release 1.3 (Aardwolf-JAM plan, section 17). Release 1.4.1 has the same
+# function on the base's second revision (plan section 17.10), and one more
+# testbench patch after release 1.4's, which mends a race of the core reset
+# run and loosens no check (run 24).
 ECO2_NAME        := eco2
 ECO2_DIR         := build/$(ECO2_NAME)
 ECO2_SRC         := $(ECO2_DIR)/src
-ECO2_PATCHES     := $(LP_PATCHES) eco/$(ECO2_NAME)_rtl.patch eco/$(ECO2_NAME)_tb.patch
+ECO2_PATCHES     := $(LP_PATCHES) eco/$(ECO2_NAME)_rtl.patch eco/$(ECO2_NAME)_tb.patch eco/$(ECO2_NAME)_tb_reset.patch
 ECO2_RTL_FILES   := $(addprefix $(ECO2_SRC)/,$(patsubst $(ECO2_SRC)/%,%,$(patsubst $(LP_SRC)/%,%,$(patsubst $(ECO_SRC)/%,%,$(RTL_FILES)))))
 ECO2_SOURCE_FILES = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/pending)) $(ECO2_PATCHES)
 ECO2_SYNTH_DIR   := $(ECO2_DIR)/synth
@@ -58,7 +61,7 @@ ECO2_SYNTH_VARS  = SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" SYN
 ECO2_TOP_LAYER  ?= M6
 ECO2_LAYOUT_VARS = $(SPARES_LAYOUT_VARS) LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_BASE=$(ECO2_BASE_DIR) \
                    $(ECO2_SYNTH_VARS) ECO_CHANGE_TCL=flow/eco_spares.tcl ECO_PATCH=$(ECO2_PATCH) \
-                   ECO_TOP_LAYER=$(ECO2_TOP_LAYER)
+                   ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_CHANGE_INPUTS="scripts/def_hold.py flow/eco_route_held.tcl"
 
 # Only scan_en is held: the test-mode bypass of the resets stays in the
 # signatures, so that no net that differs from the new logic in test mode
@@ -104,8 +107,8 @@ ECO2_CHECK_VARS  = $(ECO2_LAYOUT_VARS) CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_
 
 # The change's cells are the base's, so the floorplan check takes the
 # base's synthesis (release 1.3's) as the netlist at RTL freeze. Spares
-# that the change uses (Aardwolf-JAM plan, section 17.6):
-ECO2_SPARES_USED := 40
+# that the change uses (Aardwolf-JAM plan, sections 17.6 and 17.10):
+ECO2_SPARES_USED := 33
 
 # Sources check of the change: lock, design, bench
 .PHONY: signoff-sources-eco2
@@ -115,3 +118,22 @@ signoff-sources-eco2: eco2-sources
 eco2-%: FORCE
 	$(MAKE) eco2-sources
 	$(MAKE) $(addprefix -o ,$(ECO2_HOLD)) $* $(ECO2_CHECK_VARS)
+
+# ============================================================
+# Scan flush of the change with the base's chain table
+# ============================================================
+# The change puts its used spare flops on the chains and writes a chain
+# table of its own (plan section 17.10). Flushed with the base's table, the
+# rewired chains must fail, each for its length, and every other chain
+# pass: the flush then sees the spare flops in the chains.
+.PHONY: scan-flush-base-table
+scan-flush-base-table: SCAN_CHAINS = $(LAYOUT_BASE)/scan_chains.txt
+scan-flush-base-table: $(SCAN_FLUSH_NETLIST)
+	$(call scan_flush_run,$(SCAN_FLUSH_NETLIST),$(SCAN_FLUSH_DIR)/base_table)
+	@rewired=$$(diff <(grep '^chain' $(LAYOUT_BASE)/scan_chains.txt) <(grep '^chain' $(LAYOUT_DIR)/scan_chains.txt) \
+	    | grep '^>' | awk '{print $$3}' | sort -n | tr '\n' ' '); \
+	failing=$$(grep -oE 'scan flush: chain [0-9]+ length [0-9]+ inversion [01], [0-9]+ of' $(SCAN_FLUSH_DIR)/base_table/flush.log \
+	    | awk '{print $$4}' | sort -n | tr '\n' ' '); \
+	echo "scan-flush-base-table: chains rewired by the change: $${rewired:-none}; failing with the base's table: $${failing:-none}"; \
+	test -n "$$rewired" && test "$$rewired" = "$$failing" \
+	    || { echo "scan-flush-base-table: the failing chains are not the rewired ones"; exit 1; }
