@@ -146,12 +146,13 @@ signoff-scripts-spares:
 # On release 1.4's change, run through make eco2-signoff-scripts-eco2: the
 # base's checks, with the gate mutant check on the change's sources (its
 # settings in eco/eco2.mk), the change's own mutant check, the spare cell
-# report finding the change's spares in use, and the mask change report
-# against the base's GDS
+# report finding the change's spares in use, the mask change report
+# against the base's GDS, the scan flush with the base's chain table (the
+# rewired chains must fail) and the bad case of the held-wire check
 signoff-scripts-eco2:
 	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
 	    hold-report hold-report-bad gate-mutants gate-mutants-bad eco2-mutants eco2-mutants-bad check-clocks-gates-bad \
-	    spare-report spare-report-bad mask-report mask-report-bad)
+	    spare-report spare-report-bad mask-report mask-report-bad scan-flush-base-table held-check-bad)
 
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail

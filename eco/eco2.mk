@@ -137,3 +137,28 @@ scan-flush-base-table: $(SCAN_FLUSH_NETLIST)
 	echo "scan-flush-base-table: chains rewired by the change: $${rewired:-none}; failing with the base's table: $${failing:-none}"; \
 	test -n "$$rewired" && test "$$rewired" = "$$failing" \
 	    || { echo "scan-flush-base-table: the failing chains are not the rewired ones"; exit 1; }
+
+# ============================================================
+# Bad case of the held-wire check of the change stage
+# ============================================================
+# The change stage fails unless scripts/def_hold.py check finds every held
+# net as in the base, the changed nets' shapes on V6 and above as in the
+# base and every changed net in one piece. Its bad case takes one M7 wire
+# of a changed net out and moves one M3 wire of a held net: the check must
+# find all three faults.
+HELD_LEFS = $(addprefix --lef ,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeregfile_32x46 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef))
+
+.PHONY: held-check-bad
+held-check-bad: $(LAYOUT_DIR)/5_eco.odb
+	python3 tests/cases/def_hold_bad.py --final $(LAYOUT_DIR)/5_eco.def --touched $(LAYOUT_DIR)/held/touched.txt \
+	    --out $(LAYOUT_DIR)/held/bad.def
+	@if python3 scripts/def_hold.py check --base $(LAYOUT_BASE)/6_final.def --final $(LAYOUT_DIR)/held/bad.def \
+	    --touched $(LAYOUT_DIR)/held/touched.txt $(HELD_LEFS) > $(LAYOUT_DIR)/held/bad_check.log 2>&1; then \
+	    echo "held-check-bad: the check passed its bad case"; exit 1; fi
+	@grep -q 'is not touched and differs from the base' $(LAYOUT_DIR)/held/bad_check.log \
+	    && grep -q 'lost shapes on V6 and M7 up' $(LAYOUT_DIR)/held/bad_check.log \
+	    && grep -q 'is open' $(LAYOUT_DIR)/held/bad_check.log \
+	    || { cat $(LAYOUT_DIR)/held/bad_check.log; echo "held-check-bad: a fault went unfound"; exit 1; }
+	@echo "held-check-bad: the moved held wire, the lost M7 wire and the open net found"

@@ -342,18 +342,59 @@ proc forwarded_feed {net port_name} {
     if {![dict exists $::forwarded_ports $port_name]} {
         return $net
     }
+    # The tree's buffers on the root net; where the tree builder split the
+    # root into several, the one above most of the port's output registers
+    # (the launch registers of the other outputs named like the port) is
+    # taken, and the split is reported
     set taps {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match clkbuf_0_* [$inst getName]]} {
-            lappend taps $inst
+        if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+            dict set taps [$inst getName] 0
         }
     }
-    if {[llength $taps] != 1} {
-        error "clock: forwarded clock $port_name has [llength $taps] first tree buffers on [$net getName]"
+    if {![dict size $taps]} {
+        error "clock: forwarded clock $port_name has no tree buffer on [$net getName]"
     }
-    set tap_net [[[lindex $taps 0] findITerm Y] getNet]
-    puts "clock: $port_name forwarded from [$tap_net getName], the output of [[lindex $taps 0] getName]"
+    set prefix [regsub {clk$} $port_name ""]
+    set outputs {}
+    foreach port [get_ports -quiet "${prefix}*"] {
+        if {[get_full_name $port] ne $port_name} {
+            lappend outputs $port
+        }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set clock_net [$iterm getNet]
+        for {set level 0} {$level < 16 && $clock_net ne "NULL"} {incr level} {
+            set driver [net_driver $clock_net]
+            if {$driver eq ""} {
+                break
+            }
+            if {[dict exists $taps [$driver getName]]} {
+                dict incr taps [$driver getName]
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set clock_net [$input getNet]
+        }
+    }
+    set tap [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $taps]] 0]
+    if {[dict get $taps $tap] == 0} {
+        error "clock: no output register of $port_name lies below a tree buffer on [$net getName]"
+    }
+    set tap_net [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]
+    puts "clock: $port_name forwarded from [$tap_net getName], the output of $tap\
+        (output registers below each first tree buffer: $taps)"
     return $tap_net
 }
 # Output ports that carry a clock of the constraints (the forwarded clocks)

@@ -36,11 +36,15 @@ proc scan_path {inst} {
 }
 set chain_lines {}
 set scanned {}
+set chain_length {}
 set channel [open $::env(ECO_BASE)/scan_chains.txt]
 foreach line [split [string trimright [read $channel] \n] \n] {
     lappend chain_lines $line
+    if {[regexp {^chain (\d+) \S+ \S+ flops (\d+) } $line -> chain flops]} {
+        dict set chain_length $chain $flops
+    }
     if {[regexp {^  flop \d+ (\S+) (\S+)$} $line -> path domain]} {
-        dict set scanned $path $domain
+        dict set scanned $path $chain
     }
 }
 close $channel
@@ -163,9 +167,15 @@ proc net_of {reference inst} {
             # register's clock; a clock gate's clock pin hangs higher in
             # the tree, so clock gates are passed over
             # A scanned register is taken, since the spare flop joins its
-            # chain just ahead of it (plan section 17.10)
+            # chain just ahead of it (plan section 17.10). The chains stay
+            # balanced: the nearest such register on a chain of the least
+            # length is taken, where one lies within the spares' reach of
+            # 30 um, else the nearest on any chain.
             lassign [center_of $inst] x y
+            set shortest [tcl::mathfunc::min {*}[dict values $::chain_length]]
+            set reach [expr {30 * [$::block getDbUnitsPerMicron]}]
             set best ""
+            set best_short ""
             foreach register [lrange $reference 1 end] {
                 set other [$::block findInst $register]
                 if {$other eq "NULL"} { error "eco spares: no register $register" }
@@ -176,10 +186,19 @@ proc net_of {reference inst} {
                 if {$best eq "" || $distance < [lindex $best 0]} {
                     set best [list $distance $other]
                 }
+                set chain [dict get $::scanned [scan_path $other]]
+                if {[dict get $::chain_length $chain] == $shortest && $distance <= $reach
+                        && ($best_short eq "" || $distance < [lindex $best_short 0])} {
+                    set best_short [list $distance $other]
+                }
             }
             if {$best eq ""} {
                 error "eco spares: no scanned register shares the clock of [$inst getName]"
             }
+            if {$best_short ne ""} {
+                set best $best_short
+            }
+            dict incr ::chain_length [dict get $::scanned [scan_path [lindex $best 1]]]
             set net [[[lindex $best 1] findITerm CLK] getNet]
             if {$net eq "NULL"} { error "eco spares: [[lindex $best 1] getName] has no clock net" }
             dict set ::scan_twin [$inst getName] [lindex $best 1]
@@ -514,52 +533,78 @@ foreach name [lsort [dict keys $touched]] {
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_spares_congestion.rpt
 
-# The router moves no wire of a dont_touch net: every net that the change
-# leaves alone is held so while the changed nets are routed, which keeps
-# their wires, the clock trees' too, where they are. The changed nets go
-# first and keep to their guides' layers where they can. The router's top
-# layer stays M7: with a lower one it routes anew every net with wire
-# above it, held or not.
-set held_routes {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} {
-        continue
-    }
-    $net setDoNotTouch 1
-    lappend held_routes $net
-}
-puts "eco spares: [llength $held_routes] nets held while the changed nets are routed"
-set drc_report $::env(REPORTS_DIR)/eco_spares_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    -first_nets [dict keys $touched] -no_timing
-foreach net $held_routes {
-    $net setDoNotTouch 0
-}
-set channel [open $drc_report]
-set violations [regexp -all {violation type} [read $channel]]
+# ============================================================
+# Routing with every other wire held
+# ============================================================
+# The changed nets are routed in a session of their own from DEF text, in
+# which every net that the change leaves alone is a special net with its
+# wires as special wires, so that the router neither moves nor crosses
+# them, and M7 and V6 are blocked but round the changed nets' own shapes
+# there; their routing is then spliced into the patched DEF, where every
+# other net keeps its lines byte for byte (plan section 17.10). The
+# router, run in this session on a routed database, moves held wires, and
+# one with a lower top layer routes anew every net above it (section 17.7).
+set patched_def $::env(RESULTS_DIR)/5_eco_patched.def
+set touched_file $::env(RESULTS_DIR)/5_eco_touched.txt
+write_def $patched_def
+set channel [open $touched_file w]
+puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
-puts "eco spares: $violations router violations"
-if {$violations} {
-    error "eco spares: the router left $violations violations, see $drc_report"
+
+set lef_dir $::env(PLATFORM_DIR)/lef
+set lef_args [list --lef $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt $::env(ASAP7_USE_VT) {
+    lappend lef_args --lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
-
-# Written ahead of extraction, which drops the router's patches
-write_db $::env(RESULTS_DIR)/5_eco.odb
-write_def $::env(RESULTS_DIR)/5_eco.def
-
-# ============================================================
-# Timing after the change
-# ============================================================
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-foreach corner {ss ff} {
-    foreach delay {max min} {
-        set worst ""
-        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-        puts [format "eco spares: %s %s worst slack %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
+foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+    lappend lef_args --lef $lef_dir/$master.lef
+}
+set base_def $::env(ECO_BASE)/6_final.def
+set held_dir $::env(RESULTS_DIR)/held
+file mkdir $held_dir
+proc held_run {log args} {
+    puts "eco spares: $args"
+    if {[catch {exec {*}$args > $log 2>@1} message]} {
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        puts [join [lrange [split [string trim $text] \n] end-20 end] \n]
+        error "eco spares: [lindex $args 0] [lindex $args 1] failed, see $log"
     }
 }
+
+# Scratch DEF: held nets special, the changed nets with the base wire that
+# still leads to their pins
+held_run $held_dir/hold.log python3 $::env(FLOW_DIR)/../scripts/def_hold.py hold --patched $patched_def \
+    --base $base_def --touched $touched_file {*}$lef_args --out $held_dir/scratch.def \
+    --touched-out $held_dir/touched.txt --block "M7 V6"
+# The changed nets routed
+set ::env(HELD_STEP)    route
+set ::env(HELD_DEF)     $held_dir/scratch.def
+set ::env(HELD_TOUCHED) $held_dir/touched.txt
+set ::env(HELD_OUT_DEF) $held_dir/routed.def
+set ::env(HELD_REPORTS) $::env(REPORTS_DIR)
+held_run $held_dir/route.log {*}$::env(ECO_SCRATCH_RUN) $::env(FLOW_DIR)/eco_route_held.tcl
+# Their routing spliced into the patched DEF
+held_run $held_dir/splice.log python3 $::env(FLOW_DIR)/../scripts/def_hold.py splice --patched $patched_def \
+    --routed $held_dir/routed.def --touched $held_dir/touched.txt --base $base_def --out $::env(RESULTS_DIR)/5_eco.def
+# Every other net as in the base, the changed nets' shapes on the held
+# layers as in the base, and each changed net in one piece
+held_run $held_dir/def_check.log python3 $::env(FLOW_DIR)/../scripts/def_hold.py check --base $base_def \
+    --final $::env(RESULTS_DIR)/5_eco.def --touched $held_dir/touched.txt {*}$lef_args
+# The database of the change from the spliced DEF, with the router's
+# check of the whole design, extraction and the antenna check
+set ::env(HELD_STEP)    check
+set ::env(HELD_DEF)     $::env(RESULTS_DIR)/5_eco.def
+set ::env(HELD_OUT_DB)  $::env(RESULTS_DIR)/5_eco.odb
+held_run $held_dir/check.log {*}$::env(ECO_SCRATCH_RUN) $::env(FLOW_DIR)/eco_route_held.tcl
+foreach log {hold route splice def_check check} {
+    set channel [open $held_dir/$log.log]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(held |def hold|def check|FAIL)} $line]} {
+            puts "eco spares: $line"
+        }
+    }
+    close $channel
+}
+puts "eco spares: routed with every other net held, database $::env(RESULTS_DIR)/5_eco.odb"

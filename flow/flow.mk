@@ -254,11 +254,11 @@ else
 # A change built from spare cells alone takes its own stage script
 # (ECO_CHANGE_TCL, flow/eco_spares.tcl).
 ECO_CHANGE_TCL ?= flow/eco_change.tcl
-$(eval $(call stamp,5_eco,$(ECO_CHANGE_TCL) $(FLOW_SETUP) $(LAYOUT_BASE)/6_final.odb $(ECO_PATCH)))
+$(eval $(call stamp,5_eco,$(ECO_CHANGE_TCL) $(FLOW_SETUP) $(LAYOUT_BASE)/6_final.odb $(ECO_PATCH) $(ECO_CHANGE_INPUTS)))
 $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_eco.sha
 	@rm -f $(LAYOUT_DIR)/5_eco_scan_chains.txt
 	$(call run_stage,$(ECO_CHANGE_TCL),5_eco,ECO_BASE=$(abspath $(LAYOUT_BASE)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
-	    ECO_SDC=$(abspath $(LAYOUT_SDC)))
+	    ECO_SDC=$(abspath $(LAYOUT_SDC)) ECO_SCRATCH_RUN="$(LAYOUT_RUN)")
 	@grep -E '^eco (change|spares)' $(LAYOUT_LOGS)/5_eco.log | grep -v -E 'removed |touched |free spares' 
 	@# A change that moves flops onto the chains writes the chain table of its own
 	@if [ -f $(LAYOUT_DIR)/5_eco_scan_chains.txt ]; then cp $(LAYOUT_DIR)/5_eco_scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt; \

@@ -468,14 +468,22 @@ checked {
     set wrong {}
     set scan_flops {}
     set spare_flops {}
+    set used_spare_flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(DFF|SDF)} $master]} {
             continue
         }
-        # Spare flops stand off the chains (Aardwolf-JAM plan, section 17.3)
+        # Spare flops stand off the chains until a change uses them; a used
+        # one (its output on a net) joins a chain like any scan flop
+        # (Aardwolf-JAM plan, sections 17.3 and 17.10)
         if {[string match spare_* [$inst getName]]} {
-            lappend spare_flops $inst
+            if {[[$inst findITerm QN] getNet] eq "NULL"} {
+                lappend spare_flops $inst
+                continue
+            }
+            lappend used_spare_flops $inst
+            lappend scan_flops $inst
             continue
         }
         set path [path_of $inst]
@@ -511,8 +519,9 @@ checked {
     }
     verdict [expr {$enables == 0}] scan-enable "$enables scan flops not enabled from scan_en"
 
-    # Spare flops, used or not, keep scan enable and scan input on their
-    # cluster's tie-low nets
+    # Spare flops that no change uses keep scan enable and scan input on
+    # their cluster's tie-low nets; used ones are checked as scan flops
+    # with the rest (scan enable above, chains below)
     if {[llength $spare_flops]} {
         set untied {}
         foreach inst $spare_flops {
@@ -524,7 +533,8 @@ checked {
             }
         }
         verdict [expr {[llength $untied] == 0}] spare-flops \
-            "[llength $spare_flops] spare flops off the chains, [llength $untied] scan pins not tied low [lrange $untied 0 4]"
+            "[llength $spare_flops] unused spare flops off the chains, [llength $untied] scan pins not tied low [lrange $untied 0 4],\
+            [llength $used_spare_flops] used spare flops checked as scan flops"
     }
 
     # Scan inputs from scan_in or another chain element
