@@ -466,3 +466,108 @@ the patch; the last pass of each is the release run (run 23).
        written, and section 17.2 gives the reason.
      - reading of section 17
      - this review
+
+6 Release 1.4.1, the base's second revision
+===========================================
+
+The cases below come from a reading of the plan's section 17.10 (the base's second revision, written
+before its layout) against the statement of work, plan sections 4.3, 12 and 17.1 to 17.9, the locked
+limits and the implementation it describes (the clock stage's forwarded clock tap, the spare
+insertion, the routing room, the change stage, the chain table and the transmit clock report), by a
+reader who had no part in it. The reader parsed release 1.4's base and the revision's first placed
+DEF and reports; no timing, flow or simulation was run for the review. Each fix went into the flow or
+section 17.10 before the revision's kept build (run 25) and the change (run 26); the last pass of each
+is the release run (run 27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 29 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last pass
+   * - T1
+     - The forwarded clock tap stopped the clock stage unless the root net had exactly one first tree
+       buffer. In release 1.4's base port A's root drives two (above 16 and 51 of its 67 output
+       registers), as did port B's in release 1.0: the stage would have stopped there.
+     - high
+     - The tap is the first tree buffer above most of the port's output registers, the split logged;
+       tried on release 1.4's base, where it takes the buffer above 51 (run 25).
+     - clock stage log, transmit clock report
+     - run 27
+   * - T2
+     - Section 17.10 gave the transmit outputs' hold as over 150 ps, the SS figure; at FF, the hold
+       corner, release 1.4's base had 76.5 ps (A) and 86.4 ps (B), from which the tap takes about
+       30 ps. A top integrated with release 1.3's or 1.4's views loses that margin, and releases 1.4
+       and 1.4.1 share level names and ID 0x03.
+     - high
+     - Section 17.10 gives the measured FF hold (54.3 and 55.2 ps) and the forwarded clocks' move at
+       SS and FF; integration section 13 states the new arcs and that release 1.4.1's views replace
+       1.4's. The ID is the released change's (locked patch) and stays 0x03: the two releases differ
+       in layout and views only, which integration section 13 names.
+     - sign-off hold at FF, views check and comparison
+     - run 27
+   * - T3
+     - Used spare flops on a chain would fail the floorplan check (it wanted every spare flop's scan
+       pins tied low and its chain walk skipped spare flops), and two on one 890-flop chain would
+       break its balance of at most 1; the flush would take the base's chain table.
+     - high
+     - The floorplan check takes a used spare flop as a scan flop; the twin is taken on a chain of
+       the least length within 30 um; the change writes its own chain table, which the stage copies,
+       and the flush with the base's table must fail on exactly the rewired chains.
+     - floorplan check, scan flush, scan flush with the base's table
+     - run 27
+   * - T4
+     - Section 17.10 said "nearest scanned register of its domain", dropping section 17.3's "behind
+       the same gate or none"; an unscanned reset synchronizer on the transmit mux's root net could
+       be taken.
+     - medium-high
+     - The text restored: the register shares the spare flop's clock net in the new synthesis (the
+       patch's list) and is on the base's chain table, which holds no reset synchronizer or transmit
+       clock generator flop; the stage stops where none is. The new hop into the twin shares its
+       leaf clock net and is timed in shift by the sign-off.
+     - sign-off shift hold and setup, change stage log
+     - run 27
+   * - T5
+     - Nothing in section 17.10 made a changed net keep its M7 wiring: 9 of release 1.4's changed nets
+       have M7 wire in the base, and the router with M6 as its top layer routes such nets anew.
+     - medium
+     - The router's top layer stays M7 while M7 and V6 are blocked but round the changed nets' own
+       shapes (80 units clear); the DEF check stops the stage on any added or lost shape on V6 and
+       above. Attempts with their figures are in run 26.
+     - frozen check V6 to M9, mask change report, held-wire check and its bad case
+     - run 27
+   * - T6
+     - The routing room regions are about 11 by 10 um, not 14 by 14; two clusters stand in the 20 um
+       channel between lane BA's tracker RAMs, and release 1.4's base already ended its global route
+       4 tracks over the adjusted capacity on one edge.
+     - medium
+     - Section 17.10 gives the measured sizes; the revision's global route ended 3 tracks over on 3
+       edges, all with free tracks, and sign-off setup is +42.0 ps, so the room stays as planned.
+     - global route log, sign-off slack
+     - run 27
+   * - T7
+     - "Whatever the lower levels are built as" does not hold: after the tap the offset is still the
+       delay of the levels below it, and a port with registers one level deeper loses about 25 ps.
+     - medium-low
+     - Section 17.10 gives the margin as measured on the layout (-13.2 to -6.9 ps, 67 ps from the
+       limit) and says what one more level would cost.
+     - transmit clock report
+     - run 27
+   * - T8
+     - "Three times that": four clusters hold 24 and2 and or2, two to three times 8 to 12.
+     - low
+     - Corrected to about twice release 1.4.1's 13.
+     - reading of section 17.10
+     - this review
+   * - T9
+     - The base's settings were changed in place, so this checkout no longer builds release 1.4's
+       base.
+     - low
+     - Intended: release 1.4.1 replaces release 1.4 under the same level names, and release 1.4
+       builds from its commit e830147, which the README names.
+     - README releases table
+     - this review

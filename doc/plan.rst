@@ -1582,8 +1582,9 @@ section was written before the revision's layout; run 25 records it.
 cluster) and or2 next (4 used against 1). A cluster now holds 4 and2 and 2 or2, the other kinds as in
 section 17.2: 20 gates, 2 flops, 1 clock gate and 5 tie cells, 28 cells. The gate inputs are spread
 over three tie-low cells (15 each at most), the flops' and clock gate's inputs on a fourth. Even with
-section 17.9's better patch, a register change of release 1.4's size takes 8 to 12 and2 and or2 in
-all, so a unit with four clusters in reach holds three times that.
+section 17.9's better patch, a register change of release 1.4's size takes about 13 and2 and or2 in
+all (release 1.4.1's patch: 8 and 5), so a unit with four clusters in reach (24 of them) holds about
+twice that; section 17.1's two changes of up to 12 each would take them all (design review T8).
 
 **Clusters at the edges of the middle macro column.** A grid point that falls on a macro column,
 with no room within half a pitch, is no longer simply dropped: the nearest usable point on each side
@@ -1607,32 +1608,48 @@ made port B's transmit tree with two second-level buffers instead of four and a 
 (48 spare cells within 5 um of them) had moved the registers' and leaf buffers' places in
 legalization. The fix is at the structure: with ``FORWARDED_CLOCK_TAP = first_level`` the clock stage
 feeds each forwarded clock's port buffer from the output of the first buffer of its tree instead of
-the root net, one level nearer the registers. The offset then stands at about -35 ps on port B and
--10 ps on port A at SS, with the same move at FF, so that it keeps at least 25 ps of margin to the
-80 ps limit (within 55 ps either way) in fc64, fc32 and shift at SS and FF whatever the lower levels
-are built as; the report's limit stays 80 ps and this margin is the plan's. The forwarded clocks come
-about 45 ps later at their pins than in release 1.3, which only adds to the transmit outputs' setup
-slack against them and leaves their hold (data at least 8 ps after the clock) with over 150 ps; the
-views' forwarded clock arcs change with it (integration section 13). Releases 1.0 to 1.3 read none
-of the setting.
+the root net, one level nearer the registers. Where the tree builder splits the root into several
+first buffers (release 1.4's base, port A: two, above 16 and 51 of the port's 67 output registers),
+the one above most of the port's output registers is taken and the split is logged (design review
+T1). The plan holds the offset within 55 ps either way, a 25 ps margin to the report's 80 ps limit,
+in fc64, fc32 and shift at SS and FF; the report's limit stays 80 ps. As first written, this section
+forecast about -35 ps on port B and -10 ps on port A; the base measured -13.2 to -8.2 ps at SS and
+-12.3 to -6.9 ps at FF on both ports in every mode (run 25), 67 ps from the limit. The margin is a
+measured one, not one by construction: a port whose registers lie one tree level deeper than now
+(about 25 ps at SS) would lose that much of it (design review T7). The forwarded clocks come later at
+their pins than on release 1.4's base: +49.0 ps (A) and +59.5 ps (B) at SS, +28.1 and +33.3 ps at FF.
+That adds to the transmit outputs' setup slack against them and takes from their hold: at FF, the
+hold corner, the worst transmit output keeps 54.3 ps (A) and 55.2 ps (B) against 76.5 and 86.4 on
+release 1.4's base (design review T2). The views' forwarded clock arcs change with it, so a top
+integrated with release 1.3's or 1.4's views takes release 1.4.1's (integration section 13).
+Releases 1.0 to 1.3 read none of the setting.
 
 **Routing room below M7.** Release 1.4's change took M7 for 18 nets where M6 and below were full near
 its spares. The base keeps room where a change's new nets start: with ``SPARE_ROUTE_ROOM = 0.4``, the
 global route keeps a further 40% of M3 to M6 free over each cluster's cells and 4 um around them
-(about 14 by 14 um a cluster, 41 regions, a fifth of the core), on top of the quarter kept on every
-layer; the detailed router follows those guides, so the base's wires stay lighter there. M2 stays as
-it is, since the cells' pin access needs it. Far ends of a change's nets have no room kept; there the
-change routes through what the base left.
+(about 11 by 10 um a cluster, 41 regions, 4,180 um2 or 19% of the L's area), on top of the quarter
+kept on every layer; the detailed router follows those guides, so the base's wires stay lighter
+there. M2 stays as it is, since the cells' pin access needs it. Far ends of a change's nets have no
+room kept; there the change routes through what the base left. Two clusters stand in the 20 um
+channel between lane BA's exchange tracker RAMs, where their regions take about 11 um of the channel
+on M3 to M6 (design review T6); the base's global route ended with 3 gcell edges 3 tracks over their
+adjusted capacity, all with free tracks (release 1.4's base: 4), and its setup at sign-off is
++42.0 ps (run 25).
 
 **Holding M7 and V6 in the change.** The change is routed in a session of its own from the patched
 DEF, where every net that the change leaves alone is made special with its wires as special wires, so
-that the router can neither move them nor route through them, and the changed nets are routed with M6
-as the top layer; their wiring is then spliced into the patched DEF, and every other net keeps its
-DEF lines byte for byte. A changed net keeps its existing wires on V6 and above unchanged.
+that the router can neither move them nor route through them, and the changed nets are routed with
+global routes up to M6; M7 and V6 are blocked but round the changed nets' own shapes there (80
+database units clear, which M7's spacing to a wide shape needs), so that a changed net's existing M7
+wires stay and no new wire or via lands on M7 or V6 (design review T5). Their wiring is then spliced
+into the patched DEF, every other net keeps its DEF lines byte for byte, and a check of the DEF, the
+router's check of the whole design and extraction stop the stage on any difference or open net.
 
 **A used spare flop on a scan chain.** In the change, a used spare flop is clocked from the leaf clock
-net of the nearest scanned register of its domain (section 17.3) and joins that register's chain just
-ahead of it: the spare flop's scan input moves from its tie net to the net at that register's scan
+net of a scanned register that shares its clock net in the new synthesis (the same domain, behind the
+same gate or none, section 17.3; reset synchronizers and the transmit clock generators are unscanned
+and never taken), the nearest one on a chain of the least length within 30 um, else the nearest on
+any chain, so that the chains stay balanced; it joins that register's chain just ahead of it: the spare flop's scan input moves from its tie net to the net at that register's scan
 input (the chain's hop from its predecessor, hold buffers and lockup latch included), its scan enable
 to that register's scan enable net, and that register's scan input to the spare flop's output. The
 spare flop thus stands on the same leaf clock net as the register it feeds, so its hop to it has no
@@ -1643,7 +1660,9 @@ flops in their places, with the chain's length and inversion (each SDFH stage in
 flush passes every chain with it, and fails on the rewired chains with the base's table, which is
 the flush's bad case for the change. Release 1.4's six spare flops (the mute bits and their read
 stages) join the chains of the lane registers beside them, so scan capture no longer sees them
-unknown.
+unknown; in release 1.4.1 they join six chains of 889 flops, which then hold 890 like the others
+(16 chains of 889 to 890). The floorplan check takes a used spare flop as a scan flop, enabled from
+scan_en and on a chain, and an unused one with its scan pins tied low (design review T3).
 
 **Completion.** The revision is complete when section 17.8 holds with 1,148 spares, the transmit
 clock report passes on the base and the change, the frozen check's held layers pass, and the scan
