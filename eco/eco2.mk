@@ -97,6 +97,7 @@ eco2-layout: eco2-patch
 # database is taken as it stands.
 ECO2_HOLD       ?= $(ECO2_LAYOUT_DIR)/5_eco.odb
 ECO2_CHECK_VARS  = $(ECO2_LAYOUT_VARS) CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+                   VIEW_COMMON_PATH=$(SPARES_VIEW_COMMON_PATH) \
                    CHECK_STAGE=6_final XCHECK_DIR=$(ECO2_DIR)/xcheck RACES_DIR=$(ECO2_DIR)/races \
                    RATE_RECORD_LOG=$(ECO2_DIR)/rate_record_bad.log CLOCK_GATED_MACRO_SINKS=22 \
                    VIEW_BASE_DIR=build/$(DESIGN_TOP)/views LOCKUP_OUT=$(ECO2_LAYOUT_DIR)/reports \

@@ -37,7 +37,18 @@ SPARES_LAYOUT_VARS = $(LP_LAYOUT_VARS) LAYOUT_DIR=$(SPARES_LAYOUT_DIR) SPARE_CEL
                      SPARE_ROUTE_ROOM=$(SPARES_ROUTE_ROOM) SPARE_ROUTE_ROOM_UM=$(SPARES_ROUTE_ROOM_UM) \
                      SPARE_PIN_KEEPOUT_UM=$(SPARES_PIN_KEEPOUT_UM)
 
+# The views check lets a model read lower than the block's own slack by
+# the derate that the block takes off the transmit data's and forwarded
+# clock's common path (flow/flow.mk). With the forwarded clock taken from
+# the tree's first buffer, that path also holds the buffer, and the block's
+# removal on the transmit arcs at 32GFC and SS is 35.2 to 35.5 ps on the
+# second base (run 25), against 27.3 to 28.3 ps on releases 1.3 and 1.4
+# and the 30 ps that they allow. The model stays pessimistic by that much,
+# and matches the block within 2 ps without the removal, as before.
+SPARES_VIEW_COMMON_PATH ?= 40.0
+
 SPARES_CHECK_VARS  = $(SPARES_LAYOUT_VARS) CONFIG=$(SPARES_CONFIG) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) \
+                     VIEW_COMMON_PATH=$(SPARES_VIEW_COMMON_PATH) \
                      CLOCK_GATED_MACRO_SINKS=22 XCHECK_DIR=$(LP_DIR)/xcheck_spares RACES_DIR=$(LP_DIR)/races_spares \
                      RATE_RECORD_LOG=$(LP_DIR)/rate_record_bad_spares.log VIEW_BASE_DIR=build/$(DESIGN_TOP)/views \
                      LOCKUP_OUT=$(SPARES_LAYOUT_DIR)/reports SPARES_EXPECTED=$(SPARES_COUNT) SPARES_USED=0 \
