@@ -592,3 +592,97 @@ section 3 passes.
 What did not move: the outline, pins and pin order, the constraints, the reset, test and scan
 sequencing of section 7, and the macro power of the specification. The power and IR figures rest on
 the macros' typical-only views, as in section 8.
+
+13 Taking release 1.4.1
+=======================
+
+Release 1.4.1 has release 1.4's function and ID (0x4A4D030C): the trigger mute of section 12 is the
+same change, made again on the second revision of the spare-cell base (Aardwolf-JAM plan, section
+17.10), which is release 1.3's synthesis laid out anew with 1,148 spare cells. It replaces release 1.4
+whole: its layout, netlists, parasitics and timing models differ from release 1.4's, and a top takes
+all of its views together. Software cannot tell releases 1.4 and 1.4.1 apart; a top tells them apart
+by the views' folder and the commit of the release run (README). ``make eco2-views`` (or ``make
+signoff``) writes its views into ``build/aardwolf_jam_eco2/views/``, the base's into
+``build/aardwolf_jam_spares/views/``.
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| Item                          | Against release 1.4               | Top                               |
++===============================+===================================+===================================+
+| Register map, ID              | unchanged (section 12)            | nothing                           |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.lef,             | equal to release 1.0's            | nothing                           |
+| aardwolf_jam_pins.csv         | (``make eco2-views-compare``)     |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds              | a new base: every layer differs   | replaces release 1.4's and orders |
+|                               | from release 1.4's. Against its   | a full mask set; a later metal    |
+|                               | own base, only M2 to M6 and V1 to | change of this base orders M2 to  |
+|                               | V5 changed (mask change report);  | M6 and V1 to V5 alone             |
+|                               | M1, V6 to M9 and every front-end  |                                   |
+|                               | layer are the base's              |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Netlists, aardwolf_jam.spef   | new; 33 spare cells rewired on    | replaces them, then runs its DRC, |
+|                               | the base, 100 nets changed        | LVS and flat timing again         |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | new; the transmit arcs' forwarded | replaces the models; the transmit |
+|                               | clock is about 49 to 60 ps later  | arcs of the model are up to 40 ps |
+|                               | at SS and 28 to 33 ps at FF than  | more pessimistic than the block   |
+|                               | release 1.4's                     | at 32GFC and SS (common-path      |
+|                               |                                   | derate, plan section 17.10)       |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | unchanged                         | nothing                           |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Transmit outputs              | offset of each forwarded clock    | keeps the PCS capture budgets of  |
+|                               | from its output registers -13.2   | section 3; the block's transmit   |
+|                               | to -6.9 ps (release 1.4: down to  | outputs keep 54 ps of hold at FF  |
+|                               | -81.3 ps); hold at FF 54.3 ps (A) | against the forwarded clock       |
+|                               | and 55.2 ps (B), from 76.5 and    | (release 1.4: 76 ps)              |
+|                               | 86.4                              |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power, IR drop                | 92.8 mW in the 64GFC workload at  | keeps release 1.3's budget        |
+|                               | 0.8 ns; IR drop 0.81% VDD, 0.91%  |                                   |
+|                               | VSS                               |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Scan                          | same ports and chain count; the   | takes release 1.4.1's             |
+|                               | six spare flops in use are on     | ``scan_chains.txt`` (the change's |
+|                               | chains 8 to 13, which hold 890    | own); no core_rst_n capture is    |
+|                               | flops each (the other chains 889  | needed to clear them any more     |
+|                               | or 890)                           |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+The clock latencies of release 1.4.1's base, measured as those of section 6.2 on its layout with its
+extracted parasitics (``make spares-check-clocks``, run 25); the change adds six spare flops to
+clk_core leaf nets and moves no tree.
+
++--------------+---------------+------------------+------------------+
+| Clock        | Modes         | SS (ps)          | FF (ps)          |
++==============+===============+==================+==================+
+| clk_core     | every mode    | 233.2 to 265.8   | 130.8 to 153.6   |
++--------------+---------------+------------------+------------------+
+| hclk         | every mode    | 108.4 to 110.5   | 63.9 to 65.5     |
++--------------+---------------+------------------+------------------+
+| rx_clk_a     | every mode    | 99.4 to 103.7    | 54.9 to 61.6     |
++--------------+---------------+------------------+------------------+
+| rx_clk_b     | every mode    | 101.4 to 107.5   | 57.3 to 62.1     |
++--------------+---------------+------------------+------------------+
+| tx_ref       | every mode    | 196.9 to 199.1   | 114.7 to 115.9   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc64, shift   | 194.0 to 215.4   | 106.9 to 120.3   |
++--------------+---------------+------------------+------------------+
+| tx_clk_a     | fc32          | 275.1 to 296.6   | 145.1 to 158.5   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc64, shift   | 191.1 to 219.4   | 104.8 to 124.0   |
++--------------+---------------+------------------+------------------+
+| tx_clk_b     | fc32          | 280.3 to 308.6   | 149.3 to 168.6   |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc64, shift   | 191.6            | 106.5            |
++--------------+---------------+------------------+------------------+
+| a_tx_clk     | fc32          | 272.7            | 144.7            |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc64, shift   | 188.6            | 102.5            |
++--------------+---------------+------------------+------------------+
+| b_tx_clk     | fc32          | 277.9            | 147.1            |
++--------------+---------------+------------------+------------------+
+
+What did not move: the outline, pins and pin order, the constraints, the register map and ID, the
+reset, test and scan sequencing of section 7 (but for the chain table above), and the macro power of
+the specification. The power and IR figures rest on the macros' typical-only views, as in section 8.
