@@ -518,14 +518,106 @@ The Aardwolf-JAM integration notes, section 12, say what the top changes to take
 Release 1.4.1
 =============
 
-Figures follow from the release run.
+Release 1.4.1 is release 1.4's function (the trigger mute, ID 0x03, ``eco/eco2_rtl.patch`` as
+released) on the second revision of the spare-cell base, under the same level names (Aardwolf-JAM
+plan, section 17.10). The base (level ``aardwolf_jam_spares``) is release 1.3's synthesis laid out
+again with 1,148 spare cells: 41 clusters of 28 low-Vt cells (4 and2 and 2 or2 among them), two of
+them at the left edge of the middle macro column, every cluster 8 um clear of the macro clock pins,
+a further 40% of M3 to M6 kept free over each cluster at global route, and each forwarded clock taken
+from the first buffer of its transmit tree, which moves port B's forwarded clock from 81.3 ps ahead
+of its output registers to 13.2 ps at most (run 25). The change (level ``aardwolf_jam_eco2``) takes 33
+spares (the patch joins the old read with new terms instead of copying a read cone), is routed in a
+session where every other net is special wiring so that M7 to M9 and their vias keep every shape,
+and puts its six used spare flops on the scan chains (run 26). Its bench is release 1.4's with one more
+patch (``eco/eco2_tb_reset.patch``) that mends a race of the core reset run (run 24).
+
+The release run of release 1.4.1 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean
+checkout of commit fbc87b6 beside the specification folder (run 27). It rebuilt releases 1.0 to 1.3
+and gave SIGNOFF PASS at all six levels, aardwolf_jam_spares and aardwolf_jam_eco2 included, with their
+records within bounds. The base's layout and the change's equal those of runs 25 and 26 (same DEF).
+
+.. image:: layout_1_4_1.png
+   :width: 240
+
+The picture is the one that ``flow/layout_picture.py`` drew from the release run's GDS of release
+1.4.1 (``build/aardwolf_jam_eco2/layout.png``), copied into this folder.
+
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Target                          | Limit                      | Release 1.4.1                | Its base                     | Release 1.3            | Check                   |
++=================================+============================+==============================+==============================+========================+=========================+
+| Sign-off                        | SIGNOFF PASS               | PASS                         | PASS                         | PASS                   | signoff run --release   |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Cells added, removed, moved,    | 0 each (goals)             | 0, 0, 0, 0                   | n/a                          | n/a                    | sign-off frozen, goals  |
+| resized                         |                            |                              |                              |                        |                         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Base layers, outline, pins, pin | unchanged                  | unchanged                    | outline, pins, order as 1.0  | as 1.0                 | sign-off frozen         |
+| order                           |                            |                              |                              |                        |                         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| M7 to M9 with their vias        | unchanged                  | unchanged (0 changes on V6,  | n/a                          | n/a                    | sign-off frozen, mask   |
+|                                 |                            | M7, V7, M8, V8, M9)          |                              |                        | change report           |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Power, 64GFC workload at 0.8 ns | <= 105.0 mW (goal)         | 92.79 mW                     | 92.77 mW                     | 92.79 mW               | sign-off power, goals   |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +15.6 ps (mailbox write to   | +42.0 ps                     | +15.7 ps               | sign-off slack          |
+|                                 |                            | the credit registers)        |                              |                        |                         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,557.2 ps                  | +1,556.4 ps                  | +1,565.2 ps            | sign-off, lockup report |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Hold at SS and FF, every mode   | slack >= 0                 | +11.1 ps                     | +10.3 ps                     | +14.1 ps               | sign-off slack          |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Clock skew per domain           | <= 80 ps                   | 34.5 ps at most (clk_core)   | 32.6 ps                      | 27.8 ps                | clock report            |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| clk_core port registers         | within 40 ps of the mean   | 8.8 ps                       | 8.6 ps                       | 13.2 ps                | sign-off clocks         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Insertion delay                 | <= 350 ps, 420 ps transmit | 267.8 ps clk_core, 308.6 ps  | 265.8 ps, 308.6 ps           | 260.6 ps, 315.8 ps     | clock and transmit      |
+|                                 |                            | transmit (fc32)              |                              |                        | clock reports           |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Forwarded clock against its     | within the 80 ps skew      | -13.2 to -6.9 ps             | -13.2 to -6.9 ps             | -74.2 ps               | transmit clock report   |
+| port's registers                | limit (own check)          |                              |                              |                        |                         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Macro clock pins                | behind their gates         | 22 of 22                     | 22 of 22                     | 22 of 22               | clock report            |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| SLVT share                      | <= 28% of cells            | 2.6%                         | 2.6% (1,345 of 52,358)       | 2.6%                   | SLVT check              |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Static IR drop, block share     | <= 1.5% per rail           | 0.81% VDD, 0.91% VSS         | 0.81%, 0.91%                 | 0.81%, 0.91%           | sign-off ir             |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Die area (bounding box)         | <= 27,000 um2              | 26,966 um2                   | 26,966 um2                   | 26,966 um2             | sign-off goals          |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Cell area, routed               | reported                   | 9,063.8 um2                  | 9,063.8 um2                  | 8,981.7 um2            | sign-off                |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Spares                          | per plan 17.10, reach <=   | 33 of 1,148 in use           | 1,148, none in use, farthest | none                   | spare cell report       |
+|                                 | 30 um                      |                              | cell 24.4 um                 |                        |                         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Throughput, 64GFC full fill     | 100%                       | 100% at 800 ps               | 100%                         | 100%                   | bench workload          |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Equivalence                     | routed netlist = RTL       | proved                       | proved                       | proved                 | sign-off equiv, rtl     |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Router, DRC, LVS                | clean                      | 0 violations, pass, pass     | 0, pass, pass                | 0, pass, pass          | sign-off                |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Scan chains                     | every chain flushed        | 16 of 16 with the six used   | 16 of 16                     | 16 of 16               | scan flush              |
+|                                 |                            | spare flops on chains 8-13   |                              |                        |                         |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Coverage, lines and branches    | >= 90%                     | 98.1%, 97.8%                 | 98.0%, 97.8%                 | 98.0%, 97.8%           | sign-off coverage       |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+| Mutants, all and control        | 26 of 30, 14 of 20         | 28 of 30, 20 of 20           | 28 of 30, 20 of 20           | 28 of 30, 20 of 20     | sign-off mutants        |
++---------------------------------+----------------------------+------------------------------+------------------------------+------------------------+-------------------------+
+
+Masks that release 1.4.1 changes against its base (mask change report): M2, M3, M4, M5 and M6, and V1,
+V2, V3, V4 and V5, 10 in all. M1, V6, M7, V7, M8, V8, M9 and the 15 front-end layers are unchanged.
+
+Its views are built by ``make signoff``, or by ``make eco2-layout`` and ``make eco2-views``, into
+``build/aardwolf_jam_eco2/views/``, and the base's into ``build/aardwolf_jam_spares/views/``; ``make
+eco2-check-views`` compares them with the change's block, and ``make eco2-views-compare`` holds the
+abstract and pin order file to release 1.0's. The Aardwolf-JAM integration notes, section 13, say
+what the top changes to take it.
 
 Known limits and estimates
 ==========================
 
-The misses, weaknesses and estimates that stand after the release runs above are listed below, the
-sign-off misses of release 1.4 first. Those still open are in the Aardwolf-JAM README, section Open
-items, which follows ``tb/pending``.
+The misses, weaknesses and estimates that stand after the release runs above are listed below. Those
+still open are in the Aardwolf-JAM README, section Open items, which follows ``tb/pending``. Release
+1.4's misses (its first five items) stand for release 1.4 as built from e830147; release 1.4.1
+closes them on the base's second revision (runs 25 to 27) and adds the items after them.
 
 - Release 1.4 misses the hold of M7 and its vias: 18 of its changed nets (9 new nets of the change and
   9 base nets that gained a pin) take new M7 wires and V6 vias, so the sign-off frozen check fails its
@@ -548,13 +640,23 @@ items, which follows ``tb/pending``.
   and2 spares and a nand2) where two cells would do, and leaves 5 base cells unread (design review,
   case S5). The farthest standard cell of the base lies 28.2 um from a cluster with spare flops,
   beside the middle macro column, against the 24 um grid pitch.
+- Release 1.4.1's tightest path is a base path that the change loads: the mailbox write strobe
+  (u_ahb.u_mailbox.mb_wr) into the credit registers, +15.6 ps at sign-off against +42.0 ps in its
+  base, since the change's +0x204 write decode adds load and wire to that net (run 26).
+- Release 1.4.1's forwarded clocks leave later than release 1.4's (plan, section 17.10): the transmit
+  outputs keep 54.3 ps (A) and 55.2 ps (B) of hold at FF against 76.5 and 86.4 ps, and the views'
+  transmit arcs read up to 35.5 ps under the block's own slack at 32GFC and SS, which the views check
+  allows to 40 ps for this base (run 25).
+- The core reset run's race (run 24) is mended in release 1.4.1's bench alone
+  (``eco/eco2_tb_reset.patch``); the benches of releases 1.0 to 1.4 keep it and pass at the sign-off's
+  seed in its two-state simulator.
 - The trigger mute bench places a TRIG_MUTE write's cycle only within the AHB transfer, as the
   interface specification does, so a mute taken one clk_core cycle earlier or later for writes of 1
   and of 0 alike is not visible at the pins; two such mutants survive the bench and are not among the
   project's mutants. The write-meets-pulse rule itself is checked.
 - The release 1.4 bench's reset_core run (with overflow_eco behind it) fails seven frame checks in the
-  project's four-state simulator on the release 1.3 sources as well, and passes in Verilator, which the
-  sign-off runs; the difference was not pursued.
+  project's four-state simulator, on releases 1.2 and 1.3 as well, and passes in the sign-off's
+  two-state simulator at its seed: a race of the bench, not of the design (run 24).
 - Releases 1.0 and 1.1 keep a borrowing lockup latch in shift. Port A's divider flop
   (u_txclk_a.tx_div) reaches the lockup latch at the head of chain 15 (scan_lockup_15_0) through nine
   hold buffers, and the latch borrows 271.3 ps at SS (194.5 ps at FF) to meet its setup check at
@@ -586,7 +688,8 @@ items, which follows ``tb/pending``.
   divided clocks needs the multicycle of the Aardwolf-JAM integration notes, section 3.
 - The ASAP7 extraction rules have one corner, so one SPEF serves every corner.
 - The instance count is 43,986 (44,010 in release 1.1, 44,234 in the grade and 44,034 in release 1.3
-  after synthesis) at RULES = 12, the largest accepted value, short of the plan's 50,000.
+  after synthesis) at RULES = 12, the largest accepted value, 12% short of the statement of work's
+  about 50,000; the plan's section 2 takes about 44,000 as the corrected estimate.
 - The receive-gap limit of the transmit FIFO (11 gaps per frame or back-to-back train, interface
   specification section 5) follows from its 32 entries.
 - Release 1.3's clock gates follow the interface specification's test mode: test_mode opens every

@@ -651,7 +651,8 @@ signoff``) writes its views into ``build/aardwolf_jam_eco2/views/``, the base's 
 
 The clock latencies of release 1.4.1's base, measured as those of section 6.2 on its layout with its
 extracted parasitics (``make spares-check-clocks``, run 25); the change adds six spare flops to
-clk_core leaf nets and moves no tree.
+clk_core leaf nets and moves no tree, which takes clk_core to 233.3 to 267.8 ps at SS and leaves the
+FF range and every other clock as listed (``make eco2-check-clocks``, run 27).
 
 +--------------+---------------+------------------+------------------+
 | Clock        | Modes         | SS (ps)          | FF (ps)          |

@@ -88,6 +88,23 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | 1.0 to 1.3, clean checkout,   |       |        |       |        |      |       |             |         |
 |     | release bars                  |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 24  | core reset run in both        | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
+|     | simulators, releases 1.2 to   |       |        |       |        |      |       |             |         |
+|     | 1.4: a bench race             |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 25  | spare-cell base, second       | 12    | +42.0  | 0     | +10.3  | 0    | 0     | 9,063.8     | 26,966  |
+|     | revision: route, final, GDS,  |       |        |       |        |      |       |             |         |
+|     | whole sign-off                |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 26  | release 1.4.1, the change on  | 12    | +15.6  | 0     | +11.1  | 0    | 0     | 9,063.8     | 26,966  |
+|     | the second base, held-wire    |       |        |       |        |      |       | as routed   |         |
+|     | routing: attempts, sign-off   |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 27  | release 1.4.1 and its base,   | 12    | +15.6  | 0     | +11.1  | 0    | 0     | 9,063.8     | 26,966  |
+|     | whole sign-off with releases  |       |        |       |        |      |       | as routed   |         |
+|     | 1.0 to 1.3, clean checkout,   |       |        |       |        |      |       |             |         |
+|     | release bars                  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -104,4 +121,8 @@ not hold, are in runs 19 and 20. Run 21 is the spare-cell base, release 1.3's sy
 with spare cells; run 22 is release 1.4, a change in the metal and via layers of run 21's database,
 whose cell area is the base's as routed (its synthesis in the spares' kinds is larger and is not
 laid out), and whose overflow is that of the incremental global route of the changed nets. Run 23
-rebuilt both with the same figures; its row gives release 1.4's, the base's being run 21's.
+rebuilt both with the same figures; its row gives release 1.4's, the base's being run 21's. Run 24 judged
+simulations only. Run 25 is the base's second revision; run 26 is release 1.4.1 on it, whose
+overflow is that of its global routes of the changed nets in their own routing session, and whose
+attempts on release 1.4's data are not in the table. Run 27 rebuilt both with the same DEF; its row
+gives release 1.4.1's, the base's being run 25's.
