@@ -156,3 +156,14 @@ own checks, run again by ``make eco2-signoff-scripts-eco2 THREADS=8`` after the 
 Release run 27 took 1 h 43 min to its end and the own checks' second pass about 32 min. Releases 1.0
 and 1.3 rebuilt with the same final DEFs as the development builds kept beside them (same MD5 sums);
 releases 1.1 and 1.2 had no such build left to compare, and all four records were within bounds.
+
+5 Records
+=========
+
+The release run held both levels to release 1.4's rows of ``runs/signoff.csv``, within bounds. After
+it, ``signoff run signoff/aardwolf_jam_spares.toml --record`` and ``signoff run
+signoff/aardwolf_jam_eco2.toml --record``, each with its own ``--out``, in the same checkout, gave
+SIGNOFF PASS (29 passed, record not applicable while recording) and rewrote those two levels' rows
+with the second base's and release 1.4.1's figures (setup 0.041983 and 0.015612 ns, hold 0.010326 and
+0.011135 ns, power 92.7746 and 92.792 mW, cell area 9,063.83 um2, wire length and timed endpoints);
+the other levels' rows are unchanged.

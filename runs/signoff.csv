@@ -54,19 +54,19 @@ aardwolf_jam_eco2,bench_cycles,15375
 aardwolf_jam_eco2,bench_latency_max_ns,58.64
 aardwolf_jam_eco2,bench_min_tx_clk_phase_ps,588
 aardwolf_jam_eco2,bench_throughput_pct,100
-aardwolf_jam_eco2,cell_area_um2,9039.83
+aardwolf_jam_eco2,cell_area_um2,9063.83
 aardwolf_jam_eco2,core_area_um2,26261.5
 aardwolf_jam_eco2,die_area_um2,26966.2
 aardwolf_jam_eco2,excepted_endpoints,796
 aardwolf_jam_eco2,exceptions,13
-aardwolf_jam_eco2,hold_slack_ns,0.011418
+aardwolf_jam_eco2,hold_slack_ns,0.011135
 aardwolf_jam_eco2,max_delays_ns,0.8
 aardwolf_jam_eco2,period_ns,0.8
-aardwolf_jam_eco2,power_mw,92.8798
-aardwolf_jam_eco2,setup_slack_ns,0.011616
+aardwolf_jam_eco2,power_mw,92.792
+aardwolf_jam_eco2,setup_slack_ns,0.015612
 aardwolf_jam_eco2,synth_cells,50957
-aardwolf_jam_eco2,timed_endpoints,89266
-aardwolf_jam_eco2,wire_length_um,369572
+aardwolf_jam_eco2,timed_endpoints,89284
+aardwolf_jam_eco2,wire_length_um,367133
 aardwolf_jam_lp,bench_cycles,15375
 aardwolf_jam_lp,bench_latency_max_ns,58.64
 aardwolf_jam_lp,bench_min_tx_clk_phase_ps,588
@@ -88,16 +88,16 @@ aardwolf_jam_spares,bench_cycles,15375
 aardwolf_jam_spares,bench_latency_max_ns,58.64
 aardwolf_jam_spares,bench_min_tx_clk_phase_ps,588
 aardwolf_jam_spares,bench_throughput_pct,100
-aardwolf_jam_spares,cell_area_um2,9039.83
+aardwolf_jam_spares,cell_area_um2,9063.83
 aardwolf_jam_spares,core_area_um2,26261.5
 aardwolf_jam_spares,die_area_um2,26966.2
 aardwolf_jam_spares,excepted_endpoints,796
 aardwolf_jam_spares,exceptions,13
-aardwolf_jam_spares,hold_slack_ns,0.011391
+aardwolf_jam_spares,hold_slack_ns,0.010326
 aardwolf_jam_spares,max_delays_ns,0.8
 aardwolf_jam_spares,period_ns,0.8
-aardwolf_jam_spares,power_mw,92.8668
-aardwolf_jam_spares,setup_slack_ns,0.044826
+aardwolf_jam_spares,power_mw,92.7746
+aardwolf_jam_spares,setup_slack_ns,0.041983
 aardwolf_jam_spares,synth_cells,44034
 aardwolf_jam_spares,timed_endpoints,89248
-aardwolf_jam_spares,wire_length_um,368147
+aardwolf_jam_spares,wire_length_um,365965
