@@ -1667,3 +1667,187 @@ scan_en and on a chain, and an unused one with its scan pins tied low (design re
 **Completion.** The revision is complete when section 17.8 holds with 1,148 spares, the transmit
 clock report passes on the base and the change, the frozen check's held layers pass, and the scan
 flush passes every chain with the spare flops in it.
+
+18 Release 2.0: the 1,024-exchange derivative
+=============================================
+
+Release 2.0 is a derivative for exercisers that keep more exchanges open per link: release 1.4.1's
+function (the interface specification with the trigger mute, section 17.6) with each lane's exchange
+tracker doubled to 1,024 exchanges on other memories. It is a level of its own, ``aardwolf_jam_xl``,
+with its own sources, synthesis, layout, views and release; releases 1.0 to 1.4.1 stay as they are
+and build as before. This section was written before the derivative's RTL.
+
+18.1 What changes and what does not
+-----------------------------------
+
++----------------------------+----------------------------------+------------------------------------+
+| Item                       | Release 1.4.1                    | Release 2.0                        |
++============================+==================================+====================================+
+| exchanges per lane         | 512, OX_ID[8:0]                  | 1,024, OX_ID[9:0]                  |
++----------------------------+----------------------------------+------------------------------------+
+| tracker memories per lane  | two fakeram_256x64 (16.72 x 42)  | two fakeram_256x128 (16.72 x 84)   |
++----------------------------+----------------------------------+------------------------------------+
+| entry TAG                  | OX_ID[15:9], entry bits [62:56]  | OX_ID[15:10], entry bits [61:56];  |
+|                            |                                  | bit 62 is 0                        |
++----------------------------+----------------------------------+------------------------------------+
+| XT_INDEX                   | [8:0]                            | [9:0]                              |
++----------------------------+----------------------------------+------------------------------------+
+| sweep after a core reset   | 256 words in each macro at once, | the same: 256 words in each macro  |
+|                            | at least 256 clk_core cycles     | at once, both entries of a word    |
++----------------------------+----------------------------------+------------------------------------+
+| ID[15:8] revision          | 0x03                             | 0x20                               |
++----------------------------+----------------------------------+------------------------------------+
+| outline                    | 164.268 x 164.16 um              | set anew at 53% utilization, the   |
+|                            |                                  | same notch (section 18.4)          |
++----------------------------+----------------------------------+------------------------------------+
+
+Unchanged: ports, clocks, modes, constraints (the low-power revision's at 0.8 ns), every register but
+XT_INDEX's width and ID[15:8], the tracker's pipeline length and its place in the lane, the macro
+clock gates and the tracker's bank clock gates of release 1.3 (section 16), the FIFOs, ledgers and
+credit engine, the rules (RULES = 12), the scan architecture (16 chains with lockup latches) and the
+spare-cell provisions of section 17.10. The derivative is synthesized from its sources like release
+1.3, not made by a change in the metal layers.
+
+18.2 Tracker word, index and tag
+--------------------------------
+
+A fakeram_256x128 word holds two 64-bit entries, each with every field of the present entry (VALID,
+TAG, SEQ_ID, NEXT_SEQ_CNT, DROPS, CORRUPTS) in its present bits. An exchange's place:
+
++---------------------+-----------------+--------------------------------------------------------+
+| OX_ID bits          | Use             | Why                                                    |
++=====================+=================+========================================================+
+| [7:0]               | word address    | as now: both macros of the lane take the same address  |
++---------------------+-----------------+--------------------------------------------------------+
+| [8]                 | macro           | as now: ``u_ram_lo`` holds 0, ``u_ram_hi`` holds 1     |
++---------------------+-----------------+--------------------------------------------------------+
+| [9]                 | entry in word   | new: 0 in word bits [63:0], 1 in bits [127:64]         |
++---------------------+-----------------+--------------------------------------------------------+
+| [15:10]             | TAG             | six bits, entry bits [61:56]; bit 62 is written 0      |
++---------------------+-----------------+--------------------------------------------------------+
+
+So the macro select, the address and the sweep are those of release 1.4.1, and two OX_IDs that differ
+only in bit 9, which share one entry (and are told apart by TAG) in release 1.4.1, are two entries
+of one word here. XT_INDEX takes the same split: [7:0] word, [8] macro, [9] entry.
+
+18.3 Read-modify-write
+----------------------
+
+The macros have no write mask, so a frame's write-back writes the whole word: its own entry from the
+pipeline and the other entry of the word (its partner). The frame read reads the whole word, so the
+pipeline has both entries from its first stage; the one beat per core cycle and the frame pipeline of
+release 1.4.1 stay, and a frame takes one read and one write of the macros as before.
+
+The partner written back must be the newest. Frames are at least four core cycles apart (section
+5.2), and a frame writes back 7 cycles after its read, 8 when a frame read takes that cycle, so a
+frame's write-back can fall after the next frame's read and before its write-back, never later; a
+frame older than that has written before the next frame reads. The existing merge, which gives a
+frame the previous frame's entry when both have the same index and the previous one has not yet
+written, is widened to the whole word: when the previous frame is still in flight and has the same
+word (OX_ID[8:0]), the frame takes the previous frame's written word in place of the word it read,
+its own entry and its partner both. By induction the word a frame writes is always the newest: the
+previous frame's word holds every write before it. The cases:
+
+- frames in a row on the same entry: as release 1.4.1, the previous frame's entry is taken;
+- frames in a row on the two entries of one word, at any spacing from the least (four cycles) to the
+  read-modify-write's depth (eight): the second frame takes the first's word, so its write-back keeps
+  the first frame's entry; at a larger spacing the first has written before the second reads;
+- a capture (XT_INDEX) of one entry while a frame writes the other entry of its word: captures only
+  read; every write is of a whole, newest word, so the capture's entry is the same before and after
+  that write. A capture of the same entry keeps release 1.4.1's rule (before or after the update,
+  interface specification section 15);
+- a word the sweep has not yet cleared reads as empty, its own entry and its partner both: a frame
+  that reads such a word writes back its entry with a zero partner. As in release 1.4.1, the sweep
+  then clears the word when it reaches it, so an entry written before the sweep has passed it is
+  cleared again (section 9 of the interface specification: the sweep clears every entry).
+
+18.4 Floorplan
+--------------
+
+The notch keeps release 1.0's size, 54.756 x 82.08 um, since the PCS/FEC macro that fills it is
+unchanged, and the outline grows to the east and the north. Port A's bundle stays on the notch's
+vertical edge and port B's on its horizontal edge, in release 1.0's pin order and at release 1.0's
+offsets from the notch corner, so the connection to the PCS/FEC macro is unchanged; tx_ref stays at
+the inner corner. AHB-Lite, clk_core, the resets, the test pins and the triggers stay on the top edge
+in their order, spread over its new length, with clk_core at its middle.
+
+The floorplan script takes the notch's size as a setting (by default W/3 x H/2, which keeps every
+earlier release's outline as it was). The height is set by the east edge, which holds lane AB's
+tracker pair (84 um), both ledgers one above the other (84.27 um) and the 14.04 um strip for the
+register file, 183.4 um of core, so H is at least 185.6 um; the width is then set from the first
+synthesis so that the synthesized cells and macros fill 53% of the L core, the floorplan check within
+half a point. At the estimate of the specification's limits (14,300 um2 of cells and macros) that is
+about 174 x 186 um, 32,300 um2 of bounding box; the goal of 33,500 um2 is a ceiling that allows 3.7%
+over it, and the synthesis decides the width.
+
+Macros, each upright (R0, MY, MX or R180) with its pin edge toward the logic it serves:
+
+- lane AB's tracker pair at the east end of the lower arm, side by side with pins west, the east one
+  flush with the edge and the other across a 20 um channel that holds the tracker's logic, as now;
+  at 84 um they rise from the south edge a little above the notch's height;
+- the ledgers one above the other against the east edge above them, pins west to the credit engine,
+  below the register strip;
+- lane BA's tracker pair in the upper block's west part, facing each other across a 20 um channel, as
+  now, centred in the upper block's height (about 102 um of core, 9 um clear above and below);
+- the FIFO register files as in release 1.0: port A's at the notch's vertical edge, port B's in one
+  column centred in the left arm.
+
+The arms hold the taller macros because each tracker pair keeps its column and channel: a pin column
+of 84 um (rd_out over the lower 37 um, wd_in above it, address and controls at the top) faces a
+channel as long as the macro, so the tracker's 128-bit read and write registers spread along the
+channel instead of crowding the lower half, as they would at a 256x64's 42 um.
+
+The layout is made ECO-ready as the second spare-cell base (section 17.10): spare clusters on the
+same pitch and kinds (28 cells each, the count set by the larger core), clusters at the edges of the
+macro columns, 8 um clear of macro clock pins, the forwarded clocks from the first buffer of their
+trees, 40% of M3 to M6 kept over each cluster at global route, the routed setup repair margin of
+40 ps.
+
+**Room on the mailbox write strobe.** Release 1.4.1's tightest path is a base path that its change
+loaded: the mailbox write strobe into the credit registers went from +58.2 to +5.3 ps in the flow's
+timing (+42.0 to +15.6 at sign-off), since the +0x204 write decode's spares added load and wire to
+the strobe's net. A change of the same kind again hangs a write decode on that strobe. The
+derivative's layout therefore repairs the paths that start at the strobe's register to 50 ps more
+than the rest, 90 ps in the layout stages, by a path constraint that the layout stages read and
+sign-off does not (its reason is written beside it). A later change that costs the strobe 53 ps, as
+release 1.4.1's did, then leaves it about 40 ps.
+
+18.5 Forecast
+-------------
+
++------------------------------------+-------------------------+------------------------------------+
+| Figure                             | Release 1.4.1 (run 27)  | Release 2.0, forecast              |
++====================================+=========================+====================================+
+| macros                             | 4,328 um2               | 7,137 um2 (four 16.72 x 84)        |
++------------------------------------+-------------------------+------------------------------------+
+| synthesized cells                  | about 7,200 um2         | about 7,700 um2 (256 more read     |
+|                                    |                         | flops and 128 more write and       |
+|                                    |                         | partner flops a lane, wider muxes) |
++------------------------------------+-------------------------+------------------------------------+
+| die (bounding box)                 | 26,966 um2              | 32,300 to 33,300 um2               |
++------------------------------------+-------------------------+------------------------------------+
+| power, sustained 64GFC workload    | 92.79 mW                | about 108 mW: 13.32 mW of specified|
+|                                    |                         | macro power, about 2 mW of the     |
+|                                    |                         | wider registers, against 118.3 mW  |
++------------------------------------+-------------------------+------------------------------------+
+| clk_core insertion and skew at SS  | 267.8 ps, 34.5 ps       | about 280 ps (a longer tree over a |
+|                                    |                         | larger core), skew under 50 ps     |
++------------------------------------+-------------------------+------------------------------------+
+| forwarded clock offsets            | -13.2 to -6.9 ps        | the same: the port regions and the |
+|                                    |                         | tap are unchanged                  |
++------------------------------------+-------------------------+------------------------------------+
+| tracker paths                      | ox_id to the macro,     | the same paths plus the word merge |
+|                                    | read data to entry_read | and the 4:1 entry select, each one |
+|                                    |                         | gate level; run records compare    |
+|                                    |                         | them by class                      |
++------------------------------------+-------------------------+------------------------------------+
+
+18.6 Completion
+---------------
+
+The derivative is complete when ``signoff/aardwolf_jam_xl.toml`` gives SIGNOFF PASS with every figure
+of release 1.4.1's class (setup at SS, hold at SS and FF in fc64, fc32 and shift at 0.8 ns; skew,
+insertion, transmit clock report, IR drop, SLVT share, 16 balanced scan chains with the flush
+passing), power at most 118.3 mW and die at most 33,500 um2, every own check passes on its layout
+with its bad case, and its views pass their check with the port bundles in release 1.0's pin order
+at release 1.0's offsets from the notch corner.
