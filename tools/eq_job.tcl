@@ -28,7 +28,9 @@ foreach vt {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-set macro_libs [lmap macro {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46} { string cat $lib_dir/$macro.lib }]
+set macro_set [expr {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""
+                     ? $::env(MACRO_MASTERS) : "fakeram_256x64 fakeram7_256x32 fakeregfile_32x46"}]
+set macro_libs [lmap macro $macro_set { string cat $lib_dir/$macro.lib }]
 
 # Reference from the RTL; scan outputs leave it when the netlist has chains
 set ref_args [list --top $top -o $inputs/ref.v --findings $inputs/ref.found]

@@ -25,7 +25,9 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $cell_libs
 
 # Macros last; their views are typical only
-set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46}
+# (MACRO_MASTERS names a derivative's set; release 1.0's by default)
+set macros [expr {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""
+                  ? $::env(MACRO_MASTERS) : "fakeram_256x64 fakeram7_256x32 fakeregfile_32x46"}]
 read_liberty [lmap macro $macros { string cat $lib_dir/$macro.lib }]
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef

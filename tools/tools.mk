@@ -35,12 +35,12 @@ SYNTH_INPUTS   := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) \
 
 $(SYNTH_DIR)/synth.sha: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS); echo 'RTL_INC=$(RTL_INC)$(if $(SYNTH_CELL_KINDS), SYNTH_CELL_KINDS=$(SYNTH_CELL_KINDS))'; } | sha256sum > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo 'RTL_INC=$(RTL_INC)$(if $(SYNTH_CELL_KINDS), SYNTH_CELL_KINDS=$(SYNTH_CELL_KINDS))$(if $(MACRO_MASTERS), MACRO_MASTERS=$(MACRO_MASTERS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	RTL_INC="$(RTL_INC)" SYNTH_CELL_KINDS="$(SYNTH_CELL_KINDS)" $(SYNTH) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) \
+	RTL_INC="$(RTL_INC)" SYNTH_CELL_KINDS="$(SYNTH_CELL_KINDS)" MACRO_MASTERS="$(MACRO_MASTERS)" $(SYNTH) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
@@ -54,13 +54,13 @@ LAYOUT_NETLIST ?= build/$(DESIGN_TOP)/6_final.v
 # Synthesized netlist against the RTL, guided by the synthesis stages
 .PHONY: eq
 eq: $(SYNTH_NETLIST)
-	RTL_INC="$(RTL_INC)" tclsh tools/eq_job.tcl synth $(DESIGN_TOP) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages \
+	RTL_INC="$(RTL_INC)" MACRO_MASTERS="$(MACRO_MASTERS)" tclsh tools/eq_job.tcl synth $(DESIGN_TOP) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages \
 	    $(EQ_DIR)/synth $(THREADS) "$(EQ_CLOCKS)" $(RTL_FILES)
 
 # Placed or routed netlist with scan against the RTL; the synthesis stages still guide it
 .PHONY: eq-layout
 eq-layout:
-	RTL_INC="$(RTL_INC)" tclsh tools/eq_job.tcl layout $(DESIGN_TOP) $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages \
+	RTL_INC="$(RTL_INC)" MACRO_MASTERS="$(MACRO_MASTERS)" tclsh tools/eq_job.tcl layout $(DESIGN_TOP) $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages \
 	    $(EQ_DIR)/layout $(THREADS) "$(EQ_CLOCKS)" $(RTL_FILES)
 
 # The same job on a netlist with one gate changed must find the difference
@@ -71,7 +71,7 @@ eq-bad: $(SYNTH_NETLIST)
 	@mkdir -p $(dir $(EQ_BAD_NETLIST))
 	sed '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(SYNTH_NETLIST) > $(EQ_BAD_NETLIST)
 	@cmp -s $(SYNTH_NETLIST) $(EQ_BAD_NETLIST) && { echo "eq-bad: no gate was changed"; exit 1; } || true
-	@RTL_INC="$(RTL_INC)" tclsh tools/eq_job.tcl synth $(DESIGN_TOP) $(EQ_BAD_NETLIST) $(SYNTH_DIR)/stages \
+	@RTL_INC="$(RTL_INC)" MACRO_MASTERS="$(MACRO_MASTERS)" tclsh tools/eq_job.tcl synth $(DESIGN_TOP) $(EQ_BAD_NETLIST) $(SYNTH_DIR)/stages \
 	    $(EQ_DIR)/bad $(THREADS) "$(EQ_CLOCKS)" $(RTL_FILES) > $(EQ_DIR)/bad.log 2>&1; \
 	    status=$$?; if [ $$status -ne 1 ]; then \
 	    echo "eq-bad: the checker ended with $$status, not 1 (a difference)"; tail -n 20 $(EQ_DIR)/bad.log; exit 1; fi
