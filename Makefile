@@ -18,6 +18,7 @@ include grade/grade.mk
 include lp/lp.mk
 include spares/spares.mk
 include eco/eco2.mk
+include xl/xl.mk
 include flow/flow.mk
 include flow/hold_report.mk
 include tools/scan.mk

@@ -556,7 +556,7 @@ set lef_args [list --lef $lef_dir/asap7_tech_1x_201209.lef]
 foreach vt $::env(ASAP7_USE_VT) {
     lappend lef_args --lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
-foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
     lappend lef_args --lef $lef_dir/$master.lef
 }
 set base_def $::env(ECO_BASE)/6_final.def

@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is W x H less the lower-left notch, W/3 x H/2, that the PCS/FEC
-# macro fills. It was sized at RTL freeze to 53% utilization of the L core
+# The die is W x H less the lower-left notch, W/3 x H/2 unless set, that
+# the PCS/FEC macro fills. It was sized at RTL freeze to 53% utilization of the L core
 # and is fixed since then, so that a later netlist keeps the outline, the
 # pins and the macro sites. W/3 stays on the site and M1/M3 track grid
 # (0.108 um) and H/2 on whole rows.
@@ -36,8 +36,13 @@ set height [expr {round($::env(DIE_HEIGHT) * $dbu)}]
 if {$width % round(0.324 * $dbu) || $height % round(0.540 * $dbu)} {
     error "floorplan: die $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um is off the 0.324 x 0.540 um grid"
 }
-set notch_x [expr {$width / 3}]
-set notch_y [expr {$height / 2}]
+# A derivative may keep release 1.0's notch in a larger outline
+# (NOTCH_WIDTH, NOTCH_HEIGHT in um; plan section 18.4).
+set notch_x [expr {[info exists ::env(NOTCH_WIDTH)] ? round($::env(NOTCH_WIDTH) * $dbu) : $width / 3}]
+set notch_y [expr {[info exists ::env(NOTCH_HEIGHT)] ? round($::env(NOTCH_HEIGHT) * $dbu) : $height / 2}]
+if {$notch_x % round(0.108 * $dbu) || $notch_y % round(0.540 * $dbu)} {
+    error "floorplan: notch off the 0.108 x 0.540 um grid"
+}
 set edge    [expr {round($margin * $dbu)}]
 
 proc microns {values} {

@@ -51,7 +51,8 @@ LAYOUT_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ASAP7_USE_
 # Settings that only a grade gives; an empty one leaves the stamps of
 # release 1.0 as they were
 LAYOUT_GRADE_SETTINGS = LOCKUP_CLOCK_TCL SCAN_SEGMENT_INSIDE PLACE_SETUP_GATE_PS ECO_SETUP_MARGIN_PS SCAN_REORDER_TCL ECO_RECOVER_POWER_PCT \
-                        SPARE_CELLS_TCL ECO_TOP_LAYER FORWARDED_CLOCK_TAP SPARE_ROUTE_ROOM SPARE_ROUTE_ROOM_UM SPARE_PIN_KEEPOUT_UM
+                        SPARE_CELLS_TCL ECO_TOP_LAYER FORWARDED_CLOCK_TAP SPARE_ROUTE_ROOM SPARE_ROUTE_ROOM_UM SPARE_PIN_KEEPOUT_UM \
+                        MACRO_MASTERS NOTCH_WIDTH NOTCH_HEIGHT LAYOUT_PATH_SDC
 
 define stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
@@ -64,7 +65,7 @@ endef
 # Stage run, its log searched for constraints that match nothing
 define run_stage
 	@echo "layout: $(2)"
-	@$(LAYOUT_ENV) $(3) $(LAYOUT_RUN) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
+	@$(LAYOUT_ENV) LAYOUT_STAGE_RUN=1 $(3) $(LAYOUT_RUN) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 	@if grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(LAYOUT_LOGS)/$(2).log; then \
 	    rm -f $@; echo "$(2): a constraint matches nothing"; exit 1; fi
@@ -78,7 +79,7 @@ FORCE:
 # ============================================================
 # Mode files source the shared constraints, so every SDC counts
 # A grade's mode files, one folder down, source the shared constraints too.
-FLOW_SETUP := flow/setup.tcl $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_SDC_DIR)/*.sdc) constraints/aardwolf_jam.sdc)
+FLOW_SETUP := flow/setup.tcl $(LAYOUT_PATH_SDC) $(sort $(LAYOUT_SDC) $(wildcard $(LAYOUT_SDC_DIR)/*.sdc) constraints/aardwolf_jam.sdc)
 
 # A layout folder with LAYOUT_BASE set holds a functional ECO on that
 # folder's final database, so none of the stages up to routing run there.
@@ -117,7 +118,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha
 define mode_timing
 $(eval $(call stamp,3_place_timing_$(1),flow/timing.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/3_place.odb))
 $(LAYOUT_REPORTS)/3_place_timing_$(1).rpt: $(LAYOUT_DIR)/3_place_timing_$(1).sha
-	$$(call run_stage,flow/timing.tcl,3_place_timing_$(1),env -u JAM_SCAN_EN_FREE TIMING_STAGE=3_place TIMING_MODE=$(1) TIMING_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(1).sdc))
+	$$(call run_stage,flow/timing.tcl,3_place_timing_$(1),env -u JAM_SCAN_EN_FREE -u LAYOUT_PATH_SDC TIMING_STAGE=3_place TIMING_MODE=$(1) TIMING_SDC=$(abspath $(LAYOUT_SDC_DIR)/$(1).sdc))
 	@grep '^timing ' $(LAYOUT_LOGS)/3_place_timing_$(1).log
 endef
 $(foreach mode,$(LAYOUT_MODES),$(eval $(call mode_timing,$(mode))))
@@ -280,7 +281,7 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
 GDS_VT_TAGS     = $(patsubst %VT,%,$(ASAP7_USE_VT))
 GDS_LEFS        = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                   $(foreach tag,$(GDS_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-                  $(foreach master,fakeregfile_32x46 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+                  $(foreach master,$(or $(MACRO_MASTERS),fakeregfile_32x46 fakeram_256x64 fakeram7_256x32),$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 GDS_CELLS       = $(foreach tag,$(GDS_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_ALLOW_EMPTY = fake.*
 GDS_RUN         = klayout -zz -r

@@ -16,8 +16,8 @@ set x0 [expr {double([$core xMin]) / $dbu}]
 set y0 [expr {double([$core yMin]) / $dbu}]
 set x1 [expr {double([$core xMax]) / $dbu}]
 set y1 [expr {double([$core yMax]) / $dbu}]
-set notch_x [expr {double([$die dx]) / 3 / $dbu + $x0}]
-set notch_y [expr {double([$die dy]) / 2 / $dbu + $y0}]
+set notch_x [expr {([info exists ::env(NOTCH_WIDTH)] ? $::env(NOTCH_WIDTH) : double([$die dx]) / 3 / $dbu) + $x0}]
+set notch_y [expr {([info exists ::env(NOTCH_HEIGHT)] ? $::env(NOTCH_HEIGHT) : double([$die dy]) / 2 / $dbu) + $y0}]
 
 # Macros by instance path
 # Wrappers may add a level below the paths named here (u_ram_lo/u_macro).

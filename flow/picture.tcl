@@ -7,7 +7,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(ASAP7_USE_VT) {
     read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
-foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
     read_lef $platform_dir/lef/$master.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -10,8 +10,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set width   [expr {double([$die dx]) / $dbu}]
 set height  [expr {double([$die dy]) / $dbu}]
-set notch_x [expr {$width / 3}]
-set notch_y [expr {$height / 2}]
+set notch_x [expr {[info exists ::env(NOTCH_WIDTH)] ? double($::env(NOTCH_WIDTH)) : $width / 3}]
+set notch_y [expr {[info exists ::env(NOTCH_HEIGHT)] ? double($::env(NOTCH_HEIGHT)) : $height / 2}]
 
 # Bits of a port in ascending index
 proc bits {base} {

@@ -5,7 +5,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lef_dir      $platform_dir/lef
 set lib_dir      $platform_dir/lib/NLDM
-set macro_masters {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32}
+set macro_masters [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -50,6 +50,12 @@ proc read_constraints {{sdc_file ""}} {
         set sdc_file $::env(SDC_FILE)
     }
     read_sdc $sdc_file
+    # Layout-only path bounds of a derivative (their file says why), read
+    # by the layout stages alone: reports and checks time against the
+    # sign-off constraints
+    if {[info exists ::env(LAYOUT_STAGE_RUN)] && [info exists ::env(LAYOUT_PATH_SDC)] && $::env(LAYOUT_PATH_SDC) ne ""} {
+        read_sdc $::env(LAYOUT_PATH_SDC)
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

@@ -16,7 +16,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $::env(ASAP7_USE_VT) {
     read_lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
-foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
     read_lef $lef_dir/$master.lef
 }
 
@@ -37,7 +37,7 @@ if {$step eq "model"} {
         read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+    foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
         read_liberty $lib_dir/$master.lib
     }
 
@@ -252,8 +252,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set notch_x [expr {[$die dx] / 3}]
-set notch_y [expr {[$die dy] / 2}]
+set notch_x [expr {[info exists ::env(NOTCH_WIDTH)] ? round($::env(NOTCH_WIDTH) * $dbu) : [$die dx] / 3}]
+set notch_y [expr {[info exists ::env(NOTCH_HEIGHT)] ? round($::env(NOTCH_HEIGHT) * $dbu) : [$die dy] / 2}]
 
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 

@@ -26,7 +26,7 @@ checked {
     foreach vt $::env(ASAP7_USE_VT) {
         read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
     }
-    foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+    foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
         read_lef $platform_dir/lef/$master.lef
     }
     read_def $::env(CHECK_DEF)
@@ -74,13 +74,14 @@ proc overlaps {box lx ly ux uy} {
 # ============================================================
 # Outline
 # ============================================================
-# The frozen die is W x H less the lower-left notch of W/3 x H/2
+# The frozen die is W x H less the lower-left notch of W/3 x H/2, or of
+# NOTCH_WIDTH x NOTCH_HEIGHT where a derivative sets them
 checked {
     set die    [$block getDieArea]
     set width  [$die dx]
     set height [$die dy]
-    set notch_x [expr {$width / 3}]
-    set notch_y [expr {$height / 2}]
+    set notch_x [expr {[info exists ::env(NOTCH_WIDTH)] ? round($::env(NOTCH_WIDTH) * $dbu) : $width / 3}]
+    set notch_y [expr {[info exists ::env(NOTCH_HEIGHT)] ? round($::env(NOTCH_HEIGHT) * $dbu) : $height / 2}]
     set expected [list $notch_x 0  $width 0  $width $height  0 $height  0 $notch_y  $notch_x $notch_y]
     set points [[$block getDieAreaPolygon] getPoints]
     set corners {}

@@ -111,7 +111,7 @@ proc read_corner {corner} {
         read_liberty $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+    foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
         read_liberty $::lib_dir/$master.lib
     }
 }
@@ -121,7 +121,7 @@ proc read_lefs {} {
     foreach vt $::env(ASAP7_USE_VT) {
         read_lef $::lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
     }
-    foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
+    foreach master [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}] {
         read_lef $::lef_dir/$master.lef
     }
 }
@@ -328,8 +328,8 @@ checked {
     set die   [$block getDieArea]
     set width_um  [expr {double([$die dx]) / $dbu}]
     set height_um [expr {double([$die dy]) / $dbu}]
-    set notch_x_um [expr {double([$die dx] / 3) / $dbu}]
-    set notch_y_um [expr {double([$die dy] / 2) / $dbu}]
+    set notch_x_um [expr {[info exists ::env(NOTCH_WIDTH)] ? double($::env(NOTCH_WIDTH)) : double([$die dx] / 3) / $dbu}]
+    set notch_y_um [expr {[info exists ::env(NOTCH_HEIGHT)] ? double($::env(NOTCH_HEIGHT)) : double([$die dy] / 2) / $dbu}]
     set abstract [read_abstract $::env(CHECK_LEF)]
 }
 

@@ -101,7 +101,7 @@ set chain_head [lindex [dict get $chain_lockups 15] 0]
 set platform_dir [setting PLATFORM_DIR]
 set lef_dir      $platform_dir/lef
 set lib_dir      $platform_dir/lib/NLDM
-set macro_masters {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32}
+set macro_masters [expr {[info exists ::env(MACRO_MASTERS)] ? $::env(MACRO_MASTERS) : "fakeregfile_32x46 fakeram_256x64 fakeram7_256x32"}]
 set_thread_count [setting NUM_CORES]
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
