@@ -20,6 +20,8 @@ include spares/spares.mk
 include eco/eco2.mk
 include xl/xl.mk
 include flow/flow.mk
+include xl/views.mk
+include xl/space.mk
 include flow/hold_report.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -37,7 +39,7 @@ include model/model.mk
 SIGNOFF_SOURCES := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-sources signoff-sources-eco signoff-early signoff signoff-scripts signoff-scripts-eco signoff-scripts-grade \
-        signoff-scripts-lp signoff-scripts-spares signoff-scripts-eco2
+        signoff-scripts-lp signoff-scripts-spares signoff-scripts-eco2 signoff-scripts-xl
 signoff-sources:
 	$(SIGNOFF) run $(CONFIG) --only $(SIGNOFF_SOURCES) --out build/signoff_sources
 
@@ -62,9 +64,11 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
 # ECO's layout and sign-off, the ECO's own checks and the revision's layout
 # beside the grade's sign-off, the grade's own checks and the base's layout
 # beside the revision's sign-off, the revision's own checks and the change's
-# layout beside the base's sign-off, and the base's own checks beside the
-# change's sign-off. Sign-off runs go one at a time. Each background log is
-# shown when it ends.
+# layout beside the base's sign-off, the base's own checks beside the
+# change's sign-off, and the change's own checks beside release 2.0's
+# sign-off, whose layout runs beside the revision's sign-off and the base's
+# layout. Sign-off runs go one at a time. Each background log is shown when
+# it ends. The build folder's free space is checked first (check-space).
 define background
 { $(MAKE) $(1) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } &
 endef
@@ -76,11 +80,14 @@ endef
 signoff:
 	@mkdir -p build; rm -f build/grade_layout.status build/signoff_scripts.status build/signoff_scripts_eco.status \
 	    build/lp_layout.status build/signoff_scripts_grade.status build/spares_layout.status \
-	    build/signoff_scripts_lp.status build/eco2_layout.status build/signoff_scripts_spares.status; \
+	    build/signoff_scripts_lp.status build/eco2_layout.status build/signoff_scripts_spares.status \
+	    build/xl_layout.status build/signoff_scripts_eco2.status; \
+	$(MAKE) check-space || exit 1; \
 	status=0; \
 	$(MAKE) eco-sources || exit 1; \
 	$(MAKE) lp-sources || exit 1; \
 	$(MAKE) eco2-sources || exit 1; \
+	$(MAKE) xl-sources || exit 1; \
 	$(call background,grade-gds,grade_layout) \
 	$(MAKE) gds || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -93,10 +100,11 @@ signoff:
 	$(call background,lp-gds,lp_layout) \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; $(call joined,signoff_scripts_eco) $(call joined,lp_layout) \
+	$(call background,xl-gds,xl_layout) \
 	$(call background,grade-signoff-scripts-grade,signoff_scripts_grade) \
 	$(call background,spares-gds,spares_layout) \
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; $(call joined,signoff_scripts_grade) $(call joined,spares_layout) \
+	wait; $(call joined,signoff_scripts_grade) $(call joined,spares_layout) $(call joined,xl_layout) \
 	$(call background,lp-signoff-scripts-lp,signoff_scripts_lp) \
 	$(call background,eco2-layout,eco2_layout) \
 	$(SIGNOFF) run $(SPARES_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -104,7 +112,10 @@ signoff:
 	$(call background,spares-signoff-scripts-spares,signoff_scripts_spares) \
 	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; $(call joined,signoff_scripts_spares) \
-	$(MAKE) eco2-signoff-scripts-eco2 || status=1; \
+	$(call background,eco2-signoff-scripts-eco2,signoff_scripts_eco2) \
+	$(SIGNOFF) run $(XL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,signoff_scripts_eco2) \
+	$(MAKE) xl-signoff-scripts-xl || status=1; \
 	exit $$status
 
 # Own checks with a target prefix, eco- for the ECO layout (eco/eco.mk). The
@@ -154,6 +165,16 @@ signoff-scripts-eco2:
 	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
 	    hold-report hold-report-bad gate-mutants gate-mutants-bad eco2-mutants eco2-mutants-bad check-clocks-gates-bad \
 	    spare-report spare-report-bad mask-report mask-report-bad scan-flush-base-table held-check-bad)
+
+# On release 2.0, run through make xl-signoff-scripts-xl: the base's
+# checks on the derivative's own layout, its tracker mutant check, the
+# spare cell report finding every spare unused, and the comparison of its
+# port bundles with release 1.0's (order and offsets from the notch corner)
+# in place of the whole abstract's
+signoff-scripts-xl:
+	$(call own_checks,,$(OWN_CHECKS) bundles-compare bundles-compare-bad lockup-report lockup-report-bad \
+	    hold-report hold-report-bad gate-mutants gate-mutants-bad xl-mutants xl-mutants-bad check-clocks-gates-bad \
+	    spare-report spare-report-bad check-space-bad)
 
 # Rate-change record from the whole run's bench and gate-level logs; its
 # bad case must fail
