@@ -426,16 +426,18 @@ method.
 9 Exchange tracker
 ==================
 
-Each lane tracks 512 exchanges, indexed by OX_ID[8:0]. Every frame that enters the core reads and
-writes back the entry of its OX_ID, except a frame discarded under HOLD and a frame cut by a receive
-reset before its H4 word was read (section 11.1). The entry layout is listed below.
+Each lane tracks 512 exchanges, indexed by OX_ID[8:0]; release 2.0 tracks 1,024, indexed by
+OX_ID[9:0]. Every frame that enters the core reads and writes back the entry of its OX_ID, except a
+frame discarded under HOLD and a frame cut by a receive reset before its H4 word was read (section
+11.1). The entry layout is listed below.
 
 +---------+---------------+----------------------------------------------------+
 | Bits    | Field         | Meaning                                            |
 +=========+===============+====================================================+
 | [63]    | VALID         | entry in use                                       |
 +---------+---------------+----------------------------------------------------+
-| [62:56] | TAG           | OX_ID[15:9]                                        |
+| [62:56] | TAG           | OX_ID[15:9]; in release 2.0 OX_ID[15:10] in        |
+|         |               | [61:56], and [62] reads 0                          |
 +---------+---------------+----------------------------------------------------+
 | [55:48] | SEQ_ID        | SEQ_ID of the last frame                           |
 +---------+---------------+----------------------------------------------------+
@@ -445,6 +447,10 @@ reset before its H4 word was read (section 11.1). The entry layout is listed bel
 +---------+---------------+----------------------------------------------------+
 | [15:0]  | CORRUPTS      | frames of the sequence corrupted, held at 0xFFFF   |
 +---------+---------------+----------------------------------------------------+
+
+In release 2.0 two OX_IDs that differ only in bit 9 have an entry each, where releases 1.0 to 1.4.1
+give them one entry and tell them apart by TAG. A frame's update of its entry leaves every other entry
+as it was.
 
 A frame continues the entry when the entry is VALID with the frame's TAG and SEQ_ID. If its SEQ_CNT
 then differs from NEXT_SEQ_CNT, it is counted as a sequence error. Any other frame starts the entry
@@ -457,7 +463,8 @@ under traffic. An entry that the sweep has not yet cleared reads as empty, to fr
 
 A write to XT_INDEX starts a capture of that entry in the first cycle that frames leave the macros
 free. Frame reads, frame writes, captures and the sweep take the macros in that order of priority.
-XT_INDEX reads back the index in [8:0] and BUSY in [31], which is 1 until the capture is complete.
+XT_INDEX reads back the index in [8:0] ([9:0] in release 2.0) and BUSY in [31], which is 1 until the
+capture is complete.
 XT_DATA_LO and XT_DATA_HI read the two halves of the last completed capture. A frame writes its entry
 back several cycles after reading it, so a capture of the same entry may return it before or after
 that frame's update.
@@ -746,8 +753,8 @@ set in the same cycle as its clear stays set.
 | Address | Name   | Access | Bits                                                         |
 +=========+========+========+==============================================================+
 | 0x000   | ID     | RO     | [31:16] 0x4A4D, [15:8] revision (0x01 in release 1.0, 0x02   |
-|         |        |        | in releases 1.1 to 1.3, 0x03 in release 1.4), [7:0] RULES    |
-|         |        |        | (0x0C)                                                       |
+|         |        |        | in releases 1.1 to 1.3, 0x03 in releases 1.4 and 1.4.1, 0x20 |
+|         |        |        | in release 2.0), [7:0] RULES (0x0C)                          |
 +---------+--------+--------+--------------------------------------------------------------+
 | 0x004   | CTRL   | RW     | [0] HOLD, [1] RATE (0 64GFC, 1 32GFC), [2] STAT_CLEAR        |
 |         |        |        | (write 1 to clear every statistics counter, reads 0)         |
@@ -872,7 +879,8 @@ section 6.2 occupy offsets 0x000 to 0x20 x RULES - 1.
 |        |              |        | releases 1.0 to 1.3                                  |
 +--------+--------------+--------+------------------------------------------------------+
 | +0x210 | XT_INDEX     | RW     | [8:0] exchange entry to capture, reset 0,            |
-|        |              |        | [31] BUSY (read only, capture in progress)           |
+|        |              |        | [31] BUSY (read only, capture in progress); [9:0]    |
+|        |              |        | in release 2.0                                       |
 +--------+--------------+--------+------------------------------------------------------+
 | +0x214 | XT_DATA_LO   | RO     | [31:0] bits [31:0] of the captured entry             |
 +--------+--------------+--------+------------------------------------------------------+
@@ -897,7 +905,30 @@ release 1.3's behaviour apart from ID[15:8].
 +---------------------------+-----------------------------------+-----------------------------------+
 
 Release 1.4 is a change in the metal and via layers of release 1.3's spare-cell base (Aardwolf-JAM
-plan, section 17); its ports, pins, clocks and timing figures are release 1.3's.
+plan, section 17); its ports, pins, clocks and timing figures are release 1.3's. Release 1.4.1 has
+release 1.4's function and ID on a new layout of that base.
+
+Release 2.0, the 1,024-exchange derivative (Aardwolf-JAM plan, section 18), differs from release
+1.4.1 only as listed below. Software tells them apart by ID[15:8]. A capture in release 2.0 takes the
+entry of XT_INDEX[9:0]; an exchange whose OX_ID has bit 9 at 1 is captured at an index 512 higher
+than in release 1.4.1.
+
++---------------------------+-----------------------------------+-----------------------------------+
+| Item                      | Release 1.4.1                     | Release 2.0                       |
++===========================+===================================+===================================+
+| exchanges per lane        | 512, indexed by OX_ID[8:0]        | 1,024, indexed by OX_ID[9:0]      |
++---------------------------+-----------------------------------+-----------------------------------+
+| XT_INDEX width            | [8:0]                             | [9:0]                             |
++---------------------------+-----------------------------------+-----------------------------------+
+| TAG width and bits        | 7 bits, OX_ID[15:9] in entry      | 6 bits, OX_ID[15:10] in entry     |
+|                           | bits [62:56]                      | bits [61:56]; bit 62 reads 0      |
++---------------------------+-----------------------------------+-----------------------------------+
+| sweep after a core reset  | 256 words in each macro at once,  | unchanged: 256 words in each      |
+|                           | at least 256 clk_core cycles      | macro at once, at least 256       |
+|                           |                                   | clk_core cycles                   |
++---------------------------+-----------------------------------+-----------------------------------+
+| ID[15:8] revision         | 0x03                              | 0x20                              |
++---------------------------+-----------------------------------+-----------------------------------+
 
 15 Concurrent events
 ====================
