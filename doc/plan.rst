@@ -1749,9 +1749,10 @@ its own entry and its partner both. By induction the word a frame writes is alwa
 previous frame's word holds every write before it. The cases:
 
 - frames in a row on the same entry: as release 1.4.1, the previous frame's entry is taken;
-- frames in a row on the two entries of one word, at any spacing from the least (four cycles) to the
-  read-modify-write's depth (eight): the second frame takes the first's word, so its write-back keeps
-  the first frame's entry; at a larger spacing the first has written before the second reads;
+- frames in a row on the two entries of one word, at any spacing from the least (four cycles) to
+  seven: the second frame takes the first's word, so its write-back keeps the first frame's entry; at
+  eight or more the first has written in the cycle before the second reads (at seven when the
+  second's read delays the first's write-back by a cycle, the merge still applies);
 - a capture (XT_INDEX) of one entry while a frame writes the other entry of its word: captures only
   read; every write is of a whole, newest word, so the capture's entry is the same before and after
   that write. A capture of the same entry keeps release 1.4.1's rule (before or after the update,
@@ -1820,9 +1821,10 @@ release 1.4.1's did, then leaves it about 40 ps.
 +====================================+=========================+====================================+
 | macros                             | 4,328 um2               | 7,137 um2 (four 16.72 x 84)        |
 +------------------------------------+-------------------------+------------------------------------+
-| synthesized cells                  | about 7,200 um2         | about 7,700 um2 (256 more read     |
-|                                    |                         | flops and 128 more write and       |
-|                                    |                         | partner flops a lane, wider muxes) |
+| synthesized cells                  | about 7,200 um2         | about 7,700 um2 (128 more read     |
+|                                    |                         | flops, 64 partner flops and 64     |
+|                                    |                         | more write flops a lane, wider     |
+|                                    |                         | muxes)                             |
 +------------------------------------+-------------------------+------------------------------------+
 | die (bounding box)                 | 26,966 um2              | 32,300 to 33,300 um2               |
 +------------------------------------+-------------------------+------------------------------------+
