@@ -196,8 +196,9 @@ rate-record-bad:
 # ============================================================
 # Continuous integration
 # ============================================================
-# Sources of both releases, of the grade, the revision, the spare-cell base
-# and release 1.4, the revision's gate mutant check, then the flow through
+# Sources of both releases, of the grade, the revision, the spare-cell base,
+# release 1.4 and release 2.0 (its bench too), the revision's gate mutant
+# check, then the flow through
 # global placement with its checks,
 # then equivalence of the placed netlist and the early constraint check.
 .PHONY: ci
@@ -208,6 +209,7 @@ ci:
 	$(MAKE) signoff-sources-lp
 	$(MAKE) signoff-sources-spares
 	$(MAKE) signoff-sources-eco2
+	$(MAKE) signoff-sources-xl
 	$(MAKE) gate-mutants
 	$(MAKE) gate-mutants-bad
 	$(MAKE) place

@@ -67,12 +67,19 @@ place_pair u_lane_ba/u_tx_fifo $port_a_x \
 
 # Port B, left arm
 # Flush with the west edge, pins east, all four register files in one column
-# centered in the arm, the receive pair nearer the port bundle.
+# centered in the arm, the receive pair nearer the port bundle. Where a
+# derivative keeps release 1.0's notch in a taller outline, the column
+# keeps release 1.0's place, centered in a notch height above the notch,
+# so that port B's registers keep their distance from its bundle.
 set column_height [expr {4 * [macro_height u_lane_ba/u_rx_fifo/u_ram_lo]}]
-if {$column_height > $y1 - $notch_y} {
+set arm_top $y1
+if {[info exists ::env(NOTCH_HEIGHT)]} {
+    set arm_top [expr {$notch_y + $::env(NOTCH_HEIGHT) - ($y0 + ([$die yMax] - [$core yMax]) / double($dbu))}]
+}
+if {$column_height > $arm_top - $notch_y} {
     error "macros: the left arm is too short for the port B register files"
 }
-set port_b_y [expr {($notch_y + $y1 - $column_height) / 2}]
+set port_b_y [expr {($notch_y + $arm_top - $column_height) / 2}]
 place_pair u_lane_ba/u_rx_fifo $x0 $port_b_y MY
 place_pair u_lane_ab/u_tx_fifo $x0 [expr {$port_b_y + $column_height / 2}] MY
 

@@ -42,10 +42,10 @@ xl-sources: $(XL_SRC)/patched
 $(XL_RTL_FILES): $(XL_SRC)/patched
 	@test -f $@ || { echo "xl: $@ is missing after the patches"; exit 1; }
 
-# Sources check of the derivative: lock, design
+# Sources check of the derivative: lock, design, bench
 .PHONY: signoff-sources-xl
 signoff-sources-xl: xl-sources
-	$(SIGNOFF) run $(XL_CONFIG) --only lock,design --out build/signoff_sources_xl
+	$(SIGNOFF) run $(XL_CONFIG) --only lock,design,bench --out build/signoff_sources_xl
 
 # ============================================================
 # Synthesis and layout
@@ -63,7 +63,7 @@ signoff-sources-xl: xl-sources
 XL_MACROS       := fakeregfile_32x46 fakeram_256x128 fakeram7_256x32
 XL_NOTCH_WIDTH  := 54.756
 XL_NOTCH_HEIGHT := 82.08
-XL_DIE_WIDTH    ?= 178.848
+XL_DIE_WIDTH    ?= 177.876
 XL_DIE_HEIGHT   ?= 185.76
 XL_PATH_SDC     ?= constraints/xl/strobe_room.sdc
 
