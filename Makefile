@@ -19,6 +19,7 @@ include lp/lp.mk
 include spares/spares.mk
 include eco/eco2.mk
 include xl/xl.mk
+include tools/xl.mk
 include flow/flow.mk
 include xl/views.mk
 include xl/space.mk

@@ -444,6 +444,19 @@ puts "clock: $port_buffers port buffers added after the tree"
 global_connect
 detailed_placement
 
+# Macro clock gates held where legalization put them
+# With MACRO_GATES_FIRM set (release 2.0, plan section 18.4), the repair
+# below may not move a macro clock gate along its enable's late path: in
+# release 2.0's first layout it took port B's transmit FIFO gate 17.9 um
+# from its pin. The gates may still be resized. Earlier releases keep
+# their flow as it was.
+if {[info exists ::env(MACRO_GATES_FIRM)] && $::env(MACRO_GATES_FIRM) ne ""} {
+    foreach entry $macro_gates {
+        [lindex $entry 0] setPlacementStatus FIRM
+    }
+    puts "clock: [llength $macro_gates] macro clock gates held in place for the repair"
+}
+
 # Constraints again, now on the built tree
 # The port budgets count from the mean arrival at the registers, which the
 # constraints read from the tree once clock_tree_built is set.
@@ -467,6 +480,11 @@ repair_timing -hold -hold_margin 15
 
 detailed_placement
 check_placement -verbose
+if {[info exists ::env(MACRO_GATES_FIRM)] && $::env(MACRO_GATES_FIRM) ne ""} {
+    foreach entry $macro_gates {
+        [lindex $entry 0] setPlacementStatus PLACED
+    }
+}
 global_connect
 
 estimate_parasitics -placement

@@ -60,6 +60,8 @@ signoff-sources-xl: xl-sources
 #   at 53% utilization of the L core
 # - paths from the mailbox write strobe repaired with 50 ps more room
 #   than the rest (constraints/xl/strobe_room.sdc says why)
+# - macro clock gates held beside their pins through the clock stage's
+#   repair (flow/clock.tcl)
 XL_MACROS       := fakeregfile_32x46 fakeram_256x128 fakeram7_256x32
 XL_NOTCH_WIDTH  := 54.756
 XL_NOTCH_HEIGHT := 82.08
@@ -71,7 +73,7 @@ XL_SYNTH_VARS  = SYNTH_DIR=$(XL_SYNTH_DIR) RTL_FILES="$(XL_RTL_FILES)" SYNTH_SDC
                  MACRO_MASTERS="$(XL_MACROS)"
 XL_LAYOUT_VARS = $(SPARES_LAYOUT_VARS) $(XL_SYNTH_VARS) LAYOUT_DIR=$(XL_LAYOUT_DIR) \
                  NOTCH_WIDTH=$(XL_NOTCH_WIDTH) NOTCH_HEIGHT=$(XL_NOTCH_HEIGHT) \
-                 DIE_WIDTH=$(XL_DIE_WIDTH) DIE_HEIGHT=$(XL_DIE_HEIGHT) LAYOUT_PATH_SDC=$(XL_PATH_SDC)
+                 DIE_WIDTH=$(XL_DIE_WIDTH) DIE_HEIGHT=$(XL_DIE_HEIGHT) LAYOUT_PATH_SDC=$(XL_PATH_SDC) MACRO_GATES_FIRM=1
 
 # Spares that the derivative holds (set from its first placement), and the
 # farthest a standard cell may lie from a cluster with flops
