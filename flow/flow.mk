@@ -274,7 +274,7 @@ endif
 # ============================================================
 $(eval $(call stamp,6_final,flow/final.tcl $(FLOW_SETUP) $(LAYOUT_DIR)/5_eco.odb))
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
-	$(call run_stage,flow/final.tcl,6_final)
+	$(call run_stage,flow/final.tcl,6_final,env -u LAYOUT_PATH_SDC)
 
 # Cell layouts of every threshold voltage in use. The platform has no layout
 # of its SRAM macros, which stay empty cells.

@@ -77,7 +77,7 @@ XL_LAYOUT_VARS = $(SPARES_LAYOUT_VARS) $(XL_SYNTH_VARS) LAYOUT_DIR=$(XL_LAYOUT_D
 
 # Spares that the derivative holds (set from its first placement), and the
 # farthest a standard cell may lie from a cluster with flops
-XL_SPARES_COUNT ?= 0
+XL_SPARES_COUNT ?= 1288
 
 XL_CHECK_VARS  = $(XL_LAYOUT_VARS) CONFIG=$(XL_CONFIG) SIGNOFF_OUT=$(XL_SIGNOFF_OUT) \
                  VIEW_COMMON_PATH=$(SPARES_VIEW_COMMON_PATH) CLOCK_GATED_MACRO_SINKS=22 \
