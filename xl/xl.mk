@@ -84,7 +84,15 @@ XL_CHECK_VARS  = $(XL_LAYOUT_VARS) CONFIG=$(XL_CONFIG) SIGNOFF_OUT=$(XL_SIGNOFF_
                  XCHECK_DIR=$(XL_DIR)/xcheck RACES_DIR=$(XL_DIR)/races RATE_RECORD_LOG=$(XL_DIR)/rate_record_bad.log \
                  VIEW_BASE_DIR=build/$(DESIGN_TOP)/views LOCKUP_OUT=$(XL_LAYOUT_DIR)/reports \
                  SPARES_EXPECTED=$(XL_SPARES_COUNT) SPARES_USED=0 SPARE_REACH_UM=$(SPARES_REACH_UM) \
-                 GATE_MUTANT_RUN="tools/gate_mutants.sh $(XL_DESIGN) $(XL_SRC)" GATE_MUTANT_DIR=$(XL_DIR)/gate_mutants
+                 GATE_MUTANT_RUN="tools/xl_mutants.sh $(XL_DESIGN) $(XL_SRC)" GATE_MUTANT_DIR=$(XL_DIR)/gate_mutants \
+                 GATE_MUTANT_CASES="$(XL_GATE_MUTANT_CASES)"
+
+# The gate mutant check of release 1.3 on the derivative's sources, every
+# bench run of the derivative: the tracker's macro gates are in the
+# 256x128 wrapper, so its mutants (tests/cases/xlgate_*.patch) stand in for
+# those of the 256x64 wrapper, which the derivative does not use
+XL_GATE_MUTANT_CASES = $(filter-out tests/cases/gate_sram_%,$(sort $(wildcard tests/cases/gate_*.patch))) \
+                       $(sort $(wildcard tests/cases/xlgate_*.patch))
 
 .PHONY: xl-synth
 xl-synth: xl-sources
