@@ -571,3 +571,112 @@ is the release run (run 27).
        builds from its commit e830147, which the README names.
      - README releases table
      - this review
+
+7 Release 2.0, the 1,024-exchange derivative
+============================================
+
+The cases below come from a reading of the plan's section 18 (written before the derivative's RTL)
+against the statement of work, the design review, plan sections 5, 6, 10, 12, 16 and 17.10, the
+interface specification (sections 4, 5, 8.7, 9, 11, 12.1, 14.5 and 15), release 1.0's tracker and
+the low-power revision's changes to it, the floorplan scripts, the locked limits of the new level and
+the fakeram_256x128 views, by a reader who had no part in it. The reader ran no simulation, synthesis
+or layout; the read-modify-write was checked by reading the RTL and by a small model of the arbiter's
+timing over every sequence of six frame gaps from 4 to 10 cycles (117,649), which found no frame
+taking a stale word. X9 comes from the RTL's own unit test. Each fix went into section 18, the flow or
+the bench before the derivative's kept layout (run 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 29 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Last pass
+   * - X1
+     - The die estimate used the specification's 14,300 um2 of cells and macros, while section 18.5's
+       own forecast is about 14,840 um2: at 53% that is about 33,280 um2 of bounding box, 0.7% under
+       the 33,500 um2 goal, not 3.7%; 185.6 um is off the row grid.
+     - high
+     - Section 18.4 states the margin and the height on whole rows (185.76 um). The first synthesis
+       (7,592 um2 of cells, 7,137 um2 of macros) set 177.876 x 185.76 um, 33,042 um2, 53.0% of the L
+       core, 1.4% under the goal (run 29).
+     - floorplan check, die_area_um2 goal
+     - run 31
+   * - X2
+     - Lane BA's matcher lost its place: the 84 um pair leaves strips of about 720 um2 of rows above
+       and below it, against about 2,000 um2 in release 1.4.1, and the lane's nets cross a 53 x 84 um
+       macro wall.
+     - high
+     - Section 18.4 gives the regions anew: lane BA's logic spreads into the left arm (a third
+       larger) and the channel; the placer decides, and the run record gives the placed result and
+       the worst paths by class against release 1.4.1's.
+     - placement and routed timing by class, global route overflow
+     - run 31
+   * - X3
+     - The floorplan script centred port B's register files in the taller left arm, 10.8 um north of
+       release 1.0's place, against section 18.5's forecast of unchanged forwarded clock offsets.
+     - medium
+     - The column keeps release 1.0's place, centred in a notch height above the notch, where a level
+       sets the notch (flow/macros.tcl).
+     - transmit clock report, transmit output hold at FF
+     - run 31
+   * - X4
+     - The room on the mailbox write strobe had no stated mechanism; a per-path bound in the layout
+       could make the placement judge and the flow's figures read the class 50 ps worse than it is,
+       or be waived.
+     - medium
+     - Section 18.4 names it: a maximum delay of the period less 50 ps from the strobe's register,
+       read by the layout stages alone (constraints/xl/strobe_room.sdc); the judge at placement, the
+       final reports and sign-off time the full period, and a register name that matches nothing
+       stops the stage.
+     - layout logs, worst paths by class
+     - run 31
+   * - X5
+     - Software-visible changes were not in the interface specification, which still said 512
+       exchanges, OX_ID[8:0] and XT_INDEX[8:0]; software of release 1.x rebuilds OX_ID 0x1234 as
+       0x0834 from TAG and index.
+     - medium
+     - The interface specification gives release 2.0's differences (sections 9, 14.2 and 14.5):
+       1,024 exchanges, TAG OX_ID[15:10] in [61:56] with [62] reading 0, XT_INDEX[9:0], ID 0x20.
+     - bench reference model at 1,024 entries, xl_pairs (TAG, bit 62, XT_INDEX bit 9)
+     - run 31
+   * - X6
+     - No bench case or mutant was planned for the word merge, and section 18.3 put the merge window
+       at eight cycles, where the first frame has already written.
+     - medium
+     - Section 18.3 gives the window as four to seven. The bench runs word pairs at every spacing the
+       ports allow (5 to 12 at 0.8 ns, down to 4 at 1.15 ns) in both entry orders, captures swept over
+       a frame's pipeline and the sweep under traffic; tracker mutants (partner written as zero, merge
+       missing, merge on the entry) are each caught (run 28).
+     - bench runs xl_pairs and xl_sweep, xl-mutants and its bad case
+     - run 31
+   * - X7
+     - Every top-edge pin moves and the block's current rises about 16%; the notch is 44% of the
+       height against about half.
+     - low
+     - Integration section 14 lists the top-edge pin positions, power and models that change; the
+       views check and the bundle comparison cover the pins; section 18.4 says why the notch stays.
+     - views check, bundle comparison and its bad case, IR drop at sign-off
+     - run 31
+   * - X8
+     - The 84 um channels hold about twice as many spare clusters, each keeping 40% of M3 to M6 over
+       it, where release 1.4.1 already had 3 gcell edges over capacity.
+     - low
+     - Kept as planned, judged at global route: the derivative's global route and detailed route end
+       without overflow or violation (run 30).
+     - global route log, router check
+     - run 31
+   * - X9
+     - The new simulation assertions (frames at least four cycles apart, one frame in flight) fire
+       when a frame shorter than nine words is followed at once by another: its SOF and the next one
+       give two frame reads one cycle apart.
+     - low
+     - Left as they are: the interface specification (section 4) leaves frames shorter than nine
+       words unspecified, their exchange update undefined, and the bench does not send them. A user's
+       simulation that sends such frames sees the assertions fire; no state is corrupted, since both
+       reads carry the second frame's OX_ID (the reader's finding).
+     - open item in the README
+     - this review

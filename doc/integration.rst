@@ -687,3 +687,60 @@ FF range and every other clock as listed (``make eco2-check-clocks``, run 27).
 What did not move: the outline, pins and pin order, the constraints, the register map and ID, the
 reset, test and scan sequencing of section 7 (but for the chain table above), and the macro power of
 the specification. The power and IR figures rest on the macros' typical-only views, as in section 8.
+
+14 Taking release 2.0
+=====================
+
+Release 2.0 (level ``aardwolf_jam_xl``) is the 1,024-exchange derivative: release 1.4.1's function
+with each lane's exchange tracker in two fakeram_256x128 (Aardwolf-JAM plan, section 18). It is a
+block of its own, with a larger outline, and takes the place of releases 1.0 to 1.4.1 in an exerciser
+top that wants more open exchanges per link. ``make xl-views`` (or ``make signoff``) writes its views
+into ``build/aardwolf_jam_xl/views/``. What the top changes:
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| Item                          | Against release 1.4.1             | Top                               |
++===============================+===================================+===================================+
+| Outline                       | 177.876 x 185.76 um (33,042 um2   | a larger site; the PCS/FEC macro  |
+|                               | of bounding box) against 164.268  | keeps its place in the notch,     |
+|                               | x 164.16 um; the notch is release | which is unchanged at the block's |
+|                               | 1.0's, 54.756 x 82.08 um, at the  | lower-left corner; the block      |
+|                               | lower-left corner                 | grows to the east and the north   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Port A and port B bundles,    | same pins, order, layers and      | nothing: the PCS/FEC connection   |
+| tx_ref                        | offsets from the notch corner     | is unchanged                      |
+|                               | (``make xl-bundles-compare``)     |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Top-edge pins (AHB-Lite,      | same pins, order and layer (M5),  | the top's wires to them move:     |
+| clk_core, resets, test pins,  | spread over the longer edge at    | clk_core from x = 82.128 to       |
+| triggers)                     | y = 185.718 um                    | 88.944 um, trig_ab[15] from       |
+|                               |                                   | 162.288 to 175.872 um             |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.lef,             | new abstract (outline, pins,      | replaces release 1.4.1's          |
+| aardwolf_jam_pins.csv         | obstructions over the L)          |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds, netlists,   | new layout                        | replaces them, then runs its DRC, |
+| aardwolf_jam.spef             |                                   | LVS and flat timing again         |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE_CORNER.lib  | new models, same modes and        | replaces the models               |
+|                               | corners, same arcs                |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | unchanged                         | nothing                           |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Register map, ID              | ID 0x4A4D200C; XT_INDEX [9:0];    | software keys on ID[15:8] = 0x20: |
+|                               | captured entries hold TAG         | OX_ID = {TAG[5:0], XT_INDEX[9:0]} |
+|                               | OX_ID[15:10] in [61:56], [62]     | (interface specification,         |
+|                               | reads 0 (interface specification, | section 14.5)                     |
+|                               | section 14.5)                     |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power, IR drop                | 106.5 mW in the 64GFC workload at | a larger supply budget for the    |
+|                               | 0.8 ns against 92.8 mW (the       | block: the specification allows   |
+|                               | tracker macros' specified power   | 118.3 mW; the block takes 1.09%   |
+|                               | is twice a 256x64's); IR drop     | of its 1.5% share                 |
+|                               | 1.09%                             |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Scan                          | same ports, 16 chains             | takes release 2.0's               |
+|                               |                                   | ``scan_chains.txt``               |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+The figures are those of the derivative's layout (run 30); the release run (run 31) gives them for
+the release.

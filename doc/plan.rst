@@ -1775,11 +1775,16 @@ in their order, spread over its new length, with clk_core at its middle.
 The floorplan script takes the notch's size as a setting (by default W/3 x H/2, which keeps every
 earlier release's outline as it was). The height is set by the east edge, which holds lane AB's
 tracker pair (84 um), both ledgers one above the other (84.27 um) and the 14.04 um strip for the
-register file, 183.4 um of core, so H is at least 185.6 um; the width is then set from the first
-synthesis so that the synthesized cells and macros fill 53% of the L core, the floorplan check within
-half a point. At the estimate of the specification's limits (14,300 um2 of cells and macros) that is
-about 174 x 186 um, 32,300 um2 of bounding box; the goal of 33,500 um2 is a ceiling that allows 3.7%
-over it, and the synthesis decides the width.
+register file, 183.4 um of core, so H is at least 185.6 um, 185.76 um on whole rows; the width is
+then set from the first synthesis so that the synthesized cells and macros fill 53% of the L core,
+the floorplan check within half a point. At the estimate of the specification's limits (14,300 um2 of
+cells and macros) that would be about 174 x 186 um, 32,300 um2 of bounding box, and the goal of
+33,500 um2 allows 3.7% over it. This section's own forecast (section 18.5) is higher, about 14,840
+um2, which leaves the goal only about 0.7% (design review X1). The first synthesis decided it: 7,592
+um2 of cells and 7,137 um2 of macros (their LEF areas), so the die is 177.876 x 185.76 um, 33,042 um2
+of bounding box at 53.0% of the L core, 1.4% under the goal. A later netlist keeps this outline. The
+notch is 44% of the height, not half as in release 1.0: it is the PCS/FEC macro's, which is
+unchanged, and the outline grows around it.
 
 Macros, each upright (R0, MY, MX or R180) with its pin edge toward the logic it serves:
 
@@ -1791,7 +1796,14 @@ Macros, each upright (R0, MY, MX or R180) with its pin edge toward the logic it 
 - lane BA's tracker pair in the upper block's west part, facing each other across a 20 um channel, as
   now, centred in the upper block's height (about 102 um of core, 9 um clear above and below);
 - the FIFO register files as in release 1.0: port A's at the notch's vertical edge, port B's in one
-  column centred in the left arm.
+  column at release 1.0's place, centred in a notch height above the notch, so that port B's
+  registers keep their distance from its bundle (design review X3).
+
+Regions (section 10.2) change with the taller pair in the upper block: the strips above and below
+lane BA's pair hold about 720 um2 of rows, against about 2,000 um2 in release 1.4.1, so lane BA's
+matcher and front end spread into the left arm, which grows by a third (about 5,150 um2 of rows above
+port B's register files), and into the channel (design review X2). The placer decides where; the
+run records give the placed density by region and the lanes' longest nets.
 
 The arms hold the taller macros because each tracker pair keeps its column and channel: a pin column
 of 84 um (rd_out over the lower 37 um, wd_in above it, address and controls at the top) faces a
@@ -1805,13 +1817,22 @@ trees, 40% of M3 to M6 kept over each cluster at global route, the routed setup 
 40 ps.
 
 **Room on the mailbox write strobe.** Release 1.4.1's tightest path is a base path that its change
-loaded: the mailbox write strobe into the credit registers went from +58.2 to +5.3 ps in the flow's
-timing (+42.0 to +15.6 at sign-off), since the +0x204 write decode's spares added load and wire to
-the strobe's net. A change of the same kind again hangs a write decode on that strobe. The
+loaded: the mailbox write strobe into the credit registers (``u_credit.credit[0][4]``) went from
++110.1 ps on the base to +5.3 ps on the change in the flow's timing with routed parasitics at SS in
+fc64 (+15.6 at sign-off), 104.8 ps, since the +0x204 write decode's spares added load and wire to the
+strobe's net; the mailbox class's worst moved from +58.2 to +5.3 ps. A change of the same kind again
+hangs a write decode on that strobe. The
 derivative's layout therefore repairs the paths that start at the strobe's register to 50 ps more
 than the rest, 90 ps in the layout stages, by a path constraint that the layout stages read and
-sign-off does not (its reason is written beside it). A later change that costs the strobe 53 ps, as
-release 1.4.1's did, then leaves it about 40 ps.
+sign-off does not: a maximum delay of clk_core's period less 50 ps from the strobe's register, with
+the clocks' latencies and uncertainty kept (``constraints/xl/strobe_room.sdc``, read in every mode by
+the placement, clock, routing and repair stages through ``LAYOUT_PATH_SDC``; its reason is written
+beside it). The stage's judge at placement, the reports and sign-off time the same paths against the
+full period, so no figure hides a miss and none reads the class 50 ps worse than it is; the run
+records list the class beside the rest (design review X4). Held to 90 ps, a later change that costs
+the strobe 105 ps, as release 1.4.1's did, would leave it no worse than release 1.4.1's -15 ps short
+of the 40 ps margin; the derivative's layout came to +160.4 ps on the strobe's worst path (run 30), so
+such a change would leave it about 55 ps.
 
 18.5 Forecast
 -------------
