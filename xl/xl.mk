@@ -85,7 +85,12 @@ XL_CHECK_VARS  = $(XL_LAYOUT_VARS) CONFIG=$(XL_CONFIG) SIGNOFF_OUT=$(XL_SIGNOFF_
                  VIEW_BASE_DIR=build/$(DESIGN_TOP)/views LOCKUP_OUT=$(XL_LAYOUT_DIR)/reports \
                  SPARES_EXPECTED=$(XL_SPARES_COUNT) SPARES_USED=0 SPARE_REACH_UM=$(SPARES_REACH_UM) \
                  GATE_MUTANT_RUN="tools/xl_mutants.sh $(XL_DESIGN) $(XL_SRC)" GATE_MUTANT_DIR=$(XL_DIR)/gate_mutants \
-                 GATE_MUTANT_CASES="$(XL_GATE_MUTANT_CASES)"
+                 GATE_MUTANT_CASES="$(XL_GATE_MUTANT_CASES)" SCAN_MACRO_MODELS="$(XL_MACRO_MODELS)" \
+                 XCHECK_MACROS="$(XL_MACRO_MODELS)" RACES_MACROS="$(XL_MACRO_MODELS)"
+
+# Macro models of the gate-level checks (scan flush, four-state check,
+# races): the derivative's fakeram_256x128 exists only in its patched sources
+XL_MACRO_MODELS = $(addprefix $(XL_SRC)/rtl/models/,fakeram7_256x32.sv fakeram_256x128.sv fakeregfile_32x46.sv)
 
 # The gate mutant check of release 1.3 on the derivative's sources, every
 # bench run of the derivative: the tracker's macro gates are in the

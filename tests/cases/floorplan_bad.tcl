@@ -26,7 +26,7 @@ $ledger setPlacementStatus FIRM
 foreach inst [$block getInsts] {
     set left  [[$inst getBBox] xMin]
     set right [[$inst getBBox] xMax]
-    if {[[$inst getMaster] getName] eq "fakeram_256x64" && $right == [[$block getCoreArea] xMax]} {
+    if {[string match fakeram_256x* [[$inst getMaster] getName]] && $right == [[$block getCoreArea] xMax]} {
         $inst setPlacementStatus PLACED
         $inst setOrient MY
         lassign [$inst getLocation] x y
