@@ -26,7 +26,7 @@ set spare_dbu   [$spare_block getDbUnitsPerMicron]
 
 set spare_pitch_um [expr {[info exists ::env(SPARE_PITCH_UM)] ? $::env(SPARE_PITCH_UM) : 24.0}]
 set spare_halo_um  [expr {[info exists ::env(SPARE_HALO_UM)] ? $::env(SPARE_HALO_UM) : 4.0}]
-set spare_box_um   6.0
+set spare_box_um   [expr {[info exists ::env(SPARE_BOX_UM)] ? $::env(SPARE_BOX_UM) : 6.0}]
 
 # Kinds of a cluster: name, master, count. Low-Vt cells: faster than the
 # regular ones on a path that a change lengthens, with far less leakage

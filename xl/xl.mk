@@ -62,22 +62,31 @@ signoff-sources-xl: xl-sources
 #   than the rest (constraints/xl/strobe_room.sdc says why)
 # - macro clock gates held beside their pins through the clock stage's
 #   repair (flow/clock.tcl)
+# - spare clusters kept 2 um from the macros, the tap cells' halo, in place
+#   of 4, and a cluster's room tested on a 5 um box in place of 6: the
+#   84 um tracker pair of lane BA leaves 6.5 um of rows above it, where a
+#   6 um box with a 4 um halo does not fit, and with the clock pins'
+#   keep-outs at the channel's top end the cells of that strip lay 34 um
+#   from a cluster with flops (run 30)
 XL_MACROS       := fakeregfile_32x46 fakeram_256x128 fakeram7_256x32
 XL_NOTCH_WIDTH  := 54.756
 XL_NOTCH_HEIGHT := 82.08
 XL_DIE_WIDTH    ?= 177.876
 XL_DIE_HEIGHT   ?= 185.76
 XL_PATH_SDC     ?= constraints/xl/strobe_room.sdc
+XL_SPARE_HALO_UM ?= 2
+XL_SPARE_BOX_UM  ?= 5
 
 XL_SYNTH_VARS  = SYNTH_DIR=$(XL_SYNTH_DIR) RTL_FILES="$(XL_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC_DIR)/fc64.sdc \
                  MACRO_MASTERS="$(XL_MACROS)"
 XL_LAYOUT_VARS = $(SPARES_LAYOUT_VARS) $(XL_SYNTH_VARS) LAYOUT_DIR=$(XL_LAYOUT_DIR) \
                  NOTCH_WIDTH=$(XL_NOTCH_WIDTH) NOTCH_HEIGHT=$(XL_NOTCH_HEIGHT) \
-                 DIE_WIDTH=$(XL_DIE_WIDTH) DIE_HEIGHT=$(XL_DIE_HEIGHT) LAYOUT_PATH_SDC=$(XL_PATH_SDC) MACRO_GATES_FIRM=1
+                 DIE_WIDTH=$(XL_DIE_WIDTH) DIE_HEIGHT=$(XL_DIE_HEIGHT) LAYOUT_PATH_SDC=$(XL_PATH_SDC) MACRO_GATES_FIRM=1 \
+                 SPARE_HALO_UM=$(XL_SPARE_HALO_UM) SPARE_BOX_UM=$(XL_SPARE_BOX_UM)
 
 # Spares that the derivative holds (set from its first placement), and the
 # farthest a standard cell may lie from a cluster with flops
-XL_SPARES_COUNT ?= 1288
+XL_SPARES_COUNT ?= 1372
 
 XL_CHECK_VARS  = $(XL_LAYOUT_VARS) CONFIG=$(XL_CONFIG) SIGNOFF_OUT=$(XL_SIGNOFF_OUT) \
                  VIEW_COMMON_PATH=$(SPARES_VIEW_COMMON_PATH) CLOCK_GATED_MACRO_SINKS=22 \

@@ -5,8 +5,8 @@
 # (LAYOUT_PATH_SDC), never by sign-off, the views or the reports.
 #
 # Reason: release 1.4.1's change hung the +0x204 write decode on the
-# mailbox write strobe and took 52.9 ps from its paths, which became the
-# release's tightest (Aardwolf-JAM plan, section 18.4). A later change of
+# mailbox write strobe and took 104.8 ps from its worst path, which became
+# the release's tightest (Aardwolf-JAM plan, section 18.4). A later change of
 # the same kind hangs another decode there. The paths that start at the
 # strobe's register are therefore repaired against a clock period 50 ps
 # shorter than clk_core's, with its latencies and uncertainty as they
