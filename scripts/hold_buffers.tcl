@@ -295,7 +295,7 @@ proc parse_path {lines} {
                     set section capture
                     continue
                 }
-                if {$section eq "capture" && [regexp "^\\s*($N)\\s+($N)\\s+(clock uncertainty|clock reconvergence pessimism|library hold time|output external delay)$" $line -> delay time item]} {
+                if {$section eq "capture" && [regexp "^\\s*($N)\\s+($N)\\s+(clock uncertainty|clock reconvergence pessimism|library hold time|library removal time|output external delay)$" $line -> delay time item]} {
                     lappend items [list $item $delay $time]
                     continue
                 }
@@ -411,7 +411,8 @@ proc path_figures {path} {
         set term_sum [expr {$term_sum + $delay}]
         if {$name eq "clock reconvergence pessimism"} {
             set pessimism $delay
-        } elseif {$name eq "library hold time"} {
+        } elseif {$name in {"library hold time" "library removal time"}} {
+            # An asynchronous reset's removal check is its hold check
             set hold_time $delay
         }
     }
@@ -601,6 +602,32 @@ proc classify {hold} {
         set setup_paths [find_timing_paths -through $out -path_delay max -corner $::corner \
                              -group_path_count 1 -endpoint_path_count 1]
         if {![llength $setup_paths]} {
+            # A buffer on the scan enable tree alone: the sign-off modes hold
+            # scan_en constant and only the layout stages time it, so it has
+            # no check here
+            set scan_enable_ends 1
+            foreach end $ends {
+                if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "SE"
+                    || ![string match SDF* [get_property [get_property $end instance] ref_name]]} {
+                    set scan_enable_ends 0
+                }
+            }
+            if {$scan_enable_ends} {
+                dict set ::records $hold [dict create class "scan shift" cause "no hold check" start scan_en \
+                    end [lindex $end_names 0] launch_clock "" capture_clock "" leaf "scan enable, timed in the layout alone" \
+                    margin_cause "no hold check"]
+                return
+            }
+            # A buffer whose input the mode's case analysis holds constant,
+            # such as a reset in shift, where every reset input is held: no
+            # path through it is timed in this mode
+            set value [sta::pin_sim_logic_value [input_pin [get_cells $hold]]]
+            if {$value in {0 1}} {
+                dict set ::records $hold [dict create class "crossing or asynchronous input" cause "no hold check" \
+                    start [get_full_name $driver] end [lindex $end_names 0] launch_clock "" capture_clock "" \
+                    leaf "held at $value in this mode" margin_cause "no hold check"]
+                return
+            }
             problem $hold "has no timed path through it, neither hold nor setup"
             return
         }
