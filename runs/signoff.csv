@@ -105,16 +105,16 @@ aardwolf_jam_xl,bench_cycles,15375
 aardwolf_jam_xl,bench_latency_max_ns,58.64
 aardwolf_jam_xl,bench_min_tx_clk_phase_ps,588
 aardwolf_jam_xl,bench_throughput_pct,100
-aardwolf_jam_xl,cell_area_um2,9566.8
+aardwolf_jam_xl,cell_area_um2,9562.86
 aardwolf_jam_xl,core_area_um2,32261.5
 aardwolf_jam_xl,die_area_um2,33042.2
 aardwolf_jam_xl,excepted_endpoints,796
 aardwolf_jam_xl,exceptions,13
-aardwolf_jam_xl,hold_slack_ns,0.013079
+aardwolf_jam_xl,hold_slack_ns,0.013649
 aardwolf_jam_xl,max_delays_ns,0.8
 aardwolf_jam_xl,period_ns,0.8
-aardwolf_jam_xl,power_mw,106.55
-aardwolf_jam_xl,setup_slack_ns,0.049076
+aardwolf_jam_xl,power_mw,106.437
+aardwolf_jam_xl,setup_slack_ns,0.043282
 aardwolf_jam_xl,synth_cells,46479
 aardwolf_jam_xl,timed_endpoints,94072
-aardwolf_jam_xl,wire_length_um,393954
+aardwolf_jam_xl,wire_length_um,392757
