@@ -721,8 +721,12 @@ into ``build/aardwolf_jam_xl/views/``. What the top changes:
 | aardwolf_jam.gds, netlists,   | new layout                        | replaces them, then runs its DRC, |
 | aardwolf_jam.spef             |                                   | LVS and flat timing again         |
 +-------------------------------+-----------------------------------+-----------------------------------+
-| aardwolf_jam_MODE_CORNER.lib  | new models, same modes and        | replaces the models               |
-|                               | corners, same arcs                |                                   |
+| aardwolf_jam_MODE_CORNER.lib  | new models, same modes and        | replaces the models; the transmit |
+|                               | corners, same arcs; each          | arcs are up to 40 ps more         |
+|                               | forwarded clock leaves 14.2 to    | pessimistic than the block at     |
+|                               | 26.9 ps ahead of its port's       | 32GFC and SS, as release 1.4.1's  |
+|                               | output registers (release 1.4.1:  | (section 13)                      |
+|                               | 6.9 to 13.2 ps)                   |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
 | aardwolf_jam_MODE.sdc         | unchanged                         | nothing                           |
 +-------------------------------+-----------------------------------+-----------------------------------+
@@ -732,11 +736,11 @@ into ``build/aardwolf_jam_xl/views/``. What the top changes:
 |                               | reads 0 (interface specification, | section 14.5)                     |
 |                               | section 14.5)                     |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
-| Power, IR drop                | 106.5 mW in the 64GFC workload at | a larger supply budget for the    |
+| Power, IR drop                | 106.4 mW in the 64GFC workload at | a larger supply budget for the    |
 |                               | 0.8 ns against 92.8 mW (the       | block: the specification allows   |
-|                               | tracker macros' specified power   | 118.3 mW; the block takes 1.09%   |
-|                               | is twice a 256x64's); IR drop     | of its 1.5% share                 |
-|                               | 1.09%                             |                                   |
+|                               | tracker macros' specified power   | 118.3 mW; the block takes 0.81%   |
+|                               | is twice a 256x64's); IR drop     | (VDD) and 0.90% (VSS) of its 1.5% |
+|                               | 0.81% VDD, 0.90% VSS              | share                             |
 +-------------------------------+-----------------------------------+-----------------------------------+
 | Scan                          | same ports, 16 chains             | takes release 2.0's               |
 |                               |                                   | ``scan_chains.txt``               |

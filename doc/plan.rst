@@ -1831,8 +1831,8 @@ beside it). The stage's judge at placement, the reports and sign-off time the sa
 full period, so no figure hides a miss and none reads the class 50 ps worse than it is; the run
 records list the class beside the rest (design review X4). Held to 90 ps, a later change that costs
 the strobe 105 ps, as release 1.4.1's did, would leave it no worse than release 1.4.1's -15 ps short
-of the 40 ps margin; the derivative's layout came to +160.4 ps on the strobe's worst path (run 30), so
-such a change would leave it about 55 ps.
+of the 40 ps margin; the derivative's kept layout came to +206.6 ps on the strobe's worst path and
++250.3 ps into the credit registers (run 30), so such a change would leave it about 100 ps.
 
 18.5 Forecast
 -------------
