@@ -7,7 +7,8 @@ Aardwolf-JAM datasheet
 ======================
 
 Aardwolf-JAM is a dual-port 64GFC/32GFC Fibre Channel link jammer, one flat hardened block in ASAP7
-with 14 SRAM macros on an L-shaped outline of 164.268 x 164.16 um. This datasheet gives, release by
+with 14 SRAM macros on an L-shaped outline of 164.268 x 164.16 um (177.876 x 185.76 um for the
+derivative of release 2.0). This datasheet gives, release by
 release, what each release is and the figures that its release run measured against the
 specification's limits. The block is described in the Aardwolf-JAM plan, its ports and registers in
 the Aardwolf-JAM interface specification, and its use in the exerciser top in the Aardwolf-JAM
@@ -41,6 +42,10 @@ Each release is built and signed off as one level, with its sign-off configurati
 | ``aardwolf_jam_eco2``   | 1.4         | a change in the base's metal and via layers alone: a trigger mute |
 |                         |             | bit for each lane and ID revision 0x03, built from 40 spares      |
 +-------------------------+-------------+-------------------------------------------------------------------+
+| ``aardwolf_jam_xl``     | 2.0         | the 1,024-exchange derivative: release 1.4.1's function with each |
+|                         |             | tracker in two fakeram_256x128, ID revision 0x20, laid out anew   |
+|                         |             | in a larger L with release 1.0's notch                            |
++-------------------------+-------------+-------------------------------------------------------------------+
 
 Release 1.4.1 keeps the level names ``aardwolf_jam_spares`` and ``aardwolf_jam_eco2`` for a second
 revision of the base and release 1.4's change on it (Aardwolf-JAM plan, section 17.10).
@@ -54,7 +59,8 @@ lists its results against the targets from that run. In the tables:
 - *Target* names the quantity and *Limit* the specification's limit for that level. "(goal)" marks a
   goal of the sign-off, and "reported" or "estimate" a figure that has no limit.
 - *Measured*, or the column named after the release, gives its figure. Columns named after another
-  release or the base give that level's figure from the same run, for comparison.
+  release or the base give that level's figure from the same run, for comparison, unless the column
+  names its run.
 - *Check* names what measured the figure: "sign-off" and a group name for the sign-off command's
   groups (``sign-off slack``, ``sign-off ir``), otherwise the project's own check, report or run.
 - Setup slack is at the slow corner (SS), in fc64 and fc32 unless the row names scan shift, and hold
@@ -610,6 +616,96 @@ Its views are built by ``make signoff``, or by ``make eco2-layout`` and ``make e
 eco2-check-views`` compares them with the change's block, and ``make eco2-views-compare`` holds the
 abstract and pin order file to release 1.0's. The Aardwolf-JAM integration notes, section 13, say
 what the top changes to take it.
+
+Release 2.0
+===========
+
+Release 2.0 (level ``aardwolf_jam_xl``) is the 1,024-exchange derivative: release 1.4.1's function with
+each lane's exchange tracker in two fakeram_256x128, two 64-bit entries a word, indexed by OX_ID[9:0]
+(Aardwolf-JAM plan, section 18; interface specification, sections 9 and 14.5). Its RTL and bench are
+patches of their own after release 1.4.1's (``xl/xl_rtl.patch``, ``xl/xl_tb.patch``); ID[15:8] reads
+0x20. It is laid out anew from its own synthesis at 0.8 ns, in an L of 177.876 x 185.76 um set at 53%
+utilization, with release 1.0's notch and the port bundles at release 1.0's offsets from the notch
+corner, and made ready for metal-only changes as the second spare-cell base is (1,372 spares in 49
+clusters, the forwarded clocks from the first tree buffer, routing room below M7). Its plan's review
+is design review section 7; runs 28 to 30 record the bench, the outline and the layouts.
+
+The release run of release 2.0 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean
+checkout of commit 668c26c beside the specification folder (run 31). RUN31_SUMMARY
+
+.. image:: layout_xl.png
+   :width: 240
+
+The picture is the one that ``flow/layout_picture.py`` drew from the GDS of release 2.0's kept layout
+(``build/aardwolf_jam_xl/layout.png``), copied into this folder.
+
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Target                          | Limit                      | Release 2.0                      | Release 1.4.1 (run 27)       | Check                   |
++=================================+============================+==================================+==============================+=========================+
+| Sign-off                        | SIGNOFF PASS               | RUN31_VERDICT                    | PASS                         | signoff run --release   |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Power, 64GFC workload at 0.8 ns | <= 118.3 mW (goal)         | 106.44 mW                        | 92.79 mW                     | sign-off power, goals   |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Die area (bounding box)         | <= 33,500 um2 (goal)       | 33,042 um2                       | 26,966 um2                   | sign-off goals          |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Utilization at the first        | 53%, within half a point   | 53.0% of the L core              | 52.9%                        | floorplan check         |
+| synthesis                       |                            |                                  |                              |                         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +43.3 ps (a statistics           | +15.6 ps                     | sign-off slack          |
+|                                 |                            | counter's carry)                 |                              |                         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,622.5 ps, none borrows        | +1,557.2 ps                  | sign-off, lockup report |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Hold at SS and FF, every mode   | slack >= 0                 | +13.6 ps                         | +11.1 ps                     | sign-off slack          |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Clock skew per domain           | <= 80 ps                   | 23.1 ps at most (clk_core)       | 34.5 ps                      | clock report            |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| clk_core port registers         | within 40 ps of the mean   | 8.4 ps                           | 8.8 ps                       | sign-off clocks         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Insertion delay                 | <= 350 ps, 420 ps transmit | 278.0 ps clk_core, 298.9 ps      | 267.8 ps, 308.6 ps           | clock and transmit      |
+|                                 |                            | transmit (fc32)                  |                              | clock reports           |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Forwarded clock against its     | within the 80 ps skew      | -26.9 to -14.2 ps                | -13.2 to -6.9 ps             | transmit clock report   |
+| port's registers                | limit, 55 ps planned       |                                  |                              |                         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Macro clock pins                | behind their gates         | 22 of 22                         | 22 of 22                     | clock report            |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| SLVT share                      | <= 28% of cells            | 3.8% (2,103 of 54,840)           | 2.6%                         | SLVT check              |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Static IR drop, block share     | <= 1.5% per rail           | 0.81% VDD, 0.90% VSS             | 0.81%, 0.91%                 | sign-off ir             |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Instances, cell area routed     | reported                   | 46,440; 9,562.9 um2              | 44,048 synthesized; 9,063.8  | sign-off size           |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Spares                          | per plan 17.10, reach <=   | 1,372 in 49 clusters, none in    | 1,148 on its base, 24.4 um   | spare cell report       |
+|                                 | 30 um                      | use, farthest cell 27.2 um       |                              |                         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Room on the mailbox write       | 50 ps over the rest in the | +206.6 ps (worst path from the   | +5.3 ps (its base: +110.1)   | run 30, flow timing     |
+| strobe (plan 18.4)              | layout                     | strobe, flow timing)             |                              |                         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Port bundles against release    | same order, offsets from   | equal (273 pins)                 | equal (whole abstract)       | bundle comparison       |
+| 1.0                             | the notch corner           |                                  |                              |                         |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Throughput, 64GFC full fill     | 100% (goal)                | 100% at 800 ps                   | 100%                         | bench workload          |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Equivalence                     | routed netlist = RTL       | proved                           | proved                       | sign-off equiv, rtl     |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Router, DRC, LVS                | clean                      | 0 violations, pass, pass         | 0, pass, pass                | sign-off                |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Scan chains                     | 16, balanced, flushed      | 16 of 931 to 932 flops, flushed  | 16 of 889 to 890             | scan flush              |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Coverage, lines and branches    | >= 90%                     | 98.4%, 98.0%                     | 98.1%, 97.8%                 | sign-off coverage       |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Mutants, all and control        | 26 of 30, 14 of 20         | 28 of 30, 20 of 20               | 28 of 30, 20 of 20           | sign-off mutants        |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+| Tracker mutants (project)       | each caught                | 12 of 12, and 4 of 4 of its      | n/a                          | xl-mutants, gate        |
+|                                 |                            | macro gates                      |                              | mutants                 |
++---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
+
+Its views are built by ``make signoff``, or by ``make xl-gds`` and ``make xl-views``, into
+``build/aardwolf_jam_xl/views/`` (GDS, LEF, Liberty for fc64, fc32 and shift at SS and FF, netlists,
+SPEF, SDC and pin order); ``make xl-check-views`` compares the models with the block, and ``make
+xl-bundles-compare`` holds the port bundles' pin order and their offsets from the notch corner to
+release 1.0's. The Aardwolf-JAM integration notes, section 14, say what the top changes to take it.
 
 Known limits and estimates
 ==========================
