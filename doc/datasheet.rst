@@ -803,3 +803,25 @@ closes them on the base's second revision (runs 25 to 27) and adds the items aft
 - Scan enable is timed in the layout stages, where it is left free, but not at sign-off, which holds
   it at 0 in every mode (Aardwolf-JAM plan, section 15.2). Its tree is checked only by the flow and by
   the scan flush.
+
+Release 2.0 adds the items below (runs 28 to 31, design review section 7).
+
+- Release 2.0's die is 33,042 um2, 1.4% under its goal of 33,500 um2: the specification's estimate of
+  14,300 um2 of cells and macros was under the first synthesis's 14,730 um2 (LEF areas), and a later
+  netlist keeps the outline (design review, case X1).
+- Its forwarded clocks leave 14.2 to 26.9 ps ahead of their ports' output registers, against release
+  1.4.1's 6.9 to 13.2 ps and the plan's forecast of no change; the plan's 55 ps bound holds with a 28
+  ps margin (run 30).
+- Its tracker's simulation assertions (frames four cycles apart, one frame in flight) fire on a frame
+  shorter than nine words followed at once by another, which the interface specification leaves
+  unspecified and the bench does not send (design review, case X9).
+- Its count test reaches 128 in each quarter of the index, not the counts' upper bits or their hold at
+  0xFFFF there; its sweep test's coverage check rests on the sweep's speed, which the specification
+  bounds from below only (run 28).
+- Its spare clusters keep 2 um from the macros and are placed on a 5 um room box (release 1.4.1's
+  base: 4 um and 6 um), so that the 8.8 um strips beside its 84 um macros hold clusters (run 30).
+- The room that its layout keeps on the mailbox write strobe (+206.6 ps on the strobe's worst path)
+  is the flow's timing; sign-off holds the strobe's paths to the full period only (plan, section
+  18.4).
+- Its scan enable tree has one hold buffer, inserted where the layout times scan enable; the hold
+  buffer report counts it, and two on a reset held constant in shift, as buffers with no hold check.
