@@ -105,6 +105,16 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | 1.0 to 1.3, clean checkout,   |       |        |       |        |      |       |             |         |
 |     | release bars                  |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 28  | simulation (release 2.0       | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
+|     | bench and tracker mutants)    |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 29  | synthesis, outline (release   | 12    | -35.0  | n/a   | n/a    | n/a  | n/a   | 14,729.7    | 33,042  |
+|     | 2.0), plan review             |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 30  | release 2.0: five layouts,    | 12    | +43.3  | 0     | +13.6  | 0    | 0     | 9,562.9     | 33,042  |
+|     | whole sign-off of the kept    |       |        |       |        |      |       | as routed   |         |
+|     | one                           |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -126,3 +136,8 @@ simulations only. Run 25 is the base's second revision; run 26 is release 1.4.1 
 overflow is that of its global routes of the changed nets in their own routing session, and whose
 attempts on release 1.4's data are not in the table. Run 27 rebuilt both with the same DEF; its row
 gives release 1.4.1's, the base's being run 25's.
+Runs 28 to 31 are release 2.0, the 1,024-exchange derivative, in an outline of its own. Run 28 judged
+simulations only. Run 29's cell area is the synthesized cells with the macros at their LEF areas (the
+synthesis summary, which counts the macros' Liberty areas, gives 14,443.5 um2), and its die the
+outline that it set; run 30's figures are the sign-off's on its fifth build, the kept one, whose
+cell area is as routed.
