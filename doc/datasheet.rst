@@ -631,7 +631,10 @@ clusters, the forwarded clocks from the first tree buffer, routing room below M7
 is design review section 7; runs 28 to 30 record the bench, the outline and the layouts.
 
 The release run of release 2.0 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean
-checkout of commit 668c26c beside the specification folder (run 31). RUN31_SUMMARY
+checkout of commit 6fbbb83 beside the specification folder (run 31). It rebuilt releases 1.0 to 1.4.1
+and gave SIGNOFF PASS at all seven levels, aardwolf_jam_xl included, with every record within bounds
+and every own check passing. The derivative's sign-off figures are those of run 30's kept layout to
+the digits recorded, and the figures below are run 31's.
 
 .. image:: layout_xl.png
    :width: 240
@@ -642,7 +645,7 @@ The picture is the one that ``flow/layout_picture.py`` drew from the GDS of rele
 +---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
 | Target                          | Limit                      | Release 2.0                      | Release 1.4.1 (run 27)       | Check                   |
 +=================================+============================+==================================+==============================+=========================+
-| Sign-off                        | SIGNOFF PASS               | RUN31_VERDICT                    | PASS                         | signoff run --release   |
+| Sign-off                        | SIGNOFF PASS               | PASS                             | PASS                         | signoff run --release   |
 +---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+
 | Power, 64GFC workload at 0.8 ns | <= 118.3 mW (goal)         | 106.44 mW                        | 92.79 mW                     | sign-off power, goals   |
 +---------------------------------+----------------------------+----------------------------------+------------------------------+-------------------------+

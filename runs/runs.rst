@@ -115,6 +115,10 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | whole sign-off of the kept    |       |        |       |        |      |       | as routed   |         |
 |     | one                           |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 31  | release 2.0 and releases 1.0  | 12    | +43.3  | 0     | +13.6  | 0    | 0     | 9,562.9     | 33,042  |
+|     | to 1.4.1, whole sign-off,     |       |        |       |        |      |       | as routed   |         |
+|     | clean checkout, release bars  |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -140,4 +144,5 @@ Runs 28 to 31 are release 2.0, the 1,024-exchange derivative, in an outline of i
 simulations only. Run 29's cell area is the synthesized cells with the macros at their LEF areas (the
 synthesis summary, which counts the macros' Liberty areas, gives 14,443.5 um2), and its die the
 outline that it set; run 30's figures are the sign-off's on its fifth build, the kept one, whose
-cell area is as routed.
+cell area is as routed. Run 31 rebuilt all seven levels, each within its record; its row gives
+release 2.0's, which equal run 30's.
