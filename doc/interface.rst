@@ -142,10 +142,13 @@ positions within a beat are kept.
 
 Every beat is written into its transmit FIFO exactly 16 clk_core cycles after it is read from the
 receive FIFO. The receive FIFO holds a beat that carries an SOF until four beats, that beat included,
-are stored (at times one cycle longer, never shorter), and then reads the four on consecutive cycles. A
-beat whose word 1 lies inside a frame is kept in the receive front end until the next beat is written,
-because only then is it known whether that word is the CRC word. Across a gap in ``rx_valid`` within a
-frame, that beat is therefore forwarded later.
+are stored (at times one cycle longer, never shorter), and then reads the four on consecutive cycles.
+Outside the SOF hold, a beat is read from the receive FIFO at most 6 clk_core cycles after it is
+written, or 7 in silicon, where the write pointer may be sampled one edge late. Beats queued behind a
+held SOF beat wait longer, until the queue has drained. A beat whose word 1 is a data word of a frame is
+kept in the receive front end until the next beat is written, because only then is it known whether that
+word is the CRC word. Across a gap in ``rx_valid`` within a frame, that beat is therefore forwarded
+later.
 
 The transmit side also inserts and deletes fill beats. A fill beat leaves the core with two IDLE words,
 such as the idle beats between frames and the beats of a dropped frame. The transmit side inserts one
@@ -234,7 +237,7 @@ Rules on the same line give one pulse. The pulse comes exactly 8 clk_core cycles
 beat is read from the receive FIFO, which is 8 cycles before that beat is written into the transmit
 FIFO. It therefore follows the SOF at the receive pins and precedes it at the transmit pins. SOF beats
 are read at least four cycles apart, so the pulses of two frames never merge. A frame discarded under
-HOLD raises no trigger.
+HOLD raises no trigger. A frame cut by a receive reset before its H4 word was read raises no trigger.
 
 From release 1.4 each lane has a trigger mute bit, TRIG_MUTE.MUTE (section 14.5). While it is 1, no
 line of that lane pulses; the frames are matched, acted on, refused and counted exactly as while it is
@@ -305,11 +308,12 @@ the ledger empty passes and is counted as unmatched. R_RDYs carry no frame ident
 the far port returns for a later frame pops a DROPPED record in its place. The later frame's record is
 then popped by an R_RDY of the far port's recovery after the next BB_SCs.
 
-A frame that finds its ledger holding 4096 records gets no record. It is forwarded untouched, its
-requested drop or withhold is refused and counted, and LEDGER_FULL of its direction is set in ERROR. The
-ledger then holds one record fewer than the frames outstanding, so one later R_RDY finds it empty and is
-counted as unmatched. A sender never has more frames outstanding than its login BB_Credit, so the ledger
-does not fill while BB_CREDIT_X is at most 4096.
+A frame that finds its ledger holding 4096 records gets no record, and LEDGER_FULL of its direction is
+set in ERROR. It is forwarded without its drop or withhold (a corrupt action still applies), and a
+requested drop or withhold is refused and counted. The ledger then holds one record fewer than the
+frames outstanding, so one later R_RDY finds it empty and is counted as unmatched. A sender never has
+more frames outstanding than its login BB_Credit, so the ledger does not fill while BB_CREDIT_X is at
+most 4096.
 
 A core reset, and an LR or LRR at either port, empties both ledgers whole, records that have not yet
 reached the ledger memory included. No record pushed before the reset is popped after it, and the
@@ -335,12 +339,13 @@ since the block did not see that interval start.
 8.4 Refusal at frame time
 -------------------------
 
-The losses of direction XY are LOSSES = DROPS + DELETIONS + WITHHOLDS. DROPS counts drops and
-discards in the open frame interval, DELETIONS counts deleted R_RDYs in the open R_RDY interval, and
-WITHHOLDS counts WITHHOLD records not yet popped. The check takes them as they were before the R_RDYs
-and BB_SCr of the same cycle, which can only overstate LOSSES, and takes DROPS as 0 when a BB_SCs
-precedes the SOF in its beat. A requested drop or withhold is refused, so that the frame is forwarded
-with a FORWARDED record and the refusal is counted, when any condition marked below holds.
+The losses of direction XY are LOSSES = DROPS + DELETIONS + WITHHOLDS. DROPS counts drops and discards
+in the open frame interval, DELETIONS counts deleted R_RDYs in the open R_RDY interval, and WITHHOLDS
+counts WITHHOLD records not yet popped. The check takes them, and SEEN_SCR, as they were before the
+R_RDYs and BB_SCr of the same cycle, which can only overstate LOSSES or refuse a withhold. It takes
+DROPS as 0 when a BB_SCs precedes the SOF in its beat. A requested drop or withhold is refused, so that
+the frame is forwarded with a FORWARDED record and the refusal is counted, when any condition marked
+below holds.
 
 +---------------------------------------------------+------+----------+
 | Condition                                         | Drop | Withhold |
@@ -369,12 +374,12 @@ receive or transmit reset, synchronized into clk_core, is asserted and in the cy
 clears all four flags, and drops and withholds are refused until the next BB_SCs and BB_SCr.
 
 A port reset may also lose frames or R_RDYs of an interval that already holds losses. The ports can then
-be short of credit for good, and the engine cannot measure it. TAINT_XY is therefore set in any cycle
-in which a port reset is seen in clk_core (as above) while direction XY has an open loss. An open loss is a
+be short of credit for good, and the engine cannot measure it. TAINT_XY is therefore set in any cycle in
+which a port reset is seen in clk_core (as above) while direction XY has an open loss. An open loss is a
 nonzero DROPS, DELETIONS or WITHHOLDS, a drop or deletion in the frame or R_RDY interval closed last, or
-a drop, withhold or deletion granted in that cycle. While TAINT_XY is set, every drop, withhold and
-deletion of the direction is refused. TAINT is cleared only by a core reset, an LR or LRR at either
-port, and a write to BB_SC_N.
+a drop, withhold or deletion granted in that cycle. A write to BB_SC_N leaves a drop or deletion of the
+interval closed last open. While TAINT_XY is set, every drop, withhold and deletion of the direction is
+refused. TAINT is cleared only by a core reset, an LR or LRR at either port, and a write to BB_SC_N.
 
 8.5 Refusal at deletion time
 ----------------------------
@@ -393,10 +398,11 @@ Either way the record is popped and WITHHOLDS falls by one. The credit limit is 
 --------------
 
 An LR or LRR received at either port clears both ledgers, the interval counts, DROPS, DELETIONS and
-WITHHOLDS of both directions, and the SEEN and TAINT flags. It wins over every other engine event of
-its cycle from both lanes. A drop or withhold requested in that cycle is refused and counted as a
-refusal, no record is pushed or popped, R_RDYs pass and are counted neither as deleted nor as
-unmatched, and no mismatch is counted. The LR or LRR itself is forwarded. Statistics are not cleared.
+WITHHOLDS of both directions, and the SEEN and TAINT flags. It wins over every other engine event of its
+beat, in either word, and of its cycle from both lanes. A drop or withhold requested in that cycle is
+refused and counted as a refusal, no record is pushed or popped, R_RDYs pass and are counted neither as
+deleted nor as unmatched, and no mismatch is counted. The LR or LRR itself is forwarded. Statistics are
+not cleared.
 
 8.7 Frames discarded under HOLD
 -------------------------------
@@ -404,8 +410,8 @@ unmatched, and no mismatch is counted. The LR or LRR itself is forwarded. Statis
 A frame that starts while CTRL.HOLD is set is discarded whole and counted in HOLD_DISCARDS. The engine
 treats it as a drop without the refusal checks, even at N = 0 or with TAINT set. It pushes a DROPPED
 record and counts in the frame interval and DROPS, so the far port's BB_SCs recovery restores its credit
-when the limits allow. It is not counted in DROPPED. It is not matched, raises no trigger and does not
-update the exchange tracker.
+when the limits allow. On a full ledger it pushes no record and still counts in DROPS. It is not counted
+in DROPPED. It is not matched, raises no trigger and does not update the exchange tracker.
 
 8.8 Update
 ----------
@@ -459,12 +465,14 @@ becomes SEQ_CNT + 1, and DROPS or CORRUPTS is raised by one when the frame is dr
 corrupted. A refused drop does not count in DROPS.
 
 After a core reset a sweep clears the entries, which takes at least 256 clk_core cycles and longer
-under traffic. An entry that the sweep has not yet cleared reads as empty, to frames and captures alike.
+under traffic. An entry that the sweep has not yet cleared reads as 0 (empty), to frames and captures
+alike.
 
 A write to XT_INDEX starts a capture of that entry in the first cycle that frames leave the macros
 free. Frame reads, frame writes, captures and the sweep take the macros in that order of priority.
 XT_INDEX reads back the index in [8:0] ([9:0] in release 2.0) and BUSY in [31], which is 1 until the
-capture is complete.
+capture is complete. A capture is complete at most 7 clk_core cycles after the cycle in which the
+XT_INDEX write is performed, under full frame traffic too.
 XT_DATA_LO and XT_DATA_HI read the two halves of the last completed capture. A frame writes its entry
 back several cycles after reading it, so a capture of the same entry may return it before or after
 that frame's update.
@@ -664,7 +672,10 @@ A write to CTRL that changes RATE starts a switch of both clock generators by a 
 acknowledge, with the requested rate held until the acknowledge. The divider keeps running, and no
 transmit clock shows a high or low phase shorter than 588 ps while it switches. Frame and R_RDY
 counts, ledgers, credits and statistics are not changed by a rate change. A RATE written while a switch
-is in flight is requested after that handshake completes.
+is in flight is requested after that handshake completes. With the handshake at rest, both generators
+complete the switch, and STATUS.RATE_BUSY reads 0, at most 9 clk_core cycles plus 16 tx_ref cycles
+after the cycle in which the CTRL write is performed. In silicon each of the four crossings may sample
+its input one edge late, so the bound is 11 clk_core cycles plus 18 tx_ref cycles.
 
 Between the last high phase of the old clock and the first of the new one, each transmit clock is held
 low for the time listed below. Towards 32GFC the mux closes input 0 at a tx_ref edge and opens input 1
@@ -682,7 +693,8 @@ closes in step with the divider, so the gap is fixed.
 A core reset sets CTRL.RATE to the rate last sent to the generators, and a switch already in flight
 completes. A transmit reset withdraws any request and sets CTRL.RATE to 0, so neither reset requests a
 switch. After a transmit reset each generator stays at 64GFC until it sees the request low, and a RATE
-written before then is ignored.
+written before then is ignored. STATUS.RATE_BUSY reads 1 until then. A RATE written while it does may
+be ignored, and CTRL.RATE then reads 0.
 
 13 AHB-Lite slave
 =================
@@ -783,8 +795,9 @@ never set it.
 A beat that a full transmit FIFO drops can leave a frame without its end. The write side therefore drops
 every following beat until one begins outside a frame, so the port never sends a frame that has lost a
 beat in its middle: the frame ends where the FIFO dropped it and the next one starts whole. The next
-ordered set sent then closes the cut frame at the far port. Beats dropped in this cut while the FIFO has
-room do not set TX_OVERFLOW, and a beat of the cut that arrives while the FIFO is full sets it.
+ordered set sent then closes the cut frame at the far port. When that is the next frame's SOF, the far
+port loses that frame as well. Beats dropped in this cut while the FIFO has room do not set TX_OVERFLOW,
+and a beat of the cut that arrives while the FIFO is full sets it.
 
 Release 1.0 differs from release 1.1 in the ID revision and in when TX_OVERFLOW is set, as listed
 below. Software tells the two apart by ID[15:8].
@@ -962,9 +975,9 @@ below. Events of one beat take effect in word order, word 0 first.
 | BB_SCs and SOF in one beat             | the BB_SCs is in word 0 and closes the interval, and the   |
 |                                        | frame is the first of the next                             |
 +----------------------------------------+------------------------------------------------------------+
-| LR or LRR and other engine events in   | the LR or LRR wins, requests are refused and counted, no   |
-| one cycle                              | record is pushed or popped, R_RDYs pass uncounted and no   |
-|                                        | mismatch is counted                                        |
+| LR or LRR and other engine events of   | the LR or LRR wins, requests are refused and counted, no   |
+| its beat, in either word, and of its   | record is pushed or popped, R_RDYs pass uncounted and no   |
+| cycle                                  | mismatch is counted                                        |
 +----------------------------------------+------------------------------------------------------------+
 | write to BB_SC_N and a BB_SCs, BB_SCr, | the write wins, SEEN, TAINT and the interval counts are 0  |
 | frame, R_RDY or port reset in one      | after that cycle                                           |
@@ -975,6 +988,9 @@ below. Events of one beat take effect in word order, word 0 first.
 +----------------------------------------+------------------------------------------------------------+
 | AHB rule write and a frame's compare   | a frame uses the rule values present in the cycle of its   |
 |                                        | compare, and a write in that cycle may or may not be seen  |
++----------------------------------------+------------------------------------------------------------+
+| CORRUPT_MASK write and a frame in      | order free, the frame's payload and CRC edits use the old  |
+| flight                                 | mask or the new one, never one of each                     |
 +----------------------------------------+------------------------------------------------------------+
 | XT_INDEX capture and a frame's update  | order free, the capture holds the entry before or after    |
 | of the same entry                      | the update                                                 |
