@@ -20,6 +20,8 @@ include spares/spares.mk
 include eco/eco2.mk
 include xl/xl.mk
 include tools/xl.mk
+include fix/fix.mk
+include tools/fix.mk
 include flow/flow.mk
 include xl/views.mk
 include xl/space.mk
@@ -119,6 +121,27 @@ signoff:
 	$(MAKE) xl-signoff-scripts-xl || status=1; \
 	exit $$status
 
+# Releases 1.4.2 and 2.0.1 (fix/fix.mk), on their own: release 1.0's layout
+# and views first, whose outline, pins and views they are held to, then
+# release 2.0.1's layout beside release 1.4.2's layout and sign-off, and
+# release 1.4.2's own checks beside release 2.0.1's sign-off.
+.PHONY: signoff-fix
+signoff-fix:
+	@mkdir -p build; rm -f build/xlfix_layout.status build/signoff_scripts_fix.status; \
+	$(MAKE) check-space || exit 1; \
+	status=0; \
+	$(MAKE) gds views || exit 1; \
+	$(MAKE) fix-sources xlfix-sources || exit 1; \
+	$(call background,xlfix-gds xlfix-views,xlfix_layout) \
+	$(MAKE) fix-gds fix-views || status=1; \
+	$(SIGNOFF) run $(FIX_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,xlfix_layout) \
+	$(call background,fix-signoff-scripts-fix,signoff_scripts_fix) \
+	$(SIGNOFF) run $(XLFIX_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait; $(call joined,signoff_scripts_fix) \
+	$(MAKE) xlfix-signoff-scripts-xlfix || status=1; \
+	exit $$status
+
 # Own checks with a target prefix, eco- for the ECO layout (eco/eco.mk). The
 # ECO's views are also compared with those of release 1.0.
 define own_checks
@@ -198,8 +221,9 @@ rate-record-bad:
 # Continuous integration
 # ============================================================
 # Sources of both releases, of the grade, the revision, the spare-cell base,
-# release 1.4 and release 2.0 (its bench too), the revision's gate mutant
-# check, then the flow through
+# release 1.4 and release 2.0 (its bench too), of releases 1.4.2 and 2.0.1
+# (their benches too) with the checks of their mend, the revision's gate
+# mutant check, then the flow through
 # global placement with its checks,
 # then equivalence of the placed netlist and the early constraint check.
 .PHONY: ci
@@ -211,6 +235,10 @@ ci:
 	$(MAKE) signoff-sources-spares
 	$(MAKE) signoff-sources-eco2
 	$(MAKE) signoff-sources-xl
+	$(MAKE) signoff-sources-fix
+	$(MAKE) signoff-sources-xlfix
+	$(MAKE) fix-mend-faults fix-mend-faults-bad fix-mailbox-pulse fix-mailbox-pulse-bad fix-clock-resets fix-clock-resets-bad
+	$(MAKE) xlfix-mend-faults xlfix-clock-resets
 	$(MAKE) gate-mutants
 	$(MAKE) gate-mutants-bad
 	$(MAKE) place
