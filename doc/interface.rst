@@ -318,7 +318,19 @@ most 4096.
 A core reset, and an LR or LRR at either port, empties both ledgers whole, records that have not yet
 reached the ledger memory included. No record pushed before the reset is popped after it, and the
 first R_RDY after it finds an empty ledger or a record pushed since. A receive, transmit or AHB reset
-leaves the ledgers as they are.
+leaves the ledgers and the interval counts as they are.
+
+An R_RDY from Y can be lost before it reaches the engine: in a receive reset, while the receive ports
+are closed for a transmit reset or stopped under HOLD, or in a beat lost to a full receive FIFO. Port X
+restores that credit at the next BB_SCr from Y, and the engine then pops the R_RDY's record itself. Once
+a BB_SCr from Y has reached the engine since the last core reset, LR, LRR or write to BB_SC_N, every
+later BB_SCr finds the R_RDY interval count, as the mismatch check of section 8.3 takes it, short of a
+multiple of 2^N by the R_RDYs lost. The engine pops (2^N - count) modulo 2^N records, at most as many
+as the ledger holds after the pops of the BB_SCr's own cycle. These recovery pops start two clk_core
+cycles after the BB_SCr and take up to two records a cycle, in cycles in which no R_RDY from Y and no LR
+or LRR reaches the engine. A WITHHOLD record popped in this way lowers WITHHOLDS and is counted nowhere.
+Once the ports have recovered, ledger XY holds one record for each frame outstanding at the ports. A
+loss of 2^N or more R_RDYs in one interval is seen neither by the engine nor by the ports.
 
 8.3 Intervals
 -------------
@@ -421,9 +433,8 @@ the next beat. The events of one beat are resolved in word order. A BB_SCs comes
 same beat. A BB_SCr comes before the R_RDY of its beat when that R_RDY is in word 1 only, and after it
 otherwise. Two R_RDYs pop in word order. Section 15 gives the outcome where events meet.
 
-Each statistics counter takes one count per cycle, while one cycle can bring up to three refusals and
-two deletions or two unmatched R_RDYs per direction. The engine passes the excess on over the following
-cycles, holding up to seven pending counts per counter.
+One cycle can bring up to three refusals and two deletions or two unmatched R_RDYs per direction. Each
+engine counter adds the whole count of its cycle at once, so no count is deferred or lost.
 
 The limits leave no margin for losses on the line. With LOSSES at BB_CREDIT_X - 1, one frame or R_RDY
 lost in a port reset leaves the sender without credit until its own link reset. This is a limit of the
@@ -481,8 +492,10 @@ that frame's update.
 =============
 
 Each counter is 32 bits wide and wraps from 0xFFFFFFFF to 0. Writing 1 to CTRL.STAT_CLEAR clears every
-counter, and writes to the counters themselves are ignored. A count reaches its counter a few clk_core
-cycles after the event. The lane counters, one set per lane, are listed below.
+counter, and writes to the counters themselves are ignored. A count reaches its counter at most 15
+clk_core cycles after the cycle in which the beat that carries its event is read from the receive FIFO,
+and an engine count at most 4 cycles after the cycle in which the engine resolves the event. The lane
+counters, one set per lane, are listed below.
 
 +----------------+------------------------------------------------------------------+
 | Counter        | Counts                                                           |
@@ -529,8 +542,11 @@ The engine counters, one set per direction, are listed below.
 11.1 Each reset alone
 ---------------------
 
-Every reset input is active low, asserted asynchronously and released through a synchronizer in its
-domain. The effect of each reset asserted alone is listed below.
+Every reset input is active low and asynchronous. core_rst_n, hresetn and the receive resets are
+asserted at once and released through a synchronizer in their domain. tx_rst_n enters each transmit
+clock generator through a synchronizer on tx_ref that asserts and releases it at tx_ref edges, so it
+must be held low for at least two tx_ref periods while tx_ref runs. The effect of each reset asserted
+alone is listed below.
 
 +-------------+-------------------------------+----------------------------------+-----------------------+
 | Reset       | Clears                        | Ports while asserted             | Afterwards            |
@@ -562,6 +578,11 @@ A core reset never changes the line rate. A receive, transmit or AHB reset leave
 registers, counts, ledgers and statistics as they were, apart from the SEEN and TAINT flags (section
 8.4). tx_rst_n must be asserted at power-up, because only the transmit reset initializes the rate
 handshake of the clock generators.
+
+When tx_rst_n falls at 32GFC, each forwarded clock ends its last 32GFC phase whole and is then held low
+for 2 tx_ref periods (2.35 ns) if tx_rst_n fell while the clock was high, or 3 tx_ref periods (3.53
+ns) if it fell while the clock was low. The clock then runs at the tx_ref rate. No high or low phase
+is shorter than 588 ps, wherever tx_rst_n falls against tx_ref.
 
 A receive reset empties its receive FIFO, beats already stored included. If the core has read part of
 a frame, the lane closes that frame with one beat that holds EOFa (0xBC95F5F5) in word 0 and IDLE in
@@ -603,6 +624,12 @@ core reset at any edge from its issue to its return is answered ERROR. An access
 after core_rst_n is released is therefore either answered ERROR or executed, depending on when the
 release crosses, but never both.
 
+A transfer in progress when hresetn is asserted is executed at most once, whatever the width of the
+pulse. The mailbox drops its request as soon as hresetn is asserted, and its clk_core half takes no
+request that it has not first seen low since its own reset. This holds with test_mode at 0. In test
+mode the reset synchronizers pass hresetn straight through, and a pulse that meets no hclk edge can
+repeat the access in flight.
+
 11.4 Release of the transmit reset
 ----------------------------------
 
@@ -639,19 +666,20 @@ silicon the count from the release itself is 11 or 12.
 While CTRL.HOLD is set, ordered sets outside frames keep flowing and a frame that starts is discarded
 (section 8.7). HOLD is sampled once per beat as the beat is read from the receive FIFO, and a frame is
 discarded when its SOF beat is read under HOLD. The receive write sides stop once HOLD is set, no frame
-is open in either lane and no FORWARDED or WITHHOLD record is left in either ledger, so every forwarded
-frame's R_RDY has come back. The ledger state is registered twice on its way, so the stop follows the
-last such pop by a few cycles. Once stopped, the write sides stay stopped until HOLD is cleared, and
-STATUS.STOPPED reads 1. STATUS.IDLE reads 1 when the write sides have stopped and both lanes' FIFOs and
+is open in either lane and no R_RDY is still due from either far port. An R_RDY is due for every record
+of ledger XY beyond the DROPPED records pushed since the last BB_SCs from X, and the stop also waits
+for the recovery pops of section 8.2. STATUS.STOPPED reads 1 at most 4 clk_core cycles after the pop
+that leaves no R_RDY due, once HOLD is set and no frame is open. Once stopped, the write sides stay
+stopped until HOLD is cleared. STATUS.IDLE reads 1 when the write sides have stopped and both lanes' FIFOs and
 pipelines are empty. The transmit ports then send IDLE. Ordered sets that arrive after the write sides
 stop are not forwarded.
 
-A DROPPED record never keeps the write sides from stopping, but it can hold up a FORWARDED one. The far
-port sends no R_RDY for a dropped frame, so the R_RDY for a later forwarded frame pops the DROPPED
-record (section 8.2). The forwarded frame's record then waits for an R_RDY of the far port's recovery,
-which follows only the next BB_SCs. If frame traffic stops before that BB_SCs, the write sides never
-stop. Software therefore disables every drop rule and waits until DROPS_AB and DROPS_BA read 0 before it
-stops frame traffic.
+The far port sends no R_RDY for a dropped frame, but answers the next BB_SCs with one recovery R_RDY for
+each frame missing from its interval. A dropped frame's record is therefore due once a BB_SCs has closed
+its interval, and the stop waits for the recovery R_RDYs, which are forwarded. Drops of the open
+interval are recovered only after the next BB_SCs, so the ports would cross the rate change short of
+that credit. Software therefore disables every drop rule and waits until DROPS_AB and DROPS_BA read 0
+before it stops frame traffic. Both ledgers are then empty when the write sides stop.
 
 12.2 Software sequence
 ----------------------
@@ -1102,7 +1130,8 @@ gate changes no content.
 ----------
 
 The block has full scan. Every register is a scan flop except the reset synchronizers and the control
-flops of the two transmit clock muxes, which ``test_mode`` bypasses. The clock generators' rate
+flops of the two transmit clock muxes, which ``test_mode`` bypasses, and, from releases 1.4.2 and 2.0.1,
+the AHB slave's request flop, which hresetn clears at once. The clock generators' rate
 registers are scan flops; ``test_mode`` holds both transmit clocks to tx_ref whatever they hold. The scan flops form 16 chains,
 each from scan_in[i] to scan_out[i]. The pins ``test_mode`` and ``scan_en`` select the mode as listed
 below.

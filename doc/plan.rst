@@ -1874,3 +1874,121 @@ insertion, transmit clock report, IR drop, SLVT share, 16 balanced scan chains w
 passing), power at most 118.3 mW and die at most 33,500 um2, every own check passes on its layout
 with its bad case, and its views pass their check with the port bundles in release 1.0's pin order
 at release 1.0's offsets from the notch corner.
+
+19 Releases 1.4.2 and 2.0.1: mended engine, mailbox and clock generators
+========================================================================
+
+Releases 1.4.1 and 2.0, and every release before them, share five faults in units that no release
+changed: the credit engine's stop under HOLD, its ledgers after R_RDYs lost before the core, its
+statistics under sustained pairs of R_RDYs, the transmit clock generators' reset and the AHB mailbox
+after a short hresetn pulse. Release 1.4.2 is release 1.4.1's function and release 2.0.1 is release
+2.0's, each with the same RTL patch after its own (``fix/fix_rtl.patch``) and its bench's tests of the
+mend. They are levels of their own, ``aardwolf_jam_fix`` and ``aardwolf_jam_xlfix``, and keep the IDs
+of the releases they mend. The levels of releases 1.0 to 2.0 build as before.
+
+19.1 Faults and mends
+---------------------
+
++-------------------------------+---------------------------------------+----------------------------------------+
+| Fault                         | Cause                                 | Mend                                   |
++===============================+=======================================+========================================+
+| the stop loses the far port's | the stop counted only FORWARDED and   | the stop waits for every R_RDY still   |
+| recovery R_RDY, a later HOLD  | WITHHOLD records, while a DROPPED     | due, DROPPED records of closed frame   |
+| hangs                         | record of a closed interval is        | intervals included (section 19.2)      |
+|                               | answered by a recovery R_RDY          |                                        |
++-------------------------------+---------------------------------------+----------------------------------------+
+| R_RDYs lost before the core   | only R_RDYs that reach the engine pop | a BB_SCr that shows R_RDYs missing     |
+| leave their records, a later  | records, while the ports restore the  | pops their records (section 19.2)      |
+| HOLD hangs                    | credit at the next BB_SCr             |                                        |
++-------------------------------+---------------------------------------+----------------------------------------+
+| REFUSALS, RRDY_DELETED and    | one count per cycle into a backlog    | each counter adds its cycle's count,   |
+| RRDY_UNMATCHED lose counts    | of seven, against up to 1.52 counts a | 0 to 3, at once (section 19.3)         |
+|                               | cycle of legal input                  |                                        |
++-------------------------------+---------------------------------------+----------------------------------------+
+| a runt phase can leave on the | tx_rst_n, asserted at once, reaches   | the generator's resets change only at  |
+| forwarded clocks when         | the divider's data input and gate 1's | tx_ref edges, and gate 1 closes by its |
+| tx_rst_n falls at 32GFC       | enable at any time                    | registered enable (section 19.4)       |
++-------------------------------+---------------------------------------+----------------------------------------+
+| an hresetn pulse shorter than | the core half leaves reset before the | request clears at once, and the core   |
+| an hclk period repeats the    | hclk half clears request, and takes   | half takes a request only after seeing |
+| write in flight               | the old request again                 | it low (section 19.5)                  |
++-------------------------------+---------------------------------------+----------------------------------------+
+
+19.2 Credit engine
+------------------
+
+The engine keeps three more values for each direction XY. open_dropped counts the DROPPED records
+pushed since the last BB_SCs from X (13 bits, held at its top). A flag records that the R_RDY interval
+count is aligned with port Y's intervals: a BB_SCr sets it, and a core reset, an LR or LRR and a write
+to BB_SC_N clear it, a port reset does not, since it keeps the count. At a BB_SCr with the flag set,
+(2^N - count) modulo 2^N is the number of R_RDYs lost before the engine in that interval, which port X
+restores at the same BB_SCr. It is registered and added to recover, capped at the records left in the
+ledger, and recover is spent by popping records in cycles without an R_RDY from Y, two at most. The
+value is registered before the addition, so the negation stays off the R_RDY pop path, and the cap
+leaves out the record pushed in the cycle before, which is newer than every R_RDY that recover stands
+for.
+
+An R_RDY is due from port Y for every record beyond open_dropped: a DROPPED record of a closed
+interval is answered by the far port's recovery R_RDY after that BB_SCs, and one of the open interval
+only after the next. The write sides stop once no R_RDY is due in either direction and recover is
+empty. The ledger's own count of DROPPED records, which the stop read before, is removed.
+
+19.3 Statistics
+---------------
+
+The backlog of seven pending counts is removed. The engine registers each cycle's refusals (0 to 3),
+deletions (0 to 2) and unmatched R_RDYs (0 to 2) as two-bit increments, and each of the six engine
+counters adds its increment in one step; its clock gate opens on a nonzero increment. The mismatch
+counters and the lane counters keep one count a cycle. In test mode every counter still advances by
+one a cycle (interface specification, section 16). An engine count reaches its counter 4 clk_core
+cycles after the engine resolves its event, against up to 10 before.
+
+19.4 Transmit clock generators
+------------------------------
+
+tx_rst_n now enters each generator at the data input of a two-flop synchronizer on tx_ref with no
+asynchronous clear (``jam_reset_sync_ref``, with the test-mode bypass of ``jam_reset_sync``). The
+wait, divided-side and mux stages are the same module, cleared by the synchronized reset, so all three
+assert together at the tx_ref edge that stops the divider low and release in the same order and after
+the same number of edges as before: a_tx_valid still rises on the 11th tx_ref edge (interface
+specification, section 11.4). Gate 1's enable is its registered enable alone, which the divided-side
+reset clears at a tx_ref edge while the divider is low. The reset of the transmit clock domains
+(``u_reset_out``) still asserts at once, as it resets only ordinary registers.
+
+At 32GFC the forwarded clock finishes its last phase whole and is held low for 2 tx_ref periods when
+tx_rst_n falls in a high phase, 3 when it falls in a low phase, then runs at tx_ref; no phase is
+shorter than 588 ps. Since the synchronizer samples tx_rst_n, a pulse must last two tx_ref periods.
+Because tx_rst_n now reaches a data input, which is an endpoint of its own, the levels' constraints
+give it an arrival against tx_ref in the functional modes beside the reset inputs' bound and hold cut
+(``constraints/fix/tx_reset.sdc``).
+
+19.5 AHB mailbox
+----------------
+
+The hclk half's request flop clears as soon as hresetn falls (an asynchronous reset from the slave's
+reset synchronizer), so the core half, which leaves its reset two clk_core edges after hresetn rises,
+finds it low. A pulse too short for the clear to reach the core half's synchronizer first can still
+pass a stale request, so the core half also takes a request only once it has seen request low since
+its own reset (``armed``). The request flop has no scan twin with an asynchronous reset and stays off
+the chains, like the reset synchronizers (``SCAN_UNSCANNED``). In test mode the reset synchronizers
+pass hresetn straight through, and a pulse that meets no hclk edge can still repeat the access; test
+mode is not a functional mode.
+
+19.6 Layout
+-----------
+
+The mend adds about 100 flops (open_dropped, the alignment flag, missing, recover and the last push
+for each direction, and the wider statistics increments) and removes 44 (the ledgers' DROPPED counts
+and the backlog), with adders of 13 to 16 bits. The spare-cell base holds 82 spare flops, so a
+metal-only change cannot carry it. Each release is laid out anew from its own synthesis at 0.8 ns:
+release 1.4.2 with the spare-cell base's settings in release 1.0's outline, with outline, pins and
+pin order frozen to release 1.0's database, release 2.0.1 with release 2.0's settings in its outline.
+Each level includes the locked limits of the level it revises: the spare-cell base's for release 1.4.2,
+release 2.0's for release 2.0.1.
+
+19.7 Completion
+---------------
+
+Each level is complete when its configuration gives SIGNOFF PASS and every own check passes with its
+bad case, among them the bench's tests of the mend against the RTL before the mend, the mailbox's unit
+bench and the clock generators' reset check.
