@@ -23,13 +23,26 @@ PAIR = re.compile(r"^\d+/\d+$")
 RUN_FAILED = re.compile(r"BENCH FAIL|BENCH ERROR|%Error|Assertion failed|\$error")
 
 
-# Logs of the rate run: one of the bench group, one per start of the final netlist
+# Logs of the rate run, alone or with a test chained behind it: one of the
+# bench group, one per start of the final netlist
+RATE_LOG = re.compile(r"^run\.test=rate(,then=[A-Za-z0-9_]+)?(\.(?P<start>[A-Za-z0-9_]+))?\.log$")
+
+
+def rate_logs(folder, with_start):
+    found = []
+    for path in sorted(pathlib.Path(folder).glob("run.test=rate*.log")):
+        match = RATE_LOG.match(path.name)
+        if match and (match.group("start") is not None) == with_start:
+            found.append(path)
+    return found
+
+
 def bench_logs(folder):
-    return sorted((pathlib.Path(folder) / "bench").glob("run.test=rate.log"))
+    return rate_logs(pathlib.Path(folder) / "bench", False)
 
 
 def netlist_logs(folder):
-    return sorted((pathlib.Path(folder) / "gatesim" / "final").glob("run.test=rate.*.log"))
+    return rate_logs(pathlib.Path(folder) / "gatesim" / "final", True)
 
 
 def parse_line(text):
@@ -132,7 +145,7 @@ def main():
     if not final_logs:
         problems.append(f"{args.netlist}/gatesim/final: no log of the rate run")
     for path in final_logs:
-        start = path.name[len("run.test=rate."):-len(".log")]
+        start = RATE_LOG.match(path.name).group("start")
         sources.append((f"netlist {start}", read_log(path, problems)))
 
     rows = []
