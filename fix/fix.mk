@@ -151,7 +151,7 @@ xlfix-%: FORCE
 # 2.0's. Both add the checks of the mend, each with its bad case: the
 # bench's new tests against the RTL before the mend, the mailbox's unit
 # bench and the clock generators' reset check (tools/fix.mk and below).
-FIX_OWN_CHECKS := mend-faults mend-faults-bad clock-resets clock-resets-bad
+FIX_OWN_CHECKS := mend-faults mend-faults-bad mailbox-pulse mailbox-pulse-bad clock-resets clock-resets-bad
 
 signoff-scripts-fix:
 	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
