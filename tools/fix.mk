@@ -23,13 +23,15 @@ FIX_FAULT_RUN     = XL_MUTANT_RUNS="$$(echo '$(FIX_FAULT_RUNS)' | tr ';' '\n' | 
                     tools/xl_mutants.sh $(FIX_LEVEL_DESIGN) $(FIX_LEVEL_SRC)
 FIX_PRESENT      := $(FIX_LEVEL_DIR)/present/present_rtl.patch
 
-# The RTL before the mend as a patch on the mended sources
+# The RTL before the mend as a patch on the mended sources; a file that
+# the mend adds stays, unused, so that the design's file list holds
 $(FIX_PRESENT): FORCE
 	@mkdir -p $(dir $@)
 	@test -d $(FIX_LEVEL_SRC)/rtl -a -d $(FIX_LEVEL_BASE_SRC)/rtl \
 	    || { echo "mend-faults: $(FIX_LEVEL_SRC) or $(FIX_LEVEL_BASE_SRC) is not patched"; exit 1; }
 	@rm -rf $(dir $@)/a $(dir $@)/b; mkdir -p $(dir $@)/a $(dir $@)/b
 	@cp -r $(FIX_LEVEL_SRC)/rtl $(dir $@)/a/; cp -r $(FIX_LEVEL_BASE_SRC)/rtl $(dir $@)/b/
+	@cp -n $(dir $@)/a/rtl/*.sv $(dir $@)/b/rtl/
 	@cd $(dir $@) && diff -ruN a/rtl b/rtl > present_rtl.patch; test $$? = 1 \
 	    || { echo "mend-faults: the mended RTL does not differ from the RTL before it"; exit 1; }
 
