@@ -99,7 +99,7 @@ reason = "reset status flags, which close the ports of the other domains while a
 scheme = "reset"
 from   = ["core_rst_n", "hresetn", "rx_rst_a_n", "rx_rst_b_n", "tx_rst_n"]
 modes  = ["fc64", "fc32"]
-reason = "asynchronous reset inputs, asserted at once and released through two-flop reset synchronizers in each domain"
+reason = "asynchronous reset inputs; core_rst_n, hresetn and the receive resets are asserted at once and released through two-flop reset synchronizers in each domain, and tx_rst_n enters each transmit clock generator through a two-flop synchronizer on tx_ref that asserts and releases it at tx_ref edges"
 
 # ============================================================
 # Scan
