@@ -46,6 +46,12 @@ Each release is built and signed off as one level, with its sign-off configurati
 |                         |             | tracker in two fakeram_256x128, ID revision 0x20, laid out anew   |
 |                         |             | in a larger L with release 1.0's notch                            |
 +-------------------------+-------------+-------------------------------------------------------------------+
+| ``aardwolf_jam_fix``    | 1.4.2       | release 1.4.1's function with five faults mended, laid out anew   |
+|                         |             | with the spare-cell base's settings in release 1.0's outline      |
++-------------------------+-------------+-------------------------------------------------------------------+
+| ``aardwolf_jam_xlfix``  | 2.0.1       | release 2.0's function with the same five faults mended, laid out |
+|                         |             | anew with release 2.0's settings in its outline                   |
++-------------------------+-------------+-------------------------------------------------------------------+
 
 Release 1.4.1 keeps the level names ``aardwolf_jam_spares`` and ``aardwolf_jam_eco2`` for a second
 revision of the base and release 1.4's change on it (Aardwolf-JAM plan, section 17.10).
@@ -710,6 +716,97 @@ SPEF, SDC and pin order); ``make xl-check-views`` compares the models with the b
 xl-bundles-compare`` holds the port bundles' pin order and their offsets from the notch corner to
 release 1.0's. The Aardwolf-JAM integration notes, section 14, say what the top changes to take it.
 
+Releases 1.4.2 and 2.0.1
+========================
+
+Release 1.4.2 (level ``aardwolf_jam_fix``) is release 1.4.1's function and release 2.0.1 (level
+``aardwolf_jam_xlfix``) release 2.0's, each with five faults mended (Aardwolf-JAM plan, section 19):
+the HOLD stop that lost the far port's recovery R_RDY, ledgers left with the records of R_RDYs lost
+before the core, engine statistics that dropped counts, the transmit reset's asynchronous path into
+the clock generators, and the mailbox that repeated a write after a short hresetn pulse. The RTL patch
+(``fix/fix_rtl.patch``) is the same for both, after each release's own; the benches take the mend's
+tests (``fix/fix_tb.patch``, ``fix/xlfix_tb.patch``). Both keep the IDs of the releases they mend
+(0x4A4D030C and 0x4A4D200C). Each is laid out anew: release 1.4.2 with the spare-cell base's settings
+in release 1.0's outline, pins and pin order, release 2.0.1 with release 2.0's settings in its
+outline. The figures below are those of run 33, the levels' first whole sign-off runs at commit
+b1bca5a, with the own checks of the same builds; ``make signoff-fix`` on a clean checkout of commit
+bfa66cc (run 34) measured every sign-off figure again to its last digit.
+
+Neither level is signed off. Each sign-off run passes every check but one: 25 of 30 mutants are
+caught against the bar of 26. The five survivors change nothing at the pins (run 33, section 3), and
+``tb/pending`` lists the item for both levels, so run 34's verdicts are SIGNOFF OPEN.
+
+.. image:: layout_xlfix.png
+   :width: 240
+
+The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's GDS
+(``build/aardwolf_jam_xlfix/layout.png``); release 1.4.2's is ``layout_fix.png``.
+
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Target                          | Limit                      | Release 1.4.2             | Release 2.0.1             | Check                   |
++=================================+============================+===========================+===========================+=========================+
+| Sign-off                        | SIGNOFF PASS               | OPEN on mutants alone     | OPEN on mutants alone     | signoff run, run 34     |
+|                                 |                            | (29 passed)               | (28 passed)               |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Mutants, all and control        | 26 of 30, 14 of 20         | 25 of 30, 19 of 20        | 25 of 30, 19 of 20        | sign-off mutants        |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Power, 64GFC workload at 0.8 ns | <= 105 mW, <= 118.3 mW     | 93.14 mW                  | 106.68 mW                 | sign-off power, goals   |
+|                                 | (goals)                    |                           |                           |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Die area (bounding box)         | <= 27,000, <= 33,500 um2   | 26,966 um2                | 33,042 um2                | sign-off goals          |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Outline, pins, pin order        | release 1.0's (1.4.2),     | equal (frozen check and   | equal bundles (273 pins)  | sign-off frozen, views  |
+|                                 | release 2.0's bundles      | whole abstract)           |                           | and bundle comparisons  |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +43.5 ps                  | +44.0 ps                  | sign-off slack          |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,568.2 ps, none borrows | +1,542.3 ps, none borrows | sign-off, lockup report |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Hold at SS and FF, every mode   | slack >= 0                 | +12.7 ps                  | +14.3 ps                  | sign-off slack          |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Clock skew, clk_core at SS      | <= 80 ps                   | 35.0 ps                   | 31.4 ps                   | clock report            |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Insertion delay                 | <= 350 ps, 420 ps transmit | 258.0 ps, 300.4 ps (fc32) | 263.7 ps, 307.7 ps (fc32) | clock and transmit      |
+|                                 |                            |                           |                           | clock reports           |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Forwarded clock against its     | within the 80 ps skew      | -23.0 to -4.3 ps          | -14.2 to -8.6 ps          | transmit clock report   |
+| port's registers                | limit                      |                           |                           |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| SLVT share                      | <= 28% of cells            | 1.7%                      | 1.5%                      | SLVT check              |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Static IR drop, block share     | <= 1.5% per rail           | 0.91%, the worse rail     | 0.92%, the worse rail     | sign-off ir             |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Instances, cell area routed     | reported                   | 45,081; 9,242.7 um2       | 47,005; 9,765.4 um2       | sign-off size           |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Spares                          | reach <= 30 um             | 1,148 in 41 clusters,     | 1,372 in 49 clusters,     | spare cell report       |
+|                                 |                            | none in use, 24.6 um      | none in use, 27.1 um      |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Throughput, 64GFC full fill     | 100% (goal)                | 100% at 800 ps            | 100% at 800 ps            | bench workload          |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Equivalence                     | routed netlist = RTL       | proved                    | proved                    | sign-off equiv, rtl     |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Router, DRC, LVS                | clean                      | 0 violations, pass, pass  | 0 violations, pass, pass  | sign-off                |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Scan chains                     | 16, balanced, flushed      | 16 of 894 to 895 flops,   | 16 of 936 to 937 flops,   | scan flush              |
+|                                 |                            | flushed                   | flushed                   |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Coverage, lines and branches    | >= 90%                     | 98.1%, 97.9%              | 98.4%, 98.1%              | sign-off coverage       |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Mend's tests on the RTL before  | each fails before, passes  | 4 of 4 runs, unit bench   | 4 of 4 runs, unit bench   | mend-faults,            |
+| and after the mend (project)    | after                      | 433 of 1,924 trials fail  | 433 of 1,924 trials fail  | mailbox-pulse           |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Asynchronous reset into clock   | none                       | none (4 before the mend)  | none (4 before the mend)  | clock-resets            |
+| generation (project)            |                            |                           |                           |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Muxed transmit clock phase      | >= 588 ps                  | 588 ps; 3.53 ns at most   | 588 ps; 3.53 ns at most   | rate-change record      |
+|                                 |                            | at a transmit reset       | at a transmit reset       |                         |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+
+``make signoff-fix`` builds release 1.0's layout and views, both levels' layouts and views into
+``build/aardwolf_jam_fix/views/`` and ``build/aardwolf_jam_xlfix/views/``, their sign-off runs and
+own checks. The Aardwolf-JAM integration notes, section 15, say what the top changes. Releases 1.0 to
+1.4.1 and 2.0 keep the five faults; their figures stand as released.
+
 Known limits and estimates
 ==========================
 
@@ -828,3 +925,26 @@ Release 2.0 adds the items below (runs 28 to 31, design review section 7).
   18.4).
 - Its scan enable tree has one hold buffer, inserted where the layout times scan enable; the hold
   buffer report counts it, and two on a reset held constant in shift, as buffers with no hold check.
+
+Releases 1.4.2 and 2.0.1 add the items below (runs 32 and 33).
+
+- Both levels catch 25 of 30 mutants against the bar of 26, so neither is signed off. The survivors
+  are the ledger's buffer_valid reset value, the clock gate enable of a statistics counter (redundant
+  once each counter adds its own increment), port B's reset wait stage reset value in the clock
+  generator, the receive FIFO's write enable at its macro and a constant write address of tx_edit's
+  carry registers. Each changes nothing at the pins at the specified clocks (run 33, section 3).
+- 38 of the 244 clock gates that do not gate a forwarded clock have an asynchronously asserted reset
+  in their enable's fan-in (``en = rst | ...`` in the clk_core units); the clock generators' reset
+  check reports them and does not judge them (run 32).
+- With test_mode at 1 the reset synchronizers pass hresetn straight through, and an hresetn pulse that
+  meets no hclk edge can still repeat the access in flight (interface specification, section 11.3).
+- A BB_SCs from X already in the receive FIFO when the write sides stop is answered by recovery R_RDYs
+  after the stop; they are restored at port Y's next BB_SCr after HOLD clears and counted as a BBSCR
+  mismatch. Frames lost before the engine push no record, so the stop can come before their recovery
+  R_RDYs. No test produces either case.
+- open_dropped holds at 8,191 after as many frames discarded under HOLD at N = 0 with no link reset;
+  the stop no longer waits for those frames' R_RDYs after that.
+- The mended releases keep the IDs of the releases they mend, so software cannot tell them apart.
+- tx_rst_n must now be held low for at least two tx_ref periods with tx_ref running.
+- Release 1.4.2's forwarded clocks leave 4.3 to 23.0 ps ahead of their ports' output registers,
+  against release 1.4.1's 6.9 to 13.2 ps, within the 80 ps limit.

@@ -748,3 +748,53 @@ into ``build/aardwolf_jam_xl/views/``. What the top changes:
 
 The figures are those of the derivative's layout (run 30); the release run (run 31) gives them for
 the release.
+
+15 Taking releases 1.4.2 and 2.0.1
+==================================
+
+Release 1.4.2 (level ``aardwolf_jam_fix``) takes release 1.4.1's place and release 2.0.1 (level
+``aardwolf_jam_xlfix``) release 2.0's: the same functions with the five faults of the Aardwolf-JAM
+plan, section 19, mended. Each keeps the outline, pins and pin order of the release it replaces, and
+``make signoff-fix`` writes their views into ``build/aardwolf_jam_fix/views/`` and
+``build/aardwolf_jam_xlfix/views/``. What the top changes:
+
++-------------------------------+-----------------------------------+-----------------------------------+
+| Item                          | Against release 1.4.1 or 2.0      | Top                               |
++===============================+===================================+===================================+
+| Outline, pins, pin order,     | unchanged (release 1.4.2's        | nothing                           |
+| aardwolf_jam_pins.csv         | abstract equals release 1.0's,    |                                   |
+|                               | release 2.0.1's bundles release   |                                   |
+|                               | 2.0's)                            |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam.gds, netlists,   | new layout                        | replaces them, then runs its DRC, |
+| aardwolf_jam.spef, Liberty    |                                   | LVS and flat timing again         |
++-------------------------------+-----------------------------------+-----------------------------------+
+| aardwolf_jam_MODE.sdc         | tx_rst_n has an arrival against   | the top's own constraints may     |
+|                               | tx_ref in fc64 and fc32 beside    | keep treating tx_rst_n as an      |
+|                               | its bound and hold cut            | asynchronous input                |
++-------------------------------+-----------------------------------+-----------------------------------+
+| tx_rst_n                      | taken in at tx_ref edges: must be | the reset generator holds         |
+|                               | held low for at least two tx_ref  | tx_rst_n low for two tx_ref       |
+|                               | periods while tx_ref runs         | periods or more                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Forwarded clocks at a         | at 32GFC the last phase ends      | nothing; the PCS sees no phase    |
+| transmit reset                | whole, then low for 2 or 3 tx_ref | under 588 ps                      |
+|                               | periods, then tx_ref              |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Register map, ID              | unchanged, the same IDs as        | software cannot tell a mended     |
+|                               | releases 1.4.1 (0x4A4D030C) and   | block by its ID; the rate change  |
+|                               | 2.0 (0x4A4D200C)                  | sequence needs no change          |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Scan                          | same ports, 16 chains; the AHB    | takes the level's                 |
+|                               | slave's request flop is off the   | ``scan_chains.txt``               |
+|                               | chains                            |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power, IR drop                | 93.1 mW (release 1.4.2) and 106.7 | nothing: within the budgets of    |
+|                               | mW (release 2.0.1) in the 64GFC   | releases 1.4.1 and 2.0            |
+|                               | workload at 0.8 ns; IR drop 0.91% |                                   |
+|                               | and 0.92%, the worse rail         |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+
+The figures are those of run 33, which run 34 measured again from a clean checkout. Neither level is
+signed off: each misses the mutant bar alone (Aardwolf-JAM datasheet, section Releases 1.4.2 and
+2.0.1).

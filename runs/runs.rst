@@ -119,6 +119,13 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | to 1.4.1, whole sign-off,     |       |        |       |        |      |       | as routed   |         |
 |     | clean checkout, release bars  |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 32  | simulation (releases 1.4.2    | 12    | n/a    | n/a   | n/a    | n/a  | n/a   | n/a         | n/a     |
+|     | and 2.0.1: tests of the mend) |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 33  | releases 1.4.2 and 2.0.1,     | 12    | +43.5  | 0     | +12.7  | 0    | 0     | 9,242.7     | 26,966  |
+|     | whole sign-off, FAIL on       |       |        |       |        |      |       | as routed   |         |
+|     | mutants alone                 |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -145,4 +152,7 @@ simulations only. Run 29's cell area is the synthesized cells with the macros at
 synthesis summary, which counts the macros' Liberty areas, gives 14,443.5 um2), and its die the
 outline that it set; run 30's figures are the sign-off's on its fifth build, the kept one, whose
 cell area is as routed. Run 31 rebuilt all seven levels, each within its record; its row gives
-release 2.0's, which equal run 30's.
+release 2.0's, which equal run 30's. Run 32 judged simulations and checks of the mend of releases
+1.4.2 and 2.0.1 only. Run 33 laid out both and ran their sign-off; its row gives release 1.4.2's
+figures, release 2.0.1's being in its record (setup +44.0 ps, hold +14.3 ps, 9,765.4 um2 as routed,
+33,042 um2).
