@@ -61,17 +61,19 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
               check-views check-views-bad
 
 # Release 1.0 first, then the release 1.1 ECO on its database, then the
-# 1.25 GHz grade, the low-power revision, the spare-cell base and the
-# release 1.4 change on the base's database. The grade's layout runs beside
-# release 1.0's layout and sign-off, release 1.0's own checks beside the
-# ECO's layout and sign-off, the ECO's own checks and the revision's layout
-# beside the grade's sign-off, the grade's own checks and the base's layout
-# beside the revision's sign-off, the revision's own checks and the change's
-# layout beside the base's sign-off, the base's own checks beside the
-# change's sign-off, and the change's own checks beside release 2.0's
-# sign-off, whose layout runs beside the revision's sign-off and the base's
-# layout. Sign-off runs go one at a time. Each background log is shown when
-# it ends. The build folder's free space is checked first (check-space).
+# 1.25 GHz grade, the low-power revision, the spare-cell base and release
+# 2.0. The grade's layout runs beside release 1.0's layout and sign-off,
+# release 1.0's own checks beside the ECO's layout and sign-off, the ECO's
+# own checks and the revision's layout beside the grade's sign-off, the
+# grade's own checks and the base's layout beside the revision's sign-off,
+# the revision's own checks beside the base's sign-off, and the base's own
+# checks beside release 2.0's sign-off, whose layout runs beside the
+# revision's sign-off and the base's layout. Sign-off runs go one at a time.
+# Each background log is shown when it ends. The build folder's free space is
+# checked first (check-space). Release 1.4.1's change in the base's metal
+# layers (eco/eco2.mk) is out of this run: release 1.4.2 replaces it with a
+# layout of its own (make signoff-fix), and it builds and signs off from
+# commit 6163ba6.
 define background
 { $(MAKE) $(1) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } &
 endef
@@ -83,8 +85,7 @@ endef
 signoff:
 	@mkdir -p build; rm -f build/grade_layout.status build/signoff_scripts.status build/signoff_scripts_eco.status \
 	    build/lp_layout.status build/signoff_scripts_grade.status build/spares_layout.status \
-	    build/signoff_scripts_lp.status build/eco2_layout.status build/signoff_scripts_spares.status \
-	    build/xl_layout.status build/signoff_scripts_eco2.status; \
+	    build/signoff_scripts_lp.status build/signoff_scripts_spares.status build/xl_layout.status; \
 	$(MAKE) check-space || exit 1; \
 	status=0; \
 	$(MAKE) eco-sources || exit 1; \
@@ -109,15 +110,11 @@ signoff:
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; $(call joined,signoff_scripts_grade) $(call joined,spares_layout) $(call joined,xl_layout) \
 	$(call background,lp-signoff-scripts-lp,signoff_scripts_lp) \
-	$(call background,eco2-layout,eco2_layout) \
 	$(SIGNOFF) run $(SPARES_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; $(call joined,signoff_scripts_lp) $(call joined,eco2_layout) \
+	wait; $(call joined,signoff_scripts_lp) \
 	$(call background,spares-signoff-scripts-spares,signoff_scripts_spares) \
-	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; $(call joined,signoff_scripts_spares) \
-	$(call background,eco2-signoff-scripts-eco2,signoff_scripts_eco2) \
 	$(SIGNOFF) run $(XL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait; $(call joined,signoff_scripts_eco2) \
+	wait; $(call joined,signoff_scripts_spares) \
 	$(MAKE) xl-signoff-scripts-xl || status=1; \
 	exit $$status
 

@@ -805,7 +805,9 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 ``make signoff-fix`` builds release 1.0's layout and views, both levels' layouts and views into
 ``build/aardwolf_jam_fix/views/`` and ``build/aardwolf_jam_xlfix/views/``, their sign-off runs and
 own checks. The Aardwolf-JAM integration notes, section 15, say what the top changes. Releases 1.0 to
-1.4.1 and 2.0 keep the five faults; their figures stand as released.
+1.4.1 and 2.0 keep the five faults; their figures stand as released. Release 1.4.1's change in the
+base's metal layers, which release 1.4.2 replaces, is out of ``make signoff`` after commit 6163ba6,
+from which it builds and signs off; its scripts stay in the tree.
 
 Known limits and estimates
 ==========================
