@@ -56,6 +56,50 @@ mend-faults-bad:
 	@echo "mend-faults-bad: failed as it must"
 
 # ============================================================
+# Tests of the second patch against the RTL before it
+# ============================================================
+# The tests of the R_RDYs owed for frames lost before the engine and of the
+# matcher's registered rule fields run on the level's patched sources and
+# on a copy whose RTL is put back to that before the second patch
+# (fix/fix2_rtl.patch), the RTL of the first mend alone. Each run must pass
+# on the mended sources and fail on the copy; the bad case changes only a
+# comment and must survive.
+FIX_PRIOR_RUNS   := +test=fix_lost_frame
+FIX_PRIOR_RUNS   += ;+test=fix_rule_write
+FIX_PRIOR_RUN     = XL_MUTANT_RUNS="$$(echo '$(FIX_PRIOR_RUNS)' | tr ';' '\n' | sed 's/^ *//')" \
+                    tools/xl_mutants.sh $(FIX_LEVEL_DESIGN) $(FIX_LEVEL_SRC)
+FIX_PRIOR_PATCH  := $(FIX_LEVEL_DIR)/prior/prior_rtl.patch
+
+$(FIX_PRIOR_PATCH): FORCE
+	@mkdir -p $(dir $@)
+	@test -d $(FIX_LEVEL_SRC)/rtl -a -d $(FIX_LEVEL_PRIOR_SRC)/rtl \
+	    || { echo "mend-faults-prior: $(FIX_LEVEL_SRC) or $(FIX_LEVEL_PRIOR_SRC) is not patched"; exit 1; }
+	@rm -rf $(dir $@)/a $(dir $@)/b; mkdir -p $(dir $@)/a $(dir $@)/b
+	@cp -r $(FIX_LEVEL_SRC)/rtl $(dir $@)/a/; cp -r $(FIX_LEVEL_PRIOR_SRC)/rtl $(dir $@)/b/
+	@cd $(dir $@) && diff -ruN a/rtl b/rtl > prior_rtl.patch; test $$? = 1 \
+	    || { echo "mend-faults-prior: the RTL does not differ from the RTL before the second patch"; exit 1; }
+
+.PHONY: mend-faults-prior mend-faults-prior-bad
+mend-faults-prior: $(FIX_PRIOR_PATCH)
+	@$(FIX_PRIOR_RUN) $(FIX_LEVEL_DIR)/faults_prior $(FIX_FAULT_KIT) $(FIX_FAULT_JOBS) $(FIX_PRIOR_PATCH) \
+	    > $(FIX_LEVEL_DIR)/faults_prior.log 2>&1; status=$$?; grep -v '^xl mutants: note' $(FIX_LEVEL_DIR)/faults_prior.log; \
+	    test $$status = 0 || exit 1
+	@grep -E '^prior_rtl +caught +' $(FIX_LEVEL_DIR)/faults_prior.log | awk '{print $$3}' | tr '|' '\n' | grep -c -x pass \
+	    | grep -q -x 0 || { echo "mend-faults-prior: a test of the second patch passes on the RTL before it"; exit 1; }
+	@echo "mend-faults-prior: every test of the second patch passes on the mended RTL and fails on the RTL before it"
+
+mend-faults-prior-bad:
+	@mkdir -p $(FIX_LEVEL_DIR)
+	@if $(FIX_PRIOR_RUN) $(FIX_LEVEL_DIR)/faults_prior_bad $(FIX_FAULT_KIT) $(FIX_FAULT_JOBS) $(FIX_FAULT_BAD) \
+	    > $(FIX_LEVEL_DIR)/faults_prior_bad.log 2>&1; then \
+	    echo "mend-faults-prior passed a fault that changes nothing"; exit 1; fi
+	@grep -E '^base +passes' $(FIX_LEVEL_DIR)/faults_prior_bad.log > /dev/null \
+	    || { echo "mend-faults-prior-bad: the mended sources did not pass"; tail -n 20 $(FIX_LEVEL_DIR)/faults_prior_bad.log; exit 1; }
+	@grep -E '^noop_mend_bad +SURVIVED' $(FIX_LEVEL_DIR)/faults_prior_bad.log \
+	    || { echo "mend-faults-prior-bad: no survivor reported"; tail -n 20 $(FIX_LEVEL_DIR)/faults_prior_bad.log; exit 1; }
+	@echo "mend-faults-prior-bad: failed as it must"
+
+# ============================================================
 # Mailbox unit bench
 # ============================================================
 MAILBOX_RTL   := jam_sync.sv jam_reset_sync.sv jam_icg.sv jam_mailbox_core.sv jam_ahb.sv
