@@ -234,8 +234,9 @@ ci:
 	$(MAKE) signoff-sources-xl
 	$(MAKE) signoff-sources-fix
 	$(MAKE) signoff-sources-xlfix
-	$(MAKE) fix-mend-faults fix-mend-faults-bad fix-mailbox-pulse fix-mailbox-pulse-bad fix-clock-resets fix-clock-resets-bad
-	$(MAKE) xlfix-mend-faults xlfix-clock-resets
+	$(MAKE) fix-mend-faults fix-mend-faults-bad fix-mend-faults-prior fix-mend-faults-prior-bad
+	$(MAKE) fix-mailbox-pulse fix-mailbox-pulse-bad fix-clock-resets fix-clock-resets-bad
+	$(MAKE) xlfix-mend-faults xlfix-mend-faults-prior xlfix-clock-resets
 	$(MAKE) gate-mutants
 	$(MAKE) gate-mutants-bad
 	$(MAKE) place

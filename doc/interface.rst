@@ -224,8 +224,9 @@ The action encoding is listed below.
 |        |                   | unless refused                                           |
 +--------+-------------------+----------------------------------------------------------+
 
-A frame uses the rule values present in the cycle of its compare. A register write in that cycle may or
-may not be seen by it. Rule writes are single words, so software clears ENABLE before it changes a
+A frame uses the rule values present in the cycle of its compare, the action and trigger fields of CTRL
+included. A register write in that cycle may or may not be seen by it, and a later write is not. Rule
+writes are single words, so software clears ENABLE before it changes a
 rule's values and sets it again afterwards.
 
 6.3 Triggers
@@ -304,7 +305,8 @@ recorded, and FORWARDED (0) for every other frame, refused ones included. A ledg
 Every R_RDY from Y outside a frame pops the oldest record of ledger XY. A FORWARDED or DROPPED record
 lets the R_RDY pass. A WITHHOLD record has the R_RDY deleted (IDLE in its place) if the deletion check
 of section 8.5 allows it, and otherwise the R_RDY passes and a refusal is counted. An R_RDY that finds
-the ledger empty passes and is counted as unmatched. R_RDYs carry no frame identity, so the R_RDY that
+the ledger empty and no R_RDY owed (below) passes and is counted as unmatched. R_RDYs carry no frame
+identity, so the R_RDY that
 the far port returns for a later frame pops a DROPPED record in its place. The later frame's record is
 then popped by an R_RDY of the far port's recovery after the next BB_SCs.
 
@@ -326,11 +328,27 @@ restores that credit at the next BB_SCr from Y, and the engine then pops the R_R
 a BB_SCr from Y has reached the engine since the last core reset, LR, LRR or write to BB_SC_N, every
 later BB_SCr finds the R_RDY interval count, as the mismatch check of section 8.3 takes it, short of a
 multiple of 2^N by the R_RDYs lost. The engine pops (2^N - count) modulo 2^N records, at most as many
-as the ledger holds after the pops of the BB_SCr's own cycle. These recovery pops start two clk_core
-cycles after the BB_SCr and take up to two records a cycle, in cycles in which no R_RDY from Y and no LR
-or LRR reaches the engine. A WITHHOLD record popped in this way lowers WITHHOLDS and is counted nowhere.
-Once the ports have recovered, ledger XY holds one record for each frame outstanding at the ports. A
-loss of 2^N or more R_RDYs in one interval is seen neither by the engine nor by the ports.
+as the ledger holds, owed R_RDYs included, after the pops of the BB_SCr's own cycle. These recovery pops
+start two clk_core cycles after the BB_SCr and take up to two records a cycle, in cycles in which no
+R_RDY from Y and no LR or LRR reaches the engine. A WITHHOLD record popped in this way lowers WITHHOLDS
+and is counted nowhere.
+
+A frame from X can be lost before it reaches the engine as well: in a receive reset, while the receive
+ports are closed, or in a beat lost to a full receive FIFO. It pushes no record, and port Y answers the
+BB_SCs that closes its interval with one recovery R_RDY for it. Once a BB_SCs from X has reached the
+engine since the last core reset, LR, LRR or write to BB_SC_N, every later BB_SCs finds the frame
+interval count, as the mismatch check of section 8.3 takes it, short of a multiple of 2^N by the frames
+lost. The engine then owes (2^N - count) modulo 2^N R_RDYs from Y to direction XY from the next cycle
+on, counted behind the ledger's records. A BB_SCs adds at most 2047 owed R_RDYs, and none while 2048 or
+more are owed. An R_RDY from Y that finds the ledger empty takes one owed R_RDY, passes and is counted
+nowhere, and a recovery pop that finds the ledger empty takes one owed R_RDY a cycle. Since owed R_RDYs
+come after the records, a recovery R_RDY can pop the record of a later frame, whose own R_RDY then takes
+the owed one. A core reset or an LR or LRR clears the owed count. A receive, transmit or AHB reset
+leaves it and the alignment as they are.
+
+Once the ports have recovered, the records of ledger XY and its owed R_RDYs number the frames
+outstanding at the ports, and LEDGER_XY reads their sum. A loss of 2^N or more frames or R_RDYs in one
+interval is seen neither by the engine nor by the ports.
 
 8.3 Intervals
 -------------
@@ -529,7 +547,7 @@ The engine counters, one set per direction, are listed below.
 +------------------+----------------------------------------------------------------+
 | RRDY_DELETED     | R_RDYs from Y deleted                                          |
 +------------------+----------------------------------------------------------------+
-| RRDY_UNMATCHED   | R_RDYs from Y that found ledger XY empty                       |
+| RRDY_UNMATCHED   | R_RDYs from Y that found ledger XY empty and none owed         |
 +------------------+----------------------------------------------------------------+
 | BBSCS_MISMATCHES | BB_SCs from X that found a nonzero frame interval count        |
 +------------------+----------------------------------------------------------------+
@@ -666,20 +684,23 @@ silicon the count from the release itself is 11 or 12.
 While CTRL.HOLD is set, ordered sets outside frames keep flowing and a frame that starts is discarded
 (section 8.7). HOLD is sampled once per beat as the beat is read from the receive FIFO, and a frame is
 discarded when its SOF beat is read under HOLD. The receive write sides stop once HOLD is set, no frame
-is open in either lane and no R_RDY is still due from either far port. An R_RDY is due for every record
-of ledger XY beyond the DROPPED records pushed since the last BB_SCs from X, and the stop also waits
-for the recovery pops of section 8.2. STATUS.STOPPED reads 1 at most 4 clk_core cycles after the pop
-that leaves no R_RDY due, once HOLD is set and no frame is open. Once stopped, the write sides stay
-stopped until HOLD is cleared. STATUS.IDLE reads 1 when the write sides have stopped and both lanes' FIFOs and
-pipelines are empty. The transmit ports then send IDLE. Ordered sets that arrive after the write sides
-stop are not forwarded.
+is open in either lane and no R_RDY is still due from either far port. The R_RDYs due from port Y number
+the records of ledger XY and the R_RDYs owed to it (section 8.2), less the DROPPED records pushed since
+the last BB_SCs from X, and the stop also waits for the recovery pops of section 8.2. STATUS.STOPPED
+reads 1 at most 4 clk_core cycles after the pop or take that leaves no R_RDY due, once HOLD is set and
+no frame is open. Once stopped, the write sides stay stopped until HOLD is cleared. STATUS.IDLE reads 1
+when the write sides have stopped and both lanes' FIFOs and pipelines are empty. The transmit ports then
+send IDLE. Ordered sets that arrive after the write sides stop are not forwarded.
 
 The far port sends no R_RDY for a dropped frame, but answers the next BB_SCs with one recovery R_RDY for
 each frame missing from its interval. A dropped frame's record is therefore due once a BB_SCs has closed
-its interval, and the stop waits for the recovery R_RDYs, which are forwarded. Drops of the open
-interval are recovered only after the next BB_SCs, so the ports would cross the rate change short of
-that credit. Software therefore disables every drop rule and waits until DROPS_AB and DROPS_BA read 0
-before it stops frame traffic. Both ledgers are then empty when the write sides stop.
+its interval, and so is the R_RDY owed for a frame lost before the engine (section 8.2). The stop waits
+for the recovery R_RDYs, which are forwarded. Drops and frames lost in the open interval are recovered
+only after the next BB_SCs, so the ports would cross the rate change short of that credit. Software
+therefore disables every drop rule and waits until DROPS_AB and DROPS_BA read 0 before it stops frame
+traffic. Both ledgers are then empty when the write sides stop. Frames lost before the engine in the
+open interval show in no register, so the ports can still cross the rate change short of their credit,
+which they regain at port X's next BB_SCs after HOLD is cleared.
 
 12.2 Software sequence
 ----------------------
@@ -876,7 +897,8 @@ withhold is refused until software sets them. The other addresses of 0x100-0x1FF
 +---------+-----------------+--------+-------------------------------------------------------+
 | 0x120   | WITHHOLDS_AB    | RO     | [12:0] WITHHOLD records not yet popped                |
 +---------+-----------------+--------+-------------------------------------------------------+
-| 0x124   | LEDGER_AB       | RO     | [12:0] records in ledger AB, 0 to 4096                |
+| 0x124   | LEDGER_AB       | RO     | [12:0] records in ledger AB plus the R_RDYs owed to   |
+|         |                 |        | direction AB (section 8.2), 0 to 8191                 |
 +---------+-----------------+--------+-------------------------------------------------------+
 | 0x130   | FRAME_COUNT_BA  | RO     | as 0x110 for direction BA                             |
 | to      | to LEDGER_BA    |        |                                                       |
@@ -991,7 +1013,10 @@ below. Events of one beat take effect in word order, word 0 first.
 |                                        | counts a deletion made for word 0                          |
 +----------------------------------------+------------------------------------------------------------+
 | SOF from X and R_RDY from Y in one     | the pop sees ledger XY before the push, so with an empty   |
-| cycle                                  | ledger the R_RDY is unmatched                              |
+| cycle                                  | ledger and none owed the R_RDY is unmatched                |
++----------------------------------------+------------------------------------------------------------+
+| BB_SCs from X and R_RDY from Y in the  | the R_RDY sees only the R_RDYs owed before that BB_SCs     |
+| same or the next cycle                 |                                                            |
 +----------------------------------------+------------------------------------------------------------+
 | ledger push and pop in one cycle       | both take effect, the pop takes the oldest record present  |
 |                                        | before the push                                            |
@@ -1015,7 +1040,8 @@ below. Events of one beat take effect in word order, word 0 first.
 | cycle                                  |                                                            |
 +----------------------------------------+------------------------------------------------------------+
 | AHB rule write and a frame's compare   | a frame uses the rule values present in the cycle of its   |
-|                                        | compare, and a write in that cycle may or may not be seen  |
+|                                        | compare, CTRL whole, and a write in that cycle may or may  |
+|                                        | not be seen                                                |
 +----------------------------------------+------------------------------------------------------------+
 | CORRUPT_MASK write and a frame in      | order free, the frame's payload and CRC edits use the old  |
 | flight                                 | mask or the new one, never one of each                     |

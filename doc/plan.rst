@@ -1875,15 +1875,17 @@ passing), power at most 118.3 mW and die at most 33,500 um2, every own check pas
 with its bad case, and its views pass their check with the port bundles in release 1.0's pin order
 at release 1.0's offsets from the notch corner.
 
-19 Releases 1.4.2 and 2.0.1: mended engine, mailbox and clock generators
-========================================================================
+19 Releases 1.4.2 and 2.0.1: mended engine, matcher, mailbox and clock generators
+=================================================================================
 
-Releases 1.4.1 and 2.0, and every release before them, share five faults in units that no release
-changed: the credit engine's stop under HOLD, its ledgers after R_RDYs lost before the core, its
-statistics under sustained pairs of R_RDYs, the transmit clock generators' reset and the AHB mailbox
+Releases 1.4.1 and 2.0, and every release before them, share seven faults in units that no release
+changed: the credit engine's stop under HOLD, its ledgers after R_RDYs lost before the core, its stop
+and ledgers after frames lost before the core, its statistics under sustained pairs of R_RDYs, the
+matcher's rule fields under a CTRL write, the transmit clock generators' reset and the AHB mailbox
 after a short hresetn pulse. Release 1.4.2 is release 1.4.1's function and release 2.0.1 is release
-2.0's, each with the same RTL patch after its own (``fix/fix_rtl.patch``) and its bench's tests of the
-mend. They are levels of their own, ``aardwolf_jam_fix`` and ``aardwolf_jam_xlfix``, and keep the IDs
+2.0's, each with the same two RTL patches after its own (``fix/fix_rtl.patch``, then
+``fix/fix2_rtl.patch`` for the frames lost before the core and the matcher) and its bench's tests of
+the mend. They are levels of their own, ``aardwolf_jam_fix`` and ``aardwolf_jam_xlfix``, and keep the IDs
 of the releases they mend. The levels of releases 1.0 to 2.0 build as before.
 
 19.1 Faults and mends
@@ -1901,6 +1903,11 @@ of the releases they mend. The levels of releases 1.0 to 2.0 build as before.
 | leave their records, a later  | records, while the ports restore the  | pops their records (section 19.2)      |
 | HOLD hangs                    | credit at the next BB_SCr             |                                        |
 +-------------------------------+---------------------------------------+----------------------------------------+
+| the stop loses the recovery   | a frame lost before the core pushes   | a BB_SCs that shows frames missing     |
+| R_RDYs for frames lost before | no record, so nothing is due for the  | makes their R_RDYs owed, and the stop  |
+| the core, and the ledger      | recovery R_RDY that the far port      | waits for them (section 19.2)          |
+| holds too few records         | sends for it                          |                                        |
++-------------------------------+---------------------------------------+----------------------------------------+
 | REFUSALS, RRDY_DELETED and    | one count per cycle into a backlog    | each counter adds its cycle's count,   |
 | RRDY_UNMATCHED lose counts    | of seven, against up to 1.52 counts a | 0 to 3, at once (section 19.3)         |
 |                               | cycle of legal input                  |                                        |
@@ -1912,6 +1919,11 @@ of the releases they mend. The levels of releases 1.0 to 2.0 build as before.
 | an hresetn pulse shorter than | the core half leaves reset before the | request clears at once, and the core   |
 | an hclk period repeats the    | hclk half clears request, and takes   | half takes a request only after seeing |
 | write in flight               | the old request again                 | it low (section 19.5)                  |
++-------------------------------+---------------------------------------+----------------------------------------+
+| a rule CTRL write right after | the match took ENABLE in the compare  | the action and trigger fields are      |
+| a compare gives the frame     | cycle, the action and trigger line a  | registered beside the match (section   |
+| the old ENABLE with the new   | cycle later                           | 19.6)                                  |
+| action and trigger line       |                                       |                                        |
 +-------------------------------+---------------------------------------+----------------------------------------+
 
 19.2 Credit engine
@@ -1932,6 +1944,18 @@ An R_RDY is due from port Y for every record beyond open_dropped: a DROPPED reco
 interval is answered by the far port's recovery R_RDY after that BB_SCs, and one of the open interval
 only after the next. The write sides stop once no R_RDY is due in either direction and recover is
 empty. The ledger's own count of DROPPED records, which the stop read before, is removed.
+
+A frame lost before the core pushes no record, yet the far port answers the BB_SCs that closes its
+interval with a recovery R_RDY for it. A second flag records that the frame interval count is aligned
+with port X's: a BB_SCs sets it, and it clears as the R_RDY flag does. At a BB_SCs with the flag set,
+(2^N - count) modulo 2^N frames were lost before the engine. The count is registered, as missing is,
+and added in the next cycle to the owed R_RDYs (12 bits), at most 2047 at a time and nothing while 2048
+or more are owed, so the owed count never passes 4094. Owed R_RDYs stand behind the ledger's records: an R_RDY, or a recovery pop, that finds the
+ledger empty takes one instead of counting as unmatched, and the recovery cap counts them with the
+records. An R_RDY is due for every owed one as well, so the stop waits for the far port's recovery
+R_RDYs. LEDGER_XY reads records plus owed R_RDYs. The sum is kept in a register of its own (held),
+updated with the pushes, pops, takes and additions of each cycle, so the cap compares registered values
+and picks among the results for 0, 1 and 2 pops late in the cycle.
 
 19.3 Statistics
 ---------------
@@ -1974,7 +1998,20 @@ the chains, like the reset synchronizers (``SCAN_UNSCANNED``). In test mode the 
 pass hresetn straight through, and a pulse that meets no hclk edge can still repeat the access; test
 mode is not a functional mode.
 
-19.6 Layout
+19.6 Matcher
+------------
+
+The matcher registered each rule's match with ENABLE and the key compare in the compare cycle, and took
+ACTION, TRIG_EN and TRIG_LINE from the rule registers one cycle later, so a CTRL write performed in that
+cycle gave the frame the old ENABLE with the new action and line. The action and trigger fields of every
+rule are now registered beside the match (7 flops a rule, 84 a lane), so the frame takes CTRL whole as it
+stood in its compare cycle.
+
+The top's test enable (scan_en OR test_mode) is an instantiated OR cell, because the scan enable tree,
+rebuilt after placement, carries scan_en uninverted and one synthesis of the mended RTL had inverted it
+into a NOR.
+
+19.7 Layout
 -----------
 
 The mend adds about 100 flops (open_dropped, the alignment flag, missing, recover and the last push
@@ -1986,7 +2023,7 @@ pin order frozen to release 1.0's database, release 2.0.1 with release 2.0's set
 Each level includes the locked limits of the level it revises: the spare-cell base's for release 1.4.2,
 release 2.0's for release 2.0.1.
 
-19.7 Completion
+19.8 Completion
 ---------------
 
 Each level is complete when its configuration gives SIGNOFF PASS and every own check passes with its

@@ -3,16 +3,19 @@
 # ============================================================
 
 # Release 1.4.2 is release 1.4.1's function and release 2.0.1 release
-# 2.0's, each with one RTL patch after their own (Aardwolf-JAM plan, section
-# 19): the credit engine's stop and recovery pops, the statistics'
+# 2.0's, each with two RTL patches after their own (Aardwolf-JAM plan,
+# section 19): the credit engine's stop and recovery pops, the statistics'
 # increments, the mailbox's reset and the transmit clock generators' reset
-# (fix/fix_rtl.patch). The bench's tests of them come in a patch for each
-# bench (fix/fix_tb.patch, fix/xlfix_tb.patch).
+# (fix/fix_rtl.patch), then the R_RDYs owed for frames lost before the
+# engine and the matcher's registered rule fields (fix/fix2_rtl.patch). The
+# bench's tests of each come in a patch for each bench after it
+# (fix/fix_tb.patch and fix/fix2_tb.patch, fix/xlfix_tb.patch and
+# fix/xlfix2_tb.patch).
 # Each is laid out anew: release 1.4.2 with the spare-cell base's settings
 # in release 1.0's outline, release 2.0.1 with release 2.0's. The stages of
 # the earlier levels read none of the settings below.
-FIX_PATCHES        := fix/fix_rtl.patch fix/fix_tb.patch
-XLFIX_PATCHES      := fix/fix_rtl.patch fix/xlfix_tb.patch
+FIX_PATCHES        := fix/fix_rtl.patch fix/fix_tb.patch fix/fix2_rtl.patch fix/fix2_tb.patch
+XLFIX_PATCHES      := fix/fix_rtl.patch fix/xlfix_tb.patch fix/fix2_rtl.patch fix/xlfix2_tb.patch
 
 # ============================================================
 # Sources
@@ -63,9 +66,17 @@ endef
 $(eval $(call fix_sources,fix,$(FIX_SRC),$(FIX_ALL_PATCHES)))
 $(eval $(call fix_sources,xlfix,$(XLFIX_SRC),$(XLFIX_ALL_PATCHES)))
 
-.PHONY: fix-sources xlfix-sources
+# The RTL before the second patch, which the tests of that patch must fail
+FIX_PRIOR_SRC      := $(FIX_DIR)/prior/src
+XLFIX_PRIOR_SRC    := $(XLFIX_DIR)/prior/src
+$(eval $(call fix_sources,fix-prior,$(FIX_PRIOR_SRC),$(ECO2_PATCHES) fix/fix_rtl.patch fix/fix_tb.patch))
+$(eval $(call fix_sources,xlfix-prior,$(XLFIX_PRIOR_SRC),$(XL_PATCHES) fix/fix_rtl.patch fix/xlfix_tb.patch))
+
+.PHONY: fix-sources xlfix-sources fix-prior-sources xlfix-prior-sources
 fix-sources: $(FIX_SRC)/patched
 xlfix-sources: $(XLFIX_SRC)/patched
+fix-prior-sources: $(FIX_PRIOR_SRC)/patched
+xlfix-prior-sources: $(XLFIX_PRIOR_SRC)/patched
 
 $(FIX_RTL_FILES): $(FIX_SRC)/patched
 	@test -f $@ || { echo "fix: $@ is missing after the patches"; exit 1; }
@@ -103,9 +114,18 @@ FIX_SCAN_UNSCANNED = $(SCAN_UNSCANNED) u_ahb/request?_DFF*
 # clock stage's repair, as release 2.0's (flow/clock.tcl): its first layout
 # took port A's transmit FIFO write gate 12.8 um from its pin.
 FIX_LAYOUT_VARS    = $(SPARES_LAYOUT_VARS) $(FIX_SYNTH_VARS) LAYOUT_DIR=$(FIX_LAYOUT_DIR) \
-                     LAYOUT_SDC_DIR=$(FIX_SDC_DIR) SCAN_UNSCANNED="$(FIX_SCAN_UNSCANNED)" MACRO_GATES_FIRM=1
+                     LAYOUT_SDC_DIR=$(FIX_SDC_DIR) SCAN_UNSCANNED="$(FIX_SCAN_UNSCANNED)" MACRO_GATES_FIRM=1 \
+                     PLACE_SETUP_GATE_PS=$(FIX_PLACE_GATE_PS)
 XLFIX_LAYOUT_VARS  = $(XL_LAYOUT_VARS) $(XLFIX_SYNTH_VARS) LAYOUT_DIR=$(XLFIX_LAYOUT_DIR) \
-                     LAYOUT_SDC_DIR=$(FIX_SDC_DIR) SCAN_UNSCANNED="$(FIX_SCAN_UNSCANNED)"
+                     LAYOUT_SDC_DIR=$(FIX_SDC_DIR) SCAN_UNSCANNED="$(FIX_SCAN_UNSCANNED)" \
+                     PLACE_SETUP_GATE_PS=$(FIX_PLACE_GATE_PS)
+
+# Placement gate of both levels. The credit engine and the matchers read 20
+# to 70 ps short at placement, before any repair, and the figure moves by
+# some 30 ps with small changes of the RTL; the trial layouts that read -47
+# and -68 ps there routed with +29 and +41 ps. -80 ps still stops a run
+# whose placement cannot converge.
+FIX_PLACE_GATE_PS  := -80
 
 # Spares that each layout holds (from its first placement)
 FIX_SPARES_COUNT   ?= 1148
@@ -118,7 +138,8 @@ FIX_CHECK_VARS     = $(FIX_LAYOUT_VARS) CONFIG=$(FIX_CONFIG) SIGNOFF_OUT=$(FIX_S
                      SPARES_EXPECTED=$(FIX_SPARES_COUNT) SPARES_USED=0 SPARE_REACH_UM=$(SPARES_REACH_UM) \
                      GATE_MUTANT_RUN="tools/gate_mutants.sh $(FIX_DESIGN) $(FIX_SRC)" GATE_MUTANT_DIR=$(FIX_DIR)/gate_mutants \
                      FIX_LEVEL_DESIGN=$(FIX_DESIGN) FIX_LEVEL_SRC=$(FIX_SRC) FIX_LEVEL_DIR=$(FIX_DIR) \
-                     FIX_LEVEL_BASE_SRC=$(ECO2_SRC) FIX_LEVEL_BASE_DESIGN=eco/design_eco2.json
+                     FIX_LEVEL_BASE_SRC=$(ECO2_SRC) FIX_LEVEL_BASE_DESIGN=eco/design_eco2.json \
+                     FIX_LEVEL_PRIOR_SRC=$(FIX_PRIOR_SRC)
 
 XLFIX_CHECK_VARS   = $(XLFIX_LAYOUT_VARS) CONFIG=$(XLFIX_CONFIG) SIGNOFF_OUT=$(XLFIX_SIGNOFF_OUT) \
                      VIEW_COMMON_PATH=$(SPARES_VIEW_COMMON_PATH) CLOCK_GATED_MACRO_SINKS=22 \
@@ -129,7 +150,8 @@ XLFIX_CHECK_VARS   = $(XLFIX_LAYOUT_VARS) CONFIG=$(XLFIX_CONFIG) SIGNOFF_OUT=$(X
                      GATE_MUTANT_CASES="$(XL_GATE_MUTANT_CASES)" SCAN_MACRO_MODELS="$(XLFIX_MACRO_MODELS)" \
                      XCHECK_MACROS="$(XLFIX_MACRO_MODELS)" RACES_MACROS="$(XLFIX_MACRO_MODELS)" \
                      FIX_LEVEL_DESIGN=$(XLFIX_DESIGN) FIX_LEVEL_SRC=$(XLFIX_SRC) FIX_LEVEL_DIR=$(XLFIX_DIR) \
-                     FIX_LEVEL_BASE_SRC=$(XL_SRC) FIX_LEVEL_BASE_DESIGN=$(XL_DESIGN)
+                     FIX_LEVEL_BASE_SRC=$(XL_SRC) FIX_LEVEL_BASE_DESIGN=$(XL_DESIGN) \
+                     FIX_LEVEL_PRIOR_SRC=$(XLFIX_PRIOR_SRC)
 
 XLFIX_MACRO_MODELS = $(addprefix $(XLFIX_SRC)/rtl/models/,fakeram7_256x32.sv fakeram_256x128.sv fakeregfile_32x46.sv)
 
@@ -137,11 +159,11 @@ XLFIX_MACRO_MODELS = $(addprefix $(XLFIX_SRC)/rtl/models/,fakeram7_256x32.sv fak
 # its patched sources (and, for the checks that compare, the sources it
 # revises) are in place
 fix-%: FORCE
-	$(MAKE) fix-sources eco2-sources
+	$(MAKE) fix-sources eco2-sources fix-prior-sources
 	$(MAKE) $* $(FIX_CHECK_VARS)
 
 xlfix-%: FORCE
-	$(MAKE) xlfix-sources xl-sources
+	$(MAKE) xlfix-sources xl-sources xlfix-prior-sources
 	$(MAKE) $* $(XLFIX_CHECK_VARS)
 
 # ============================================================
@@ -149,9 +171,11 @@ xlfix-%: FORCE
 # ============================================================
 # Release 1.4.2 takes the spare-cell base's checks, release 2.0.1 release
 # 2.0's. Both add the checks of the mend, each with its bad case: the
-# bench's new tests against the RTL before the mend, the mailbox's unit
-# bench and the clock generators' reset check (tools/fix.mk and below).
-FIX_OWN_CHECKS := mend-faults mend-faults-bad mailbox-pulse mailbox-pulse-bad clock-resets clock-resets-bad
+# bench's new tests against the RTL before the mend and against the RTL
+# before the second patch, the mailbox's unit bench and the clock
+# generators' reset check (tools/fix.mk and below).
+FIX_OWN_CHECKS := mend-faults mend-faults-bad mend-faults-prior mend-faults-prior-bad \
+                  mailbox-pulse mailbox-pulse-bad clock-resets clock-resets-bad
 
 signoff-scripts-fix:
 	$(call own_checks,,$(OWN_CHECKS) views-compare views-compare-bad lockup-report lockup-report-bad \
@@ -175,6 +199,7 @@ FIX_LEVEL_SRC         ?= $(FIX_SRC)
 FIX_LEVEL_DIR         ?= $(FIX_DIR)
 FIX_LEVEL_BASE_SRC    ?= $(ECO2_SRC)
 FIX_LEVEL_BASE_DESIGN ?= eco/design_eco2.json
+FIX_LEVEL_PRIOR_SRC   ?= $(FIX_PRIOR_SRC)
 
 .PHONY: clock-resets clock-resets-bad
 clock-resets:
