@@ -327,11 +327,11 @@ are closed for a transmit reset or stopped under HOLD, or in a beat lost to a fu
 restores that credit at the next BB_SCr from Y, and the engine then pops the R_RDY's record itself. Once
 a BB_SCr from Y has reached the engine since the last core reset, LR, LRR or write to BB_SC_N, every
 later BB_SCr finds the R_RDY interval count, as the mismatch check of section 8.3 takes it, short of a
-multiple of 2^N by the R_RDYs lost. The engine pops (2^N - count) modulo 2^N records, at most as many
-as the ledger holds, owed R_RDYs included, after the pops of the BB_SCr's own cycle. These recovery pops
-start two clk_core cycles after the BB_SCr and take up to two records a cycle, in cycles in which no
-R_RDY from Y and no LR or LRR reaches the engine. A WITHHOLD record popped in this way lowers WITHHOLDS
-and is counted nowhere.
+multiple of 2^N by the R_RDYs lost. The engine pops (2^N - count) modulo 2^N records, at most as many as
+the ledger holds, owed R_RDYs included, after the pops of the BB_SCr's own cycle and without a record
+pushed in that cycle or later. These recovery pops start two clk_core cycles after the BB_SCr and take
+up to two records a cycle, in cycles in which no R_RDY from Y and no LR or LRR reaches the engine. A
+WITHHOLD record popped in this way lowers WITHHOLDS and is counted nowhere.
 
 A frame from X can be lost before it reaches the engine as well: in a receive reset, while the receive
 ports are closed, or in a beat lost to a full receive FIFO. It pushes no record, and port Y answers the
