@@ -46,11 +46,11 @@ Each release is built and signed off as one level, with its sign-off configurati
 |                         |             | tracker in two fakeram_256x128, ID revision 0x20, laid out anew   |
 |                         |             | in a larger L with release 1.0's notch                            |
 +-------------------------+-------------+-------------------------------------------------------------------+
-| ``aardwolf_jam_fix``    | 1.4.2       | release 1.4.1's function with five faults mended, laid out anew   |
+| ``aardwolf_jam_fix``    | 1.4.2       | release 1.4.1's function with seven faults mended, laid out anew  |
 |                         |             | with the spare-cell base's settings in release 1.0's outline      |
 +-------------------------+-------------+-------------------------------------------------------------------+
-| ``aardwolf_jam_xlfix``  | 2.0.1       | release 2.0's function with the same five faults mended, laid out |
-|                         |             | anew with release 2.0's settings in its outline                   |
+| ``aardwolf_jam_xlfix``  | 2.0.1       | release 2.0's function with the same seven faults mended, laid    |
+|                         |             | out anew with release 2.0's settings in its outline               |
 +-------------------------+-------------+-------------------------------------------------------------------+
 
 Release 1.4.1 keeps the level names ``aardwolf_jam_spares`` and ``aardwolf_jam_eco2`` for a second
@@ -720,21 +720,27 @@ Releases 1.4.2 and 2.0.1
 ========================
 
 Release 1.4.2 (level ``aardwolf_jam_fix``) is release 1.4.1's function and release 2.0.1 (level
-``aardwolf_jam_xlfix``) release 2.0's, each with five faults mended (Aardwolf-JAM plan, section 19):
+``aardwolf_jam_xlfix``) release 2.0's, each with seven faults mended (Aardwolf-JAM plan, section 19):
 the HOLD stop that lost the far port's recovery R_RDY, ledgers left with the records of R_RDYs lost
-before the core, engine statistics that dropped counts, the transmit reset's asynchronous path into
-the clock generators, and the mailbox that repeated a write after a short hresetn pulse. The RTL patch
-(``fix/fix_rtl.patch``) is the same for both, after each release's own; the benches take the mend's
-tests (``fix/fix_tb.patch``, ``fix/xlfix_tb.patch``). Both keep the IDs of the releases they mend
+before the core, the stop and ledgers that left out the recovery R_RDYs for frames lost before the
+core, engine statistics that dropped counts, a rule CTRL write that gave a frame two rule states, the
+transmit reset's asynchronous path into the clock generators, and the mailbox that repeated a write
+after a short hresetn pulse. Two RTL patches (``fix/fix_rtl.patch``, then ``fix/fix2_rtl.patch``) are
+the same for both, after each release's own; the benches take the mend's tests (``fix/fix_tb.patch``
+and ``fix/fix2_tb.patch``, ``fix/xlfix_tb.patch`` and ``fix/xlfix2_tb.patch``). LEDGER_XY now reads
+the ledger's records plus the R_RDYs owed for frames lost before the core (interface specification,
+section 8.2). Both keep the IDs of the releases they mend
 (0x4A4D030C and 0x4A4D200C). Each is laid out anew: release 1.4.2 with the spare-cell base's settings
 in release 1.0's outline, pins and pin order, release 2.0.1 with release 2.0's settings in its
-outline. The figures below are those of run 33, the levels' first whole sign-off runs at commit
-b1bca5a, with the own checks of the same builds; ``make signoff-fix`` on a clean checkout of commit
-bfa66cc (run 34) measured every sign-off figure again to its last digit.
+outline. The figures below are those of run 35, one whole sign-off run of each level in the working
+tree at commit 619aa21, with the own checks of the same builds; rows marked run 33 give the first
+mend's figures where run 35's report passed and was not read into this table. No clean-checkout
+rebuild was run for these builds.
 
-Neither level is signed off. Each sign-off run passes every check but one: 25 of 30 mutants are
-caught against the bar of 26. The five survivors change nothing at the pins (run 33, section 3), and
-``tb/pending`` lists the item for both levels, so run 34's verdicts are SIGNOFF OPEN.
+Neither level is signed off. Each sign-off run passes every check but one: 24 of 30 mutants are
+caught against the bar of 26 (run 35, section 2), and ``tb/pending`` lists the item for both levels,
+so the verdicts are SIGNOFF OPEN. Both levels also miss the floorplan check's utilization at RTL
+freeze, 54.2% and 54.1% of their frozen L cores against 53% with one point of tolerance.
 
 .. image:: layout_xlfix.png
    :width: 240
@@ -745,12 +751,12 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Target                          | Limit                      | Release 1.4.2             | Release 2.0.1             | Check                   |
 +=================================+============================+===========================+===========================+=========================+
-| Sign-off                        | SIGNOFF PASS               | OPEN on mutants alone     | OPEN on mutants alone     | signoff run, run 34     |
-|                                 |                            | (29 passed)               | (28 passed)               |                         |
+| Sign-off                        | SIGNOFF PASS               | OPEN on mutants alone (28 | OPEN on mutants alone (27 | signoff run, run 35     |
+|                                 |                            | passed)                   | passed)                   |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Mutants, all and control        | 26 of 30, 14 of 20         | 25 of 30, 19 of 20        | 25 of 30, 19 of 20        | sign-off mutants        |
+| Mutants, all and control        | 26 of 30, 14 of 20         | 24 of 30, 19 of 20        | 24 of 30, 19 of 20        | sign-off mutants        |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Power, 64GFC workload at 0.8 ns | <= 105 mW, <= 118.3 mW     | 93.14 mW                  | 106.68 mW                 | sign-off power, goals   |
+| Power, 64GFC workload at 0.8 ns | <= 105 mW, <= 118.3 mW     | 93.15 mW                  | 107.33 mW                 | sign-off power, goals   |
 |                                 | (goals)                    |                           |                           |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Die area (bounding box)         | <= 27,000, <= 33,500 um2   | 26,966 um2                | 33,042 um2                | sign-off goals          |
@@ -758,28 +764,29 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 | Outline, pins, pin order        | release 1.0's (1.4.2),     | equal (frozen check and   | equal bundles (273 pins)  | sign-off frozen, views  |
 |                                 | release 2.0's bundles      | whole abstract)           |                           | and bundle comparisons  |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +43.5 ps                  | +44.0 ps                  | sign-off slack          |
+| Utilization at RTL freeze       | 53%, within one point      | 54.2%, missed             | 54.1%, missed             | check-floorplan         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,568.2 ps, none borrows | +1,542.3 ps, none borrows | sign-off, lockup report |
+| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +37.2 ps                  | +43.5 ps                  | sign-off slack          |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Hold at SS and FF, every mode   | slack >= 0                 | +12.7 ps                  | +14.3 ps                  | sign-off slack          |
+| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,476.4 ps               | +1,561.8 ps               | sign-off, lockup report |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Clock skew, clk_core at SS      | <= 80 ps                   | 35.0 ps                   | 31.4 ps                   | clock report            |
+| Hold at SS and FF, every mode   | slack >= 0                 | +9.3 ps                   | +13.3 ps                  | sign-off slack          |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Insertion delay                 | <= 350 ps, 420 ps transmit | 258.0 ps, 300.4 ps (fc32) | 263.7 ps, 307.7 ps (fc32) | clock and transmit      |
-|                                 |                            |                           |                           | clock reports           |
+| Clock skew, clk_core at SS      | <= 80 ps                   | 31.0 ps                   | 24.6 ps                   | sign-off clocks         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Forwarded clock against its     | within the 80 ps skew      | -23.0 to -4.3 ps          | -14.2 to -8.6 ps          | transmit clock report   |
-| port's registers                | limit                      |                           |                           |                         |
+| Insertion delay                 | <= 350 ps, 420 ps transmit | 261.5 ps                  | 281.2 ps                  | sign-off clocks         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| SLVT share                      | <= 28% of cells            | 1.7%                      | 1.5%                      | SLVT check              |
+| Forwarded clock against its     | within the 80 ps skew      | within the limit; run 33: | within the limit; run 33: | transmit clock report   |
+| port's registers                | limit                      | -23.0 to -4.3 ps          | -14.2 to -8.6 ps          |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Static IR drop, block share     | <= 1.5% per rail           | 0.91%, the worse rail     | 0.92%, the worse rail     | sign-off ir             |
+| SLVT share                      | <= 28% of cells            | 3.1%                      | not re-read; run 33: 1.5% | SLVT check              |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Instances, cell area routed     | reported                   | 45,081; 9,242.7 um2       | 47,005; 9,765.4 um2       | sign-off size           |
+| Static IR drop, block share     | <= 1.5% per rail           | 0.91%, the worse rail     | 0.90%, the worse rail     | sign-off ir             |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Spares                          | reach <= 30 um             | 1,148 in 41 clusters,     | 1,372 in 49 clusters,     | spare cell report       |
-|                                 |                            | none in use, 24.6 um      | none in use, 27.1 um      |                         |
+| Instances, cell area routed     | reported                   | 46,269; 9,461.3 um2       | 48,795; 10,000.5 um2      | sign-off size           |
++---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
+| Spares                          | reach <= 30 um             | 1,148 in 41 clusters,     | not re-read; run 33:      | spare cell report       |
+|                                 |                            | none in use               | 1,372 in 49 clusters      |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Throughput, 64GFC full fill     | 100% (goal)                | 100% at 800 ps            | 100% at 800 ps            | bench workload          |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
@@ -787,13 +794,15 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Router, DRC, LVS                | clean                      | 0 violations, pass, pass  | 0 violations, pass, pass  | sign-off                |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Scan chains                     | 16, balanced, flushed      | 16 of 894 to 895 flops,   | 16 of 936 to 937 flops,   | scan flush              |
-|                                 |                            | flushed                   | flushed                   |                         |
+| Scan chains                     | 16, balanced, flushed      | 16 of 909 to 910 flops,   | 16 of 951 to 952 flops    | scan flush              |
+|                                 |                            | flushed                   |                           |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Coverage, lines and branches    | >= 90%                     | 98.1%, 97.9%              | 98.4%, 98.1%              | sign-off coverage       |
+| Coverage, lines and branches    | >= 90%                     | 98.1%, 97.6%              | 98.4%, 97.8%              | sign-off coverage       |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Mend's tests on the RTL before  | each fails before, passes  | 4 of 4 runs, unit bench   | 4 of 4 runs, unit bench   | mend-faults,            |
-| and after the mend (project)    | after                      | 433 of 1,924 trials fail  | 433 of 1,924 trials fail  | mailbox-pulse           |
+| Mend's tests on the RTL before  | each fails before, passes  | 4 of 4 runs, 2 of 2 of    | 4 of 4 runs, 2 of 2 of    | mend-faults, mend-      |
+| and after the mend (project)    | after                      | the second patch, unit    | the second patch, unit    | faults-prior, mailbox-  |
+|                                 |                            | bench 433 of 1,924 trials | bench 433 of 1,924 trials | pulse                   |
+|                                 |                            | fail                      | fail                      |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Asynchronous reset into clock   | none                       | none (4 before the mend)  | none (4 before the mend)  | clock-resets            |
 | generation (project)            |                            |                           |                           |                         |
@@ -805,7 +814,7 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 ``make signoff-fix`` builds release 1.0's layout and views, both levels' layouts and views into
 ``build/aardwolf_jam_fix/views/`` and ``build/aardwolf_jam_xlfix/views/``, their sign-off runs and
 own checks. The Aardwolf-JAM integration notes, section 15, say what the top changes. Releases 1.0 to
-1.4.1 and 2.0 keep the five faults; their figures stand as released. Release 1.4.1's change in the
+1.4.1 and 2.0 keep the seven faults; their figures stand as released. Release 1.4.1's change in the
 base's metal layers, which release 1.4.2 replaces, is out of ``make signoff`` after commit 6163ba6,
 from which it builds and signs off; its scripts stay in the tree.
 
@@ -928,13 +937,19 @@ Release 2.0 adds the items below (runs 28 to 31, design review section 7).
 - Its scan enable tree has one hold buffer, inserted where the layout times scan enable; the hold
   buffer report counts it, and two on a reset held constant in shift, as buffers with no hold check.
 
-Releases 1.4.2 and 2.0.1 add the items below (runs 32 and 33).
+Releases 1.4.2 and 2.0.1 add the items below (runs 32, 33 and 35).
 
-- Both levels catch 25 of 30 mutants against the bar of 26, so neither is signed off. The survivors
+- Both levels catch 24 of 30 mutants against the bar of 26, so neither is signed off. Five survivors
   are the ledger's buffer_valid reset value, the clock gate enable of a statistics counter (redundant
   once each counter adds its own increment), port B's reset wait stage reset value in the clock
-  generator, the receive FIFO's write enable at its macro and a constant write address of tx_edit's
-  carry registers. Each changes nothing at the pins at the specified clocks (run 33, section 3).
+  generator, the receive FIFO's write enable at its macro and the core reset of ``port_rst_last``;
+  each changes nothing at the pins at the specified clocks. The sixth, ``pushed`` in the sum that the
+  recovery cap compares, shows only after a core reset in mid-traffic with a lost R_RDY and a frame
+  meeting the BB_SCr in one cycle, which no test makes (run 35, section 2).
+- Both levels miss the floorplan check's utilization at RTL freeze (54.2% and 54.1% against 53% with
+  one point of tolerance): the mend's logic sits in frozen outlines. A deferred CTRL write in place of
+  the matchers' 168 registered rule fields, and the plain forms of the restructured credit logic,
+  were not tried (run 35).
 - 38 of the 244 clock gates that do not gate a forwarded clock have an asynchronously asserted reset
   in their enable's fan-in (``en = rst | ...`` in the clk_core units); the clock generators' reset
   check reports them and does not judge them (run 32).
@@ -942,11 +957,14 @@ Releases 1.4.2 and 2.0.1 add the items below (runs 32 and 33).
   meets no hclk edge can still repeat the access in flight (interface specification, section 11.3).
 - A BB_SCs from X already in the receive FIFO when the write sides stop is answered by recovery R_RDYs
   after the stop; they are restored at port Y's next BB_SCr after HOLD clears and counted as a BBSCR
-  mismatch. Frames lost before the engine push no record, so the stop can come before their recovery
-  R_RDYs. No test produces either case.
+  mismatch. No test produces it.
+- Frames lost before the engine in the open frame interval show in no register, so a rate change can
+  cross short of their credit, which the ports regain at port X's next BB_SCs after HOLD clears. A
+  BB_SCs adds at most 2047 owed R_RDYs, and none while 2048 or more are owed.
 - open_dropped holds at 8,191 after as many frames discarded under HOLD at N = 0 with no link reset;
   the stop no longer waits for those frames' R_RDYs after that.
 - The mended releases keep the IDs of the releases they mend, so software cannot tell them apart.
 - tx_rst_n must now be held low for at least two tx_ref periods with tx_ref running.
-- Release 1.4.2's forwarded clocks leave 4.3 to 23.0 ps ahead of their ports' output registers,
-  against release 1.4.1's 6.9 to 13.2 ps, within the 80 ps limit.
+- Release 1.4.2's forwarded clocks left 4.3 to 23.0 ps ahead of their ports' output registers in run
+  33, against release 1.4.1's 6.9 to 13.2 ps, within the 80 ps limit; run 35's transmit clock report
+  passed and its offsets were not read into this datasheet.

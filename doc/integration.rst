@@ -753,7 +753,7 @@ the release.
 ==================================
 
 Release 1.4.2 (level ``aardwolf_jam_fix``) takes release 1.4.1's place and release 2.0.1 (level
-``aardwolf_jam_xlfix``) release 2.0's: the same functions with the five faults of the Aardwolf-JAM
+``aardwolf_jam_xlfix``) release 2.0's: the same functions with the seven faults of the Aardwolf-JAM
 plan, section 19, mended. Each keeps the outline, pins and pin order of the release it replaces, and
 ``make signoff-fix`` writes their views into ``build/aardwolf_jam_fix/views/`` and
 ``build/aardwolf_jam_xlfix/views/``. What the top changes:
@@ -781,20 +781,23 @@ plan, section 19, mended. Each keeps the outline, pins and pin order of the rele
 | transmit reset                | whole, then low for 2 or 3 tx_ref | under 588 ps                      |
 |                               | periods, then tx_ref              |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
-| Register map, ID              | unchanged, the same IDs as        | software cannot tell a mended     |
+| Register map, ID              | the same addresses and IDs as     | software cannot tell a mended     |
 |                               | releases 1.4.1 (0x4A4D030C) and   | block by its ID; the rate change  |
-|                               | 2.0 (0x4A4D200C)                  | sequence needs no change          |
+|                               | 2.0 (0x4A4D200C); LEDGER_XY now   | sequence needs no change          |
+|                               | reads records plus R_RDYs owed    |                                   |
+|                               | for frames lost before the core,  |                                   |
+|                               | 0 to 8191                         |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
 | Scan                          | same ports, 16 chains; the AHB    | takes the level's                 |
 |                               | slave's request flop is off the   | ``scan_chains.txt``               |
 |                               | chains                            |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
-| Power, IR drop                | 93.1 mW (release 1.4.2) and 106.7 | nothing: within the budgets of    |
+| Power, IR drop                | 93.1 mW (release 1.4.2) and 107.3 | nothing: within the budgets of    |
 |                               | mW (release 2.0.1) in the 64GFC   | releases 1.4.1 and 2.0            |
 |                               | workload at 0.8 ns; IR drop 0.91% |                                   |
-|                               | and 0.92%, the worse rail         |                                   |
+|                               | and 0.90%, the worse rail         |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
 
-The figures are those of run 33, which run 34 measured again from a clean checkout. Neither level is
-signed off: each misses the mutant bar alone (Aardwolf-JAM datasheet, section Releases 1.4.2 and
-2.0.1).
+The figures are those of run 35 (commit 619aa21, working tree). Neither level is signed off: each
+misses the mutant bar, and both miss the utilization target at RTL freeze in their frozen outlines
+(Aardwolf-JAM datasheet, section Releases 1.4.2 and 2.0.1).

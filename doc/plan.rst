@@ -2014,9 +2014,12 @@ into a NOR.
 19.7 Layout
 -----------
 
-The mend adds about 100 flops (open_dropped, the alignment flag, missing, recover and the last push
-for each direction, and the wider statistics increments) and removes 44 (the ledgers' DROPPED counts
-and the backlog), with adders of 13 to 16 bits. The spare-cell base holds 82 spare flops, so a
+The first patch adds about 100 flops (open_dropped, the alignment flag, missing, recover and the last
+push for each direction, and the wider statistics increments) and removes 44 (the ledgers' DROPPED
+counts and the backlog), with adders of 13 to 16 bits. The second adds about 240 (the frame alignment
+flag, the registered shortfall, owed and held for each direction, and 84 rule fields a lane), which
+brings the utilization at RTL freeze to 54.2% and 54.1% of the frozen L cores, past the 53% target's
+one point. The spare-cell base holds 82 spare flops, so a
 metal-only change cannot carry it. Each release is laid out anew from its own synthesis at 0.8 ns:
 release 1.4.2 with the spare-cell base's settings in release 1.0's outline, with outline, pins and
 pin order frozen to release 1.0's database, release 2.0.1 with release 2.0's settings in its outline.

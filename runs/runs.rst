@@ -130,6 +130,10 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | whole sign-off, clean         |       |        |       |        |      |       | as routed   |         |
 |     | checkout, OPEN on mutants     |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 35  | releases 1.4.2 and 2.0.1,     | 12    | +37.2  | 0     | +9.3   | 0    | 0     | 9,461.3     | 26,966  |
+|     | second mend, whole sign-off,  |       |        |       |        |      |       | as routed   |         |
+|     | OPEN on mutants               |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -160,4 +164,6 @@ release 2.0's, which equal run 30's. Run 32 judged simulations and checks of the
 1.4.2 and 2.0.1 only. Run 33 laid out both and ran their sign-off; its row gives release 1.4.2's
 figures, release 2.0.1's being in its record (setup +44.0 ps, hold +14.3 ps, 9,765.4 um2 as routed,
 33,042 um2). Run 34 rebuilt both from a clean checkout with the same figures; its row gives release
-1.4.2's.
+1.4.2's. Run 35 laid out both again after the second mend, in seven trial builds judged at
+placement, and ran their sign-off in the working tree; its row gives release 1.4.2's figures, release
+2.0.1's being in its record (setup +43.5 ps, hold +13.3 ps, 10,000.5 um2 as routed, 33,042 um2).
