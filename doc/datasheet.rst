@@ -739,7 +739,8 @@ rebuild was run for these builds.
 
 Neither level is signed off. Each sign-off run passes every check but one: 24 of 30 mutants are
 caught against the bar of 26 (run 35, section 2), and ``tb/pending`` lists the item for both levels,
-so the verdicts are SIGNOFF OPEN. Both levels also miss the floorplan check's utilization at RTL
+so the verdicts are SIGNOFF OPEN. With ``fix_recover_cap`` (commit 12dbed0) the bench, coverage and
+mutant checks alone were run again on the same builds: 25 of 30 caught, the bar still 26. Both levels also miss the floorplan check's utilization at RTL
 freeze, 54.2% and 54.1% of their frozen L cores against 53% with one point of tolerance.
 
 .. image:: layout_xlfix.png
@@ -754,7 +755,7 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 | Sign-off                        | SIGNOFF PASS               | OPEN on mutants alone (28 | OPEN on mutants alone (27 | signoff run, run 35     |
 |                                 |                            | passed)                   | passed)                   |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Mutants, all and control        | 26 of 30, 14 of 20         | 24 of 30, 19 of 20        | 24 of 30, 19 of 20        | sign-off mutants        |
+| Mutants, all and control        | 26 of 30, 14 of 20         | 25 of 30, 19 of 20        | 25 of 30, 19 of 20        | sign-off mutants        |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Power, 64GFC workload at 0.8 ns | <= 105 mW, <= 118.3 mW     | 93.15 mW                  | 107.33 mW                 | sign-off power, goals   |
 |                                 | (goals)                    |                           |                           |                         |
@@ -939,13 +940,11 @@ Release 2.0 adds the items below (runs 28 to 31, design review section 7).
 
 Releases 1.4.2 and 2.0.1 add the items below (runs 32, 33 and 35).
 
-- Both levels catch 24 of 30 mutants against the bar of 26, so neither is signed off. Five survivors
+- Both levels catch 25 of 30 mutants against the bar of 26, so neither is signed off. The survivors
   are the ledger's buffer_valid reset value, the clock gate enable of a statistics counter (redundant
   once each counter adds its own increment), port B's reset wait stage reset value in the clock
   generator, the receive FIFO's write enable at its macro and the core reset of ``port_rst_last``;
-  each changes nothing at the pins at the specified clocks. The sixth, ``pushed`` in the sum that the
-  recovery cap compares, shows only after a core reset in mid-traffic with a lost R_RDY and a frame
-  meeting the BB_SCr in one cycle, which no test makes (run 35, section 2).
+  each changes nothing at the pins at the specified clocks (run 35).
 - Both levels miss the floorplan check's utilization at RTL freeze (54.2% and 54.1% against 53% with
   one point of tolerance): the mend's logic sits in frozen outlines. A deferred CTRL write in place of
   the matchers' 168 registered rule fields, and the plain forms of the restructured credit logic,

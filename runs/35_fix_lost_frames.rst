@@ -123,9 +123,9 @@ The first mend's four tests still fail on release 1.4.1's RTL (``mend-faults``, 
 Release 2.0.1 gives the same on its bench. The two new tests add about 1.1 s each to the sign-off's
 bench, which took 29.0 s (release 1.4.2) and 32.3 s (release 2.0.1) for its 12 runs.
 
-No test makes mutant 27's case. It needs a core reset while port A has frames outstanding (so that
-port B's R_RDYs outnumber the ledger's records), one of those R_RDYs lost in a receive reset at port
-B, and a frame from port A reaching the engine in the same cycle as port B's next BB_SCr.
+Mutant 27's case needs a core reset while port A has frames outstanding (so that port B's R_RDYs
+outnumber the ledger's records), R_RDYs lost in a receive reset at port B, and a frame from port A
+reaching the engine in the same cycle as port B's next BB_SCr; section 6 gives the test added for it.
 
 4 Own checks
 ============
@@ -154,3 +154,28 @@ the outlines stay as they are.
 - The bench's model owes the frames that ``reset_rx`` keeps from it for 300 ns after its release,
   more than the engine does; that test checks no counter, so it passes, and it would disagree with a
   counter check added there.
+
+6 Mutant 27
+===========
+
+``fix_recover_cap`` (commit 12dbed0, chained after ``reset_rx``) sweeps a new frame's arrival over
+seven one-cycle steps around port B's BB_SCr after a core reset with 8 frames outstanding and 2 of
+port B's R_RDYs lost, in a reference round and a round with one older record in the ledger. On the
+mutated RTL it fails at the step where the frame meets the BB_SCr's cycle (step 4 at 0.8 ns, step 3 at
+0.88889 ns) with LEDGER_AB 0 where 1 is due and RRDY_UNMATCHED_AB 8 where 7 is due, alone and
+chained, in the simulator and in Verilator; the mended RTL passes all eight runs. Its first shape, with
+no older record, passed on the mutated RTL, since the cap was then 0 either way.
+
+``signoff run --only bench,coverage,mutants`` with their own output folders on run 35's builds:
+
+::
+
+    PASS  bench        19 of 19 items passed
+    PASS  coverage     3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF PARTIAL aardwolf_jam_fix (not signed off): 2 passed; open: mutants
+
+for release 1.4.2 (bench 26.9 s, coverage 98.1% and 97.6%), and the same for release 2.0.1 (bench
+34.6 s, coverage 98.4% and 97.8%). The survivors are 7, 11, 17, 18 and 21 on both. The whole sign-off
+runs of section 2 were not repeated with this test.
