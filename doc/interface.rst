@@ -338,13 +338,13 @@ ports are closed, or in a beat lost to a full receive FIFO. It pushes no record,
 BB_SCs that closes its interval with one recovery R_RDY for it. Once a BB_SCs from X has reached the
 engine since the last core reset, LR, LRR or write to BB_SC_N, every later BB_SCs finds the frame
 interval count, as the mismatch check of section 8.3 takes it, short of a multiple of 2^N by the frames
-lost. The engine then owes (2^N - count) modulo 2^N R_RDYs from Y to direction XY from the next cycle
-on, counted behind the ledger's records. A BB_SCs adds at most 2047 owed R_RDYs, and none while 2048 or
-more are owed. An R_RDY from Y that finds the ledger empty takes one owed R_RDY, passes and is counted
-nowhere, and a recovery pop that finds the ledger empty takes one owed R_RDY a cycle. Since owed R_RDYs
-come after the records, a recovery R_RDY can pop the record of a later frame, whose own R_RDY then takes
-the owed one. A core reset or an LR or LRR clears the owed count. A receive, transmit or AHB reset
-leaves it and the alignment as they are.
+lost. The engine then owes (2^N - count) modulo 2^N R_RDYs from Y to direction XY from the second cycle
+after it on, counted behind the ledger's records. A BB_SCs adds at most 2047 owed R_RDYs, and none while
+2048 or more are owed. An R_RDY from Y that finds the ledger empty takes one owed R_RDY, passes and is
+counted nowhere, and a recovery pop that finds the ledger empty takes one owed R_RDY a cycle. Since owed
+R_RDYs come after the records, a recovery R_RDY can pop the record of a later frame, whose own R_RDY
+then takes the owed one. A core reset or an LR or LRR clears the owed count. A receive, transmit or AHB
+reset leaves it and the alignment as they are.
 
 Once the ports have recovered, the records of ledger XY and its owed R_RDYs number the frames
 outstanding at the ports, and LEDGER_XY reads their sum. A loss of 2^N or more frames or R_RDYs in one
