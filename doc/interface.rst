@@ -224,10 +224,11 @@ The action encoding is listed below.
 |        |                   | unless refused                                           |
 +--------+-------------------+----------------------------------------------------------+
 
-A frame uses the rule values present in the cycle of its compare, the action and trigger fields of CTRL
-included. A register write in that cycle may or may not be seen by it, and a later write is not. Rule
-writes are single words, so software clears ENABLE before it changes a
-rule's values and sets it again afterwards.
+A frame uses the rule values present in the cycle of its compare and takes each rule's CTRL word whole:
+its ENABLE, ACTION, TRIG_EN and TRIG_LINE come from one value of CTRL. A register write in that cycle
+may or may not be seen by the frame (a CTRL write is seen by all four fields, a VALUE or MASK write is
+not), and a later write is not. Rule writes are single words, so software clears ENABLE before it
+changes a rule's values and sets it again afterwards.
 
 6.3 Triggers
 ------------

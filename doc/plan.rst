@@ -1920,10 +1920,11 @@ of the releases they mend. The levels of releases 1.0 to 2.0 build as before.
 | an hclk period repeats the    | hclk half clears request, and takes   | half takes a request only after seeing |
 | write in flight               | the old request again                 | it low (section 19.5)                  |
 +-------------------------------+---------------------------------------+----------------------------------------+
-| a rule CTRL write right after | the match took ENABLE in the compare  | the action and trigger fields are      |
-| a compare gives the frame     | cycle, the action and trigger line a  | registered beside the match (section   |
-| the old ENABLE with the new   | cycle later                           | 19.6)                                  |
-| action and trigger line       |                                       |                                        |
+| a rule CTRL write right after | the match took ENABLE in the compare  | the match takes ENABLE as it stands    |
+| a compare gives the frame     | cycle, the action and trigger line a  | once a CTRL write in the compare cycle |
+| the old ENABLE with the new   | cycle later                           | has landed, the value that the action  |
+| action and trigger line       |                                       | and trigger line read next (section    |
+|                               |                                       | 19.6)                                  |
 +-------------------------------+---------------------------------------+----------------------------------------+
 
 19.2 Credit engine
@@ -2003,9 +2004,18 @@ mode is not a functional mode.
 
 The matcher registered each rule's match with ENABLE and the key compare in the compare cycle, and took
 ACTION, TRIG_EN and TRIG_LINE from the rule registers one cycle later, so a CTRL write performed in that
-cycle gave the frame the old ENABLE with the new action and line. The action and trigger fields of every
-rule are now registered beside the match (7 flops a rule, 84 a lane), so the frame takes CTRL whole as it
-stood in its compare cycle.
+cycle gave the frame the old ENABLE with the new action and line. The match now takes each rule's ENABLE
+as it stands once a CTRL write of the compare cycle has landed: the bus write data's ENABLE bit where
+that rule's CTRL is loaded in the cycle, the register's otherwise. That is the CTRL that ACTION,
+TRIG_EN and TRIG_LINE are read from in the next cycle, before any later write lands, so a frame takes
+each CTRL whole, and a CTRL write in its compare cycle is seen by all four fields (interface
+specification, section 6.2). A copy of the bus data's bit 0 (``bus_enable``) drives the twelve selects,
+away from the 84 rule words that the bus data loads. The select adds one mux a rule where registering
+the action and trigger fields beside the match took 7 flops a rule.
+
+The register read's word select is decoded from the registered bus address and a registered read
+strobe in the cycle that reads the rule words, where 84 flops a lane held it decoded a cycle ahead; the
+read returns its data in the same cycle as before.
 
 The top's test enable (scan_en OR test_mode) is an instantiated OR cell, because the scan enable tree,
 rebuilt after placement, carries scan_en uninverted and one synthesis of the mended RTL had inverted it
@@ -2016,11 +2026,11 @@ into a NOR.
 
 The first patch adds about 100 flops (open_dropped, the alignment flag, missing, recover and the last
 push for each direction, and the wider statistics increments) and removes 44 (the ledgers' DROPPED
-counts and the backlog), with adders of 13 to 16 bits. The second adds about 240 (the frame alignment
-flag, the registered shortfall, owed and held for each direction, and 84 rule fields a lane), which
-brings the utilization at RTL freeze to 54.2% and 54.1% of the frozen L cores, past the 53% target's
-one point. The spare-cell base holds 82 spare flops, so a
-metal-only change cannot carry it. Each release is laid out anew from its own synthesis at 0.8 ns:
+counts and the backlog), with adders of 13 to 16 bits. The second adds about 80 (the frame alignment
+flag, the registered shortfall, owed and held for each direction) and, in the matcher, removes 82 a
+lane (section 19.6). Synthesis of run 36 reads 14,272 and 14,942 flops, and 53.7% of the frozen L
+cores at RTL freeze on both levels, within the 53% target's one point. The spare-cell base holds 82
+spare flops, so a metal-only change cannot carry it. Each release is laid out anew from its own synthesis at 0.8 ns:
 release 1.4.2 with the spare-cell base's settings in release 1.0's outline, with outline, pins and
 pin order frozen to release 1.0's database, release 2.0.1 with release 2.0's settings in its outline.
 Each level includes the locked limits of the level it revises: the spare-cell base's for release 1.4.2,

@@ -7,7 +7,7 @@
 # section 19): the credit engine's stop and recovery pops, the statistics'
 # increments, the mailbox's reset and the transmit clock generators' reset
 # (fix/fix_rtl.patch), then the R_RDYs owed for frames lost before the
-# engine and the matcher's registered rule fields (fix/fix2_rtl.patch). The
+# engine and the matcher's rule state at the compare (fix/fix2_rtl.patch). The
 # bench's tests of each come in a patch for each bench after it
 # (fix/fix_tb.patch and fix/fix2_tb.patch, fix/xlfix_tb.patch and
 # fix/xlfix2_tb.patch).
@@ -120,11 +120,12 @@ XLFIX_LAYOUT_VARS  = $(XL_LAYOUT_VARS) $(XLFIX_SYNTH_VARS) LAYOUT_DIR=$(XLFIX_LA
                      LAYOUT_SDC_DIR=$(FIX_SDC_DIR) SCAN_UNSCANNED="$(FIX_SCAN_UNSCANNED)" \
                      PLACE_SETUP_GATE_PS=$(FIX_PLACE_GATE_PS)
 
-# Placement gate of both levels. The credit engine and the matchers read 20
-# to 70 ps short at placement, before any repair, and the figure moves by
-# some 30 ps with small changes of the RTL; the trial layouts that read -47
-# and -68 ps there routed with +29 and +41 ps. -80 ps still stops a run
-# whose placement cannot converge.
+# Placement gate of both levels. The credit engine and the matchers read up
+# to 70 ps short at placement, before any repair, and the figure moved by
+# 20 to 40 ps with small changes of the RTL; trial layouts that read -47
+# and -68 ps there routed with +29 and +41 ps, and the present RTL reads
+# -17.1 and +5.2 ps (run 36). -80 ps still stops a run whose placement
+# cannot converge.
 FIX_PLACE_GATE_PS  := -80
 
 # Spares that each layout holds (from its first placement)
