@@ -732,16 +732,12 @@ the ledger's records plus the R_RDYs owed for frames lost before the core (inter
 section 8.2). Both keep the IDs of the releases they mend
 (0x4A4D030C and 0x4A4D200C). Each is laid out anew: release 1.4.2 with the spare-cell base's settings
 in release 1.0's outline, pins and pin order, release 2.0.1 with release 2.0's settings in its
-outline. The figures below are those of run 35, one whole sign-off run of each level in the working
-tree at commit 619aa21, with the own checks of the same builds; rows marked run 33 give the first
-mend's figures where run 35's report passed and was not read into this table. No clean-checkout
-rebuild was run for these builds.
+outline. The figures below are those of run 36, ``make signoff-fix`` on a clean checkout of commit
+a2d7683, with the own checks of the same builds.
 
-Neither level is signed off. Each sign-off run passes every check but one: 24 of 30 mutants are
-caught against the bar of 26 (run 35, section 2), and ``tb/pending`` lists the item for both levels,
-so the verdicts are SIGNOFF OPEN. With ``fix_recover_cap`` (commit 12dbed0) the bench, coverage and
-mutant checks alone were run again on the same builds: 25 of 30 caught, the bar still 26. Both levels also miss the floorplan check's utilization at RTL
-freeze, 54.2% and 54.1% of their frozen L cores against 53% with one point of tolerance.
+Neither level is signed off. Each sign-off run passes every check but one: 25 of 30 mutants are
+caught against the bar of 26 (run 36, section 2), and ``tb/pending`` lists the item for both levels,
+so the verdicts are SIGNOFF OPEN. Every own check of both levels passes.
 
 .. image:: layout_xlfix.png
    :width: 240
@@ -752,12 +748,12 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Target                          | Limit                      | Release 1.4.2             | Release 2.0.1             | Check                   |
 +=================================+============================+===========================+===========================+=========================+
-| Sign-off                        | SIGNOFF PASS               | OPEN on mutants alone (28 | OPEN on mutants alone (27 | signoff run, run 35     |
+| Sign-off                        | SIGNOFF PASS               | OPEN on mutants alone (28 | OPEN on mutants alone (27 | signoff run, run 36     |
 |                                 |                            | passed)                   | passed)                   |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Mutants, all and control        | 26 of 30, 14 of 20         | 25 of 30, 19 of 20        | 25 of 30, 19 of 20        | sign-off mutants        |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Power, 64GFC workload at 0.8 ns | <= 105 mW, <= 118.3 mW     | 93.15 mW                  | 107.33 mW                 | sign-off power, goals   |
+| Power, 64GFC workload at 0.8 ns | <= 105 mW, <= 118.3 mW     | 92.48 mW                  | 106.81 mW                 | sign-off power, goals   |
 |                                 | (goals)                    |                           |                           |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Die area (bounding box)         | <= 27,000, <= 33,500 um2   | 26,966 um2                | 33,042 um2                | sign-off goals          |
@@ -765,29 +761,29 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 | Outline, pins, pin order        | release 1.0's (1.4.2),     | equal (frozen check and   | equal bundles (273 pins)  | sign-off frozen, views  |
 |                                 | release 2.0's bundles      | whole abstract)           |                           | and bundle comparisons  |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Utilization at RTL freeze       | 53%, within one point      | 54.2%, missed             | 54.1%, missed             | check-floorplan         |
+| Utilization at RTL freeze       | 53%, within one point      | 53.7% of the L core       | 53.7% of the L core       | check-floorplan         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +37.2 ps                  | +43.5 ps                  | sign-off slack          |
+| Setup at SS, fc64 and fc32      | slack >= 0 at 800 ps       | +46.0 ps                  | +43.3 ps                  | sign-off slack          |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,476.4 ps               | +1,561.8 ps               | sign-off, lockup report |
+| Scan shift at 250 MHz           | slack >= 0, no borrowing   | +1,542.5 ps               | +1,519.9 ps               | sign-off, lockup report |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Hold at SS and FF, every mode   | slack >= 0                 | +9.3 ps                   | +13.3 ps                  | sign-off slack          |
+| Hold at SS and FF, every mode   | slack >= 0                 | +13.8 ps                  | +12.8 ps                  | sign-off slack          |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Clock skew, clk_core at SS      | <= 80 ps                   | 31.0 ps                   | 24.6 ps                   | sign-off clocks         |
+| Clock skew, every clock         | <= 80 ps                   | 24.4 ps                   | 29.2 ps                   | sign-off clocks         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Insertion delay                 | <= 350 ps, 420 ps transmit | 261.5 ps                  | 281.2 ps                  | sign-off clocks         |
+| Insertion delay, greatest       | <= 350 ps, 420 ps transmit | 264.1 ps (tx_clk_b, fc32) | 295.1 ps (tx_clk_b, fc32) | sign-off clocks         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Forwarded clock against its     | within the 80 ps skew      | within the limit; run 33: | within the limit; run 33: | transmit clock report   |
-| port's registers                | limit                      | -23.0 to -4.3 ps          | -14.2 to -8.6 ps          |                         |
+| Forwarded clock against its     | within the 80 ps skew      | -14.2 to +0.8 ps          | -66.0 to -16.7 ps         | transmit clock report   |
+| port's registers                | limit                      |                           |                           |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| SLVT share                      | <= 28% of cells            | 3.1%                      | not re-read; run 33: 1.5% | SLVT check              |
+| SLVT share                      | <= 28% of cells            | 2.6%                      | 4.7%                      | SLVT check              |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Static IR drop, block share     | <= 1.5% per rail           | 0.91%, the worse rail     | 0.90%, the worse rail     | sign-off ir             |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Instances, cell area routed     | reported                   | 46,269; 9,461.3 um2       | 48,795; 10,000.5 um2      | sign-off size           |
+| Instances, cell area routed     | reported                   | 45,893; 9,290.5 um2       | 48,200; 9,869.5 um2       | sign-off size           |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Spares                          | reach <= 30 um             | 1,148 in 41 clusters,     | not re-read; run 33:      | spare cell report       |
-|                                 |                            | none in use               | 1,372 in 49 clusters      |                         |
+| Spares                          | reach <= 30 um             | 1,148 in 41 clusters,     | 1,372 in 49 clusters,     | spare cell report       |
+|                                 |                            | none in use               | none in use               |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Throughput, 64GFC full fill     | 100% (goal)                | 100% at 800 ps            | 100% at 800 ps            | bench workload          |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
@@ -795,8 +791,8 @@ The picture is the one that ``flow/layout_picture.py`` drew from release 2.0.1's
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Router, DRC, LVS                | clean                      | 0 violations, pass, pass  | 0 violations, pass, pass  | sign-off                |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
-| Scan chains                     | 16, balanced, flushed      | 16 of 909 to 910 flops,   | 16 of 951 to 952 flops    | scan flush              |
-|                                 |                            | flushed                   |                           |                         |
+| Scan chains                     | 16, balanced, flushed      | 16 of 888 to 889 flops,   | 16 of 930 to 931 flops,   | scan flush              |
+|                                 |                            | flushed                   | flushed                   |                         |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
 | Coverage, lines and branches    | >= 90%                     | 98.1%, 97.6%              | 98.4%, 97.8%              | sign-off coverage       |
 +---------------------------------+----------------------------+---------------------------+---------------------------+-------------------------+
@@ -938,17 +934,16 @@ Release 2.0 adds the items below (runs 28 to 31, design review section 7).
 - Its scan enable tree has one hold buffer, inserted where the layout times scan enable; the hold
   buffer report counts it, and two on a reset held constant in shift, as buffers with no hold check.
 
-Releases 1.4.2 and 2.0.1 add the items below (runs 32, 33 and 35).
+Releases 1.4.2 and 2.0.1 add the items below (runs 32, 33, 35 and 36).
 
 - Both levels catch 25 of 30 mutants against the bar of 26, so neither is signed off. The survivors
   are the ledger's buffer_valid reset value, the clock gate enable of a statistics counter (redundant
   once each counter adds its own increment), port B's reset wait stage reset value in the clock
   generator, the receive FIFO's write enable at its macro and the core reset of ``port_rst_last``;
-  each changes nothing at the pins at the specified clocks (run 35).
-- Both levels miss the floorplan check's utilization at RTL freeze (54.2% and 54.1% against 53% with
-  one point of tolerance): the mend's logic sits in frozen outlines. A deferred CTRL write in place of
-  the matchers' 168 registered rule fields, and the plain forms of the restructured credit logic,
-  were not tried (run 35).
+  each changes nothing at the pins at the specified clocks (runs 35 and 36).
+- Release 2.0.1's port B forwarded clock leaves 59.7 to 66.0 ps ahead of its port's output registers
+  at SS (port A 25.0 to 39.5 ps), within the transmit clock report's 80 ps limit and more than
+  release 2.0's 14.2 to 26.9 ps (run 36).
 - 38 of the 244 clock gates that do not gate a forwarded clock have an asynchronously asserted reset
   in their enable's fan-in (``en = rst | ...`` in the clk_core units); the clock generators' reset
   check reports them and does not judge them (run 32).
@@ -964,6 +959,5 @@ Releases 1.4.2 and 2.0.1 add the items below (runs 32, 33 and 35).
   the stop no longer waits for those frames' R_RDYs after that.
 - The mended releases keep the IDs of the releases they mend, so software cannot tell them apart.
 - tx_rst_n must now be held low for at least two tx_ref periods with tx_ref running.
-- Release 1.4.2's forwarded clocks left 4.3 to 23.0 ps ahead of their ports' output registers in run
-  33, against release 1.4.1's 6.9 to 13.2 ps, within the 80 ps limit; run 35's transmit clock report
-  passed and its offsets were not read into this datasheet.
+- Release 1.4.2's forwarded clocks leave from 14.2 ps ahead of their ports' output registers to 0.8
+  ps after them (run 36), against release 1.4.1's 6.9 to 13.2 ps ahead, within the 80 ps limit.

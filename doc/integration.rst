@@ -792,12 +792,18 @@ plan, section 19, mended. Each keeps the outline, pins and pin order of the rele
 |                               | slave's request flop is off the   | ``scan_chains.txt``               |
 |                               | chains                            |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
-| Power, IR drop                | 93.1 mW (release 1.4.2) and 107.3 | nothing: within the budgets of    |
+| Forwarded clocks against the  | release 1.4.2: 14.2 ps ahead to   | the top's timing of the transmit  |
+| ports' output registers, SS   | 0.8 ps after; release 2.0.1: port | outputs at the PCS reads the      |
+|                               | A 25.0 to 39.5 ps ahead, port B   | offsets from the level's timing   |
+|                               | 59.7 to 66.0 ps ahead (release    | views                             |
+|                               | 2.0: 14.2 to 26.9 ps)             |                                   |
++-------------------------------+-----------------------------------+-----------------------------------+
+| Power, IR drop                | 92.5 mW (release 1.4.2) and 106.8 | nothing: within the budgets of    |
 |                               | mW (release 2.0.1) in the 64GFC   | releases 1.4.1 and 2.0            |
 |                               | workload at 0.8 ns; IR drop 0.91% |                                   |
 |                               | and 0.90%, the worse rail         |                                   |
 +-------------------------------+-----------------------------------+-----------------------------------+
 
-The figures are those of run 35 (commit 619aa21, working tree). Neither level is signed off: each
-misses the mutant bar, and both miss the utilization target at RTL freeze in their frozen outlines
-(Aardwolf-JAM datasheet, section Releases 1.4.2 and 2.0.1).
+The figures are those of run 36 (``make signoff-fix`` on a clean checkout of commit a2d7683). Neither
+level is signed off: each misses the mutant bar (Aardwolf-JAM datasheet, section Releases 1.4.2 and
+2.0.1).

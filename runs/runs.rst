@@ -134,6 +134,10 @@ estimate of WNS, and n/a marks a figure of a stage that the run did not reach.
 |     | second mend, whole sign-off,  |       |        |       |        |      |       | as routed   |         |
 |     | OPEN on mutants               |       |        |       |        |      |       |             |         |
 +-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
+| 36  | releases 1.4.2 and 2.0.1,     | 12    | +46.0  | 0     | +13.8  | 0    | 0     | 9,290.5     | 26,966  |
+|     | matcher area, clean checkout, |       |        |       |        |      |       | as routed   |         |
+|     | OPEN on mutants               |       |        |       |        |      |       |             |         |
++-----+-------------------------------+-------+--------+-------+--------+------+-------+-------------+---------+
 
 Run 03 predates the run records' area lines, and its database was not kept. Runs 07, 10, 11, 13, 14 and 16
 judged simulations, views and reports and have no layout figures of their own. The overflow of run 15 is
@@ -167,3 +171,6 @@ figures, release 2.0.1's being in its record (setup +44.0 ps, hold +14.3 ps, 9,7
 1.4.2's. Run 35 laid out both again after the second mend, in seven trial builds judged at
 placement, and ran their sign-off in the working tree; its row gives release 1.4.2's figures, release
 2.0.1's being in its record (setup +43.5 ps, hold +13.3 ps, 10,000.5 um2 as routed, 33,042 um2).
+Run 36 laid both out again with the matcher's smaller form and rebuilt them from a clean checkout; its
+row gives release 1.4.2's figures, release 2.0.1's being in its record (setup +43.3 ps, hold +12.8 ps,
+9,869.5 um2 as routed, 33,042 um2).

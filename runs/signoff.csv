@@ -71,19 +71,19 @@ aardwolf_jam_fix,bench_cycles,15375
 aardwolf_jam_fix,bench_latency_max_ns,58.64
 aardwolf_jam_fix,bench_min_tx_clk_phase_ps,588
 aardwolf_jam_fix,bench_throughput_pct,100
-aardwolf_jam_fix,cell_area_um2,9461.31
+aardwolf_jam_fix,cell_area_um2,9290.49
 aardwolf_jam_fix,core_area_um2,26261.5
 aardwolf_jam_fix,die_area_um2,26966.2
 aardwolf_jam_fix,excepted_endpoints,788
 aardwolf_jam_fix,exceptions,13
-aardwolf_jam_fix,hold_slack_ns,0.009312
+aardwolf_jam_fix,hold_slack_ns,0.013825
 aardwolf_jam_fix,max_delays_ns,0.8
 aardwolf_jam_fix,period_ns,0.8
-aardwolf_jam_fix,power_mw,93.1467
-aardwolf_jam_fix,setup_slack_ns,0.037236
-aardwolf_jam_fix,synth_cells,46301
-aardwolf_jam_fix,timed_endpoints,91121
-aardwolf_jam_fix,wire_length_um,356604
+aardwolf_jam_fix,power_mw,92.4803
+aardwolf_jam_fix,setup_slack_ns,0.045951
+aardwolf_jam_fix,synth_cells,45923
+aardwolf_jam_fix,timed_endpoints,89129
+aardwolf_jam_fix,wire_length_um,361553
 aardwolf_jam_lp,bench_cycles,15375
 aardwolf_jam_lp,bench_latency_max_ns,58.64
 aardwolf_jam_lp,bench_min_tx_clk_phase_ps,588
@@ -139,16 +139,16 @@ aardwolf_jam_xlfix,bench_cycles,15375
 aardwolf_jam_xlfix,bench_latency_max_ns,58.64
 aardwolf_jam_xlfix,bench_min_tx_clk_phase_ps,588
 aardwolf_jam_xlfix,bench_throughput_pct,100
-aardwolf_jam_xlfix,cell_area_um2,10000.5
+aardwolf_jam_xlfix,cell_area_um2,9869.54
 aardwolf_jam_xlfix,core_area_um2,32261.5
 aardwolf_jam_xlfix,die_area_um2,33042.2
-aardwolf_jam_xlfix,excepted_endpoints,788
+aardwolf_jam_xlfix,excepted_endpoints,784
 aardwolf_jam_xlfix,exceptions,13
-aardwolf_jam_xlfix,hold_slack_ns,0.013345
+aardwolf_jam_xlfix,hold_slack_ns,0.012828
 aardwolf_jam_xlfix,max_delays_ns,0.8
 aardwolf_jam_xlfix,period_ns,0.8
-aardwolf_jam_xlfix,power_mw,107.334
-aardwolf_jam_xlfix,setup_slack_ns,0.043488
-aardwolf_jam_xlfix,synth_cells,48839
-aardwolf_jam_xlfix,timed_endpoints,95909
-aardwolf_jam_xlfix,wire_length_um,415210
+aardwolf_jam_xlfix,power_mw,106.815
+aardwolf_jam_xlfix,setup_slack_ns,0.04328
+aardwolf_jam_xlfix,synth_cells,48238
+aardwolf_jam_xlfix,timed_endpoints,93917
+aardwolf_jam_xlfix,wire_length_um,417184
