@@ -15,9 +15,11 @@ side, in the working tree at commit a2d7683, then one whole sign-off run of each
 the own checks of each. Release run: ``make signoff-fix THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
 checkout of commit a2d7683, beside the specification folder so that the lock check reads the locked
 files, with an empty build folder under ``/var/cache``; it built release 1.0's layout and views, both
-levels' layouts and views, both sign-off runs and both levels' own checks. The figures below are the
-release run's; the trial builds gave the same 165 sign-off figures to the last digit but the
-simulation time.
+levels' layouts and views, both sign-off runs and both levels' own checks, from 23:32:46 to 02:12:39
+(2 h 40 min), and ended with status 0. The figures below are the
+release run's; the trial builds gave the same sign-off figures (165 of release 1.4.2, 160 of
+release 2.0.1) to the last digit but the simulation time. A CI dry run of commit 600be20 (a clean
+clone, a bare environment, no home folder) passed in 32 min beside the release run's own checks.
 
 1 Change
 ========
